@@ -1,0 +1,409 @@
+Falcon-SBC specification
+========================
+
+Falcon-SBC is the oriented-slab bound culler of one ray-tracing unit. For a ray
+and a displaced base triangle it encloses each of the 16 subtriangles between
+two planes along the base normal and three edge planes, and keeps those whose
+bound meets the ray's distance interval. Sixteen identical tiles test all 16
+positions of a job in the same cycle. The survivors are then ordered by
+distance in the centre of the block, and each job leaves a 256-bit record in a
+stack of four records for each of 32 rays, from which the intersector pops. The block is
+hardened on ASAP7 at 1.125 GHz in two levels.
+
+What is seen at the ports, the arithmetic, the record format, the register
+ring and the reset behaviour are specified in the interface document.
+
+Levels and units
+----------------
+
+======== ============== ====== ====================================================
+Level    Module         Copies Contents
+======== ============== ====== ====================================================
+top      ``falcon_sbc`` 1      job and fill ports, staging SRAMs and distribution,
+                               sort, stack and pop, register ring, clocks, resets
+tile     ``sbc_tile``   16     five plane units and one interval unit
+======== ============== ====== ====================================================
+
+The tiles are instances ``u_tile_0`` to ``u_tile_15``, and tile i tests
+subtriangle position i. Both levels have the modes ``func`` and ``shift`` and
+are signed off at their own level, the top with the tile's abstract and timing
+model.
+
+Units of the top, one module per file:
+
+* ``sbc_job_in`` takes the job, gives the staging SRAMs their address and
+  keeps the job's tag (ray, reference, tile enables, survivor limit) in step
+  with the tiles.
+* ``sbc_fill`` is the ``mem_clk`` side of the fill port. It chooses the free
+  ``clk`` edge and writes the word.
+* ``sbc_dist`` contains the staging output register and the coefficient copy,
+  and sends each tile its offsets and every tile the coefficients.
+* ``sbc_sort`` compares the 16 keys pair by pair, ranks the hits and places
+  them in the record.
+* ``sbc_stack`` keeps the pointers and counts of each ray, writes the records,
+  answers pops and drives ``pop_avail`` and the credits.
+* ``sbc_ring`` is the ring node with its registers on ``ring_clk`` and the ring
+  side of both handshakes. The counters themselves are in the core.
+* Wrappers for the macros and special cells: ``sbc_sram_64x256``,
+  ``sbc_rf_128x64``, ``sbc_clock_gate`` (ICG), ``sbc_sync`` (two-flop
+  synchronizer) and ``sbc_reset_sync``.
+
+In the tile, five copies of ``sbc_plane`` evaluate ``o * s + b`` (int16 offset,
+FP32 scale and bias) without loss until a single directed rounding, and
+``sbc_interval`` intersects the plane intervals with the ray limits and
+produces the hit bit and the 12-bit key.
+
+The tile count is the parameter ``N_TILES``. The requirements accept 12 to 16
+tiles, but with fewer than 16 a base triangle takes two cycles and the block
+falls short of 16 tests per cycle. We build 16 only. If the first synthesis is
+far from the estimate of 400,000 cells we correct the floorplan, not the tile
+count.
+
+Pipeline
+--------
+
+Edges are counted in ``clk`` cycles from the accept edge E0. A tile registers
+each of its ports at its own boundary, and no combinational path enters or
+leaves a tile.
+
+======== =========================================================== =====================
+Edge     Stage                                                       Placed in
+======== =========================================================== =====================
+E0       job port register                                           west strip
+E1       staging SRAM read at the job's slot                         west macro column
+E2       staging output register (1,280 offset bits), copy of the    west strip
+         coefficients and limits (320 bits)
+E3       tile input register                                         tile
+E4       multiply, partial products reduced to carry-save form       tile
+E5       carry-propagate add of the product                          tile
+E6       bias alignment and addition                                 tile
+E7       normalization                                               tile
+E8       rounding and flush                                          tile
+E9       interval, hit, key, tile output register                    tile
+E10      registers at the sort inputs                                east strip
+E11      key comparison of every pair                                east strip
+E12      ranking and scatter into the record register                east strip
+E13      register file write, pointer and count update               east strip and column
+E14      register file read for a pop accepted at E13                east column
+E15      pop response register                                       east strip
+======== =========================================================== =====================
+
+The latency from accept to the response register is 15 cycles against the
+limit of 18. We hold the other 3 back for stages that placed timing may need.
+One more cycle could be recovered by addressing the staging SRAMs directly from
+the job port at the accept edge.
+
+The multiply takes two stages because a 16 by 24 bit product with carry-save
+reduction and a 40-bit carry-propagate add does not fit one 888.8 ps cycle at
+SS within the SLVT cap. For the same reason the bias alignment and add has a
+stage of its own, ahead of normalization and rounding.
+
+Memories
+--------
+
+======= ====================== ====== ===================================================
+Use     Macro                  Copies Word and address
+======= ====================== ====== ===================================================
+staging ``fakeram7_64x256``    5      macro p holds plane p. Address is the slot, the word
+        (single port)                 is the plane's 16 offsets of one base triangle.
+stack   ``fakeregfile_128x64`` 5      address is {ray, entry}. Macros 0 to 3 hold record
+        (one read, one write)         bits [63:0] to [255:192], macro 4 the header
+                                      {valid, count, reference} in its low 34 bits.
+======= ====================== ====== ===================================================
+
+The kit has no usable simulation model for either macro, so the project keeps
+its own behavioural models under ``sim/``. Both macros have a typical Liberty
+view only. Their timing paths are derated by 10%, and every power or IR figure
+that involves them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ =========== ===================================================
+Clock       Port         Period      Relation
+=========== ============ =========== ===================================================
+core        ``clk``      888.8 ps    
+memory      ``mem_clk``  7110.4 ps   clk/8 from the same source, rising edges aligned
+ring        ``ring_clk`` 4 ns        asynchronous to ``clk`` and ``mem_clk``
+scan shift  every clock  10 ns       ``shift`` mode only
+=========== ============ =========== ===================================================
+
+``clk`` and ``mem_clk`` are timed together as related clocks. The fill word is
+launched at a ``mem_clk`` edge and used by the core from the next ``clk`` edge,
+and the core's inputs to ``fill_ready`` are captured at the next ``mem_clk``
+edge, so both directions are ordinary one-cycle paths with no exception. The
+ring and the core exchange values only through four-phase handshakes with
+``sbc_sync`` on request and acknowledge. The clocks are asynchronous groups,
+and each held value is constrained with a data-path maximum delay of 888.8 ps,
+because it is stable for at least two destination cycles before the
+synchronized request or acknowledge uses it.
+
+Three synchronizers (``sbc_reset_sync``) bring the resets in: ``rst_n`` into
+``clk`` and into ``mem_clk``, and ``ring_rst_n`` into ``ring_clk``. Each is two
+``DFFASRHQNx1_ASAP7_75t_R`` flops with asynchronous assertion and synchronous
+release, followed by two plain scan flops. Only the output of the plain stage
+drives synchronous resets, ready registers and clock gate enables, so none of
+them changes except at a clock edge. ``test_mode`` bypasses the synchronizers
+in ``shift``. The reset inputs are false paths into the asynchronous clear
+pins, because the synchronizer is built to absorb them. Every other register
+has a synchronous reset, because the kit's scan flops have no asynchronous
+clear.
+
+The minimum reset lengths cover the longest chain that each reset must clear.
+
+* ``rst_n``, 32 ``clk`` cycles. The ``mem_clk`` domain needs its two plain
+  stages and one clearing edge, three ``mem_clk`` edges, and we add one period
+  for the phase at which ``rst_n`` falls. The core's chain (two plain stages,
+  the tile's reset register, the gate latch and the clearing edge) is five
+  ``clk`` edges. The 28.4 ns is also seven ``ring_clk`` periods, long enough
+  for the ring to see the core reset through its synchronizer.
+* ``ring_rst_n``, 8 ``ring_clk`` cycles. The ring's own chain is three edges
+  (two plain stages and the clearing edge). While the ring is held in reset the
+  core must also see each handshake request fall and drop its acknowledge, so
+  that the first handshake after the release starts from idle.
+
+In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
+are 1 and the tester drives all clock ports at 100 MHz, so the design needs no
+clock multiplexer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is ``sbc_clock_gate`` (``ICGx1_ASAP7_75t_R`` with
+``SE`` = ``scan_en``), and every enable is ORed with the registered reset of
+its domain so that gated registers see the reset edges.
+
+* At the clock entry, one root gate per tile row of four tiles and one for the
+  sort and record path. Each opens from the occupancy of the pipeline a cycle
+  ahead of the data. After a reset they are held open until the tiles' own
+  reset registers have released.
+* In the tile, gates per stage driven by the valid bits.
+* Near the east column, a gate for the stack pointers and counts and for the
+  read clocks of the register files. The registered pop request, a push or
+  reset opens it. The pop request register (valid and ray) stays on the
+  ungated clock, since ``pop_valid`` comes too late in the cycle to enable a
+  gate and that register has to capture every request.
+* Gates on the staging SRAM clocks, opened for a read or a write, and on the
+  register files' write clocks, opened for a push.
+
+Floorplan
+---------
+
+Data flows west to east and the top is laid out that way. The sizes below are
+a first estimate and will be replaced from the first synthesis.
+
+Tile
+~~~~
+
+We take 24,000 cells per tile, of which about 2,300 are pipeline flops
+(``SDFHx1``, 0.365 um2). The rest are estimated at 0.08 um2 on average
+(``NAND2xp5`` 0.058, ``AOI21xp5`` 0.073, ``XOR2xp5`` 0.131, ``FAx1`` 0.204).
+
+* Cell area: 2,300 x 0.365 + 21,700 x 0.08 = 2,570 um2.
+* At 58% starting utilization: 4,440 um2.
+* Outline: 60.48 by 73.44 um (1,120 sites by 272 rows), 4,442 um2, aspect
+  1.21, utilization 58%.
+
+All tiles are placed R0 with their inputs on the west edge and outputs on the
+east edge, on M4. The west edge has 405 input pins (401 data bits, ``clk``,
+``rst``, ``scan_en`` and ``scan_in``). At the M4 pitch of 0.048 um the 73.44 um
+edge offers 1,530 tracks, and pins on every second track take 810 of them
+(53%). The east edge has 15 output pins.
+
+Top
+~~~
+
+* The five staging SRAMs (33.25 by 46.8 um) are stacked against the west
+  edge and mirrored (MY), which turns their pins to the east. With 4 um gaps the column is
+  250 um tall.
+* A west strip of 20 um holds the job register, the fill logic, the staging
+  output register and the row drivers (about 1,600 um2 of cells, 23%). The
+  vertical spread of offsets and coefficients to the four tile rows runs on M5
+  and M7 in the strip and over the SRAM column, which blocks only M1 to M4.
+* The tiles sit in a 4 by 4 array, and a plain channel of 12 um surrounds
+  each tile. The array is 4 x 60.48 + 5 x 12 = 301.9 um wide and
+  4 x 73.44 + 5 x 12 = 353.8 um tall.
+* A 30 um east strip holds the sort, the stack control and the pop port. Its
+  cells take only about 10% of it, because the sort is wire-bound and its
+  compare network must spread.
+* The five stack register files (8.36 by 33.6 um) are stacked against the east
+  edge in R0, where their pins already face west. With 4 um gaps the column is
+  184 um tall.
+* Die width: 33.25 + 2 (halo) + 20 + 301.9 + 30 + 2 + 8.36 = 397.5 um. The die
+  is square at about 398 um, so a south strip of 44 um makes up the height. It
+  holds the ring node and registers, the reset and test logic and the ring and
+  scan pins.
+
+Job, fill, clock and reset pins are on the west edge, pop pins on the east edge
+and ring and scan pins on the south edge. The west and east pins use M6 so that
+they can cross the macro columns.
+
+The offset and coefficient wires of a tile row run east on M6 above that row
+and turn down in the channel west of each tile to reach its pins. At the west
+end of a row there are 640 of them (80 offset bits for each of four tiles, and
+the 320 coefficient and limit bits once). The
+row pitch of 85.44 um gives 1,335 M6 tracks at 0.064 um. The M6 power straps
+(a VDD and VSS pair of 0.544 um every 10.8 um) take about 160 of them, which
+leaves about 1,175 and puts the distribution at 54%.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's input and output delays are both set to 600 ps of the 888.8 ps
+period. The top's share is set by its longest wires, which cannot be repeated
+over the array or in the plain channels. The figures are at SS (0.63 V,
+100 C) from the kit's Liberty and the layer RC of the PDK's extraction
+settings.
+
+* Clock to output of ``SDFHx2`` driving 10 fF: 125 to 135 ps, taken as 130 ps.
+* Repeated M6 wire: 64 ps per 100 um with ``BUFx8`` every 190 um, 50 ps with
+  ``BUFx12f`` every 160 um. We take 60 ps per 100 um. A row segment of 240 um
+  driven from its end by ``BUFx12f`` with four tile loads gives 123 ps, which
+  agrees.
+* Farthest input: from the coefficient copy at mid-height in the west strip to
+  the west edge of column 3 is about 240 um east, and the outer rows are
+  128 um from mid-height, so about 370 um.
+* Farthest output: from the east edge of column 0 to the sort input registers
+  near mid-height of the east strip is about 240 um east and 128 um north or
+  south, again about 370 um.
+
+============================ =========== ============
+Path (top side)              Input       Output
+============================ =========== ============
+clock to output              130 ps      in the tile
+wire, 370 um at 60 ps/100 um 222 ps      222 ps
+setup allowance                          20 ps
+total                        352 ps      242 ps
+budget                       600 ps      600 ps
+margin                       248 ps      358 ps
+============================ =========== ============
+
+The input margin holds the hierarchy skew (up to 100 ps) and the extra buffer
+stage of the 16-way coefficient broadcast. Inside the tile each of these paths
+has only the boundary register and one buffer, which get
+888.8 - 27 - 600 = 261.8 ps. An output pin drives an unrepeated M6 run of up
+to 240 um across the next tiles, so it gets a ``BUFx12f``-class driver and the
+tile's constraints load it with that wire (about 45 fF) rather than with a
+nominal pin load. Both budgets are checked again when the first placed top is
+timed with the tile's abstract.
+
+Power
+-----
+
+Grid
+~~~~
+
+Inside the tile, M1 and M2 rails follow the cell rows and vertical M5 straps
+carry the supply, and those straps are the tile's power pins. The top places M5
+straps over its strips and over the SRAMs, whose rails are on M4, and M6 and
+M7 straps across the whole die. Its grid stops at M7. Power comes from M8
+straps of the parent, assumed to cross our M7 every 40 um, and the IR analysis
+uses those crossings as its sources.
+
+Because the drops of the two levels add, the 3% static limit per rail is
+divided, 1% to the tile and 2% to the top. At 0.7 V that is 7 mV and 14 mV.
+
+Macro power
+~~~~~~~~~~~
+
+The requirements budget 3 mW for each SRAM macro. The macros' Liberty views
+put 1.345 pJ on both edges of every clock pin, so one clock pin running at
+1.125 GHz costs 3.03 mW. A staging SRAM read every cycle draws 3 mW, and a
+stack register file with both of its clocks running draws 6.05 mW. The east
+column draws 30 mW.
+
+For the east column, a single 0.544 um M7 strap (0.74 ohm per um) fed every
+40 um carries 9.4 mA per span, and the drop at mid-span is
+9.4 mA x 29.5 ohm / 8 = 35 mV, 5% of the rail. We place five VDD and five VSS
+straps of 0.544 um on M7, with matching M6 straps, over the column, which
+brings that drop to about 7 mV, half of the top's share.
+
+Idle power
+~~~~~~~~~~
+
+Most frames carry no displaced geometry, so idle power matters. The clock gates
+listed above stop the tiles, the sort and the stack when no job is in flight,
+and the staging and register-file clocks when they are not accessed. The idle
+ratio is the standard-cell power of the testbench's idle run over that of its
+sustained run, and it must stay at or below 14%. SLVT cells are limited to 25% of the
+cells and are used only on critical paths, because their leakage counts in the
+idle figure.
+
+Test
+----
+
+All flops are scan flops apart from the six ``DFFASRHQNx1`` flops of the reset
+synchronizers, which ``test_mode`` bypasses and which stay off the chains.
+Chains never mix clock domains.
+
+================ ====== =========================================================
+Chain            Count  Contents
+================ ====== =========================================================
+core (``clk``)   16     tile i's own chain (M = 1) and a share of the top's core
+                        flops, balanced to within one flop
+``mem_clk``      1      fill port register and ``mem_clk`` control
+ring             1      ring node, registers and ring-side synchronizers
+================ ====== =========================================================
+
+With about 2,300 flops per tile and about 4,200 core flops in the top, a core
+chain is about 2,560 flops long and takes 25.6 us to load at 100 MHz. No chain
+ends on the first stage of a synchronizer. The scan chain description delivered
+with the block gives the cells of every chain in shift order and names the
+excluded flops.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is bit exact for plane evaluation,
+interval, key, sort and record. The self-checking testbench in ``tb/`` is
+written from the interface document, not from the RTL, and compares every
+response with the model. It prints ``FIGURE tests_per_cycle`` and
+``FIGURE latency_cycles`` and ends with ``BENCH PASS``. FP vectors made by the
+model are kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Purpose
+   * - ``+test=sustained``
+     - ``job_valid`` held high, fills at full rate with a repeated slot in every
+       ``mem_clk`` period, pops only on rays flagged in ``pop_avail``, counters
+       read while they count. Gives 16 tests per cycle, the latency and the
+       activity for the full-load power.
+   * - ``+test=newslot``
+     - As above, but every job uses a different slot. Shows the fill cost of
+       one job in eight (14 tests per cycle).
+   * - ``+test=idle``
+     - Every port quiet with clocks running. Gives the idle activity.
+   * - ``+test=fill_phase``
+     - A fill at every ``clk`` phase of a ``mem_clk`` period under
+       back-to-back jobs, and fills of slots in use.
+   * - ``+test=stack``
+     - Back-to-back jobs on one ray, pops in the write cycle, empty and early
+       pops, pops long after the last job, credit return, FIFO order and a
+       fifth record.
+   * - ``+test=reset_core``
+     - ``rst_n`` alone, at its minimum length, from a random start, in
+       mid-traffic and at each of the eight ``clk`` phases of a ``mem_clk``
+       period while every valid is high, then an access at the first ready
+       edge.
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone, in mid-frame and during both handshakes.
+   * - ``+test=reset_both``
+     - Both resets together at their minimum lengths, in both release orders.
+   * - ``+test=ring``
+     - Reads and writes of every register, unknown addresses, short and long
+       frames, hop counting, writes while jobs are in flight and snapshots.
+   * - ``+test=fp``
+     - Infinities, NaN, zero scale, overflow in both directions and values
+       near the flush limit, against the model's vectors.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random traffic on every port with random resets.
+
+Beyond the testbench, a four-state Icarus run checks that no control output is
+unknown after reset, a scan shift simulation runs through every chain, and a
+CI check holds the placed design to the floorplan and scan rules above
+(utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers).
