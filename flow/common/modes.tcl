@@ -1,0 +1,9 @@
+source flow/common/flow.tcl
+
+# The constraints of another mode must name only what the placed netlist has.
+# Their timing is left to sign-off, because OpenSTA passes no edge through a
+# clock gate whose test enable is held high.
+read_db $build/3_gpl.odb
+read_kit_liberty SS
+read_constraints $::env(MODE_SDC)
+utl::info FLW 80 "$::env(MODE_SDC) names only existing objects"

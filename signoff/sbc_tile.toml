@@ -1,0 +1,41 @@
+include = "signoff/sbc_tile.limits.toml"
+design = "designs/sbc_tile.json"
+
+[files]
+synth = "build/sbc_tile/1_synth.v"
+odb = "build/sbc_tile/final.odb"
+gds = "build/sbc_tile/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sbc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbc_tile.shift.sdc"]
+
+# TILE PORT BUDGETS
+# The top's wires to and from the tile take 600 ps of each path. The
+# derivation is in the specification, section on the tile port budgets.
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement"
