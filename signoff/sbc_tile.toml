@@ -16,16 +16,27 @@ name = "shift"
 sdc = ["constraints/sbc_tile.shift.sdc"]
 
 # TILE PORT BUDGETS
-# The top's wires to and from the tile take 600 ps of each path. The
-# derivation is in the specification, section on the tile port budgets.
+# The top's wires to and from the tile take 600 ps of each path, and scan
+# shift takes the 4 ns of the top's scan ports. The derivation is in the
+# specification, section on the tile port budgets.
 [[timing.port]]
-name = ["in_*"]
-modes = ["func"]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["in_*", "rst", "scan_en", "scan_in*"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["out_*"]
-modes = ["func"]
+name = ["out_*", "scan_out*"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
