@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at SS with 27 ps
+of uncertainty and 5% derates, with ideal clocks until a level has a tree.
+Hold, overflow and DRC count are blank where the stage does not give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile synthesis, flat
+     - tile
+     - synthesis
+     - +153.4 (ideal wires)
+     - 0
+     -
+     -
+     -
+     - 3,437
+     - `tile placement <2026-12-22-tile-placement.rst>`_
+   * - tile synthesis, planes kept
+     - tile
+     - synthesis
+     - +95.9 (ideal wires)
+     - 0
+     -
+     -
+     -
+     -
+     - `tile placement <2026-12-22-tile-placement.rst>`_
+   * - tile placement
+     - tile
+     - detailed placement
+     - +31.4
+     - 0
+     - not repaired
+     -
+     -
+     - 3,618
+     - `tile placement <2026-12-22-tile-placement.rst>`_

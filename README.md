@@ -1,0 +1,93 @@
+# Falcon-SBC
+
+Falcon-SBC is the oriented-slab bound culler of a ray-tracing unit. For one ray
+and one displaced base triangle per cycle it bounds each of the triangle's 16
+subtriangles by a slab along the base normal and three edge planes, keeps those
+whose bound meets the ray's distance interval, and leaves a 256-bit record of
+the survivors, nearest first, in a per-ray stack that the intersector pops. It
+is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
+`sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
+register files.
+
+![placed tile](runs/pictures/tile_placed.png)
+
+The picture is the tile after detailed placement (run
+[tile placement](runs/2026-12-22-tile-placement.rst)).
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the reference model,
+both levels' constraints and the flow through placement exist. Neither level
+has a clock tree, routing or GDS yet, so no whole `signoff` run has been made.
+What is open is listed below and in `signoff/pending`.
+
+## Targets and results
+
+Figures are from commit 370560a unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput, sustained run | at least 16 tests per cycle | 16.0 | signoff bench, `bench_tests_per_cycle` |
+| Latency, accept to readable record | at most 18 cycles | 15 | signoff bench, `bench_latency_cycles` |
+| Throughput, new slot on every job | one job in eight lost to fills (specified) | 14.0 | signoff bench, `bench_newslot_tests_per_cycle` |
+| Tile placed setup slack at SS, 27 ps, 5% OCV | WNS no worse than -44 ps (placement goal) | +31.4 ps, TNS 0 (ideal clock) | [tile placement](runs/2026-12-22-tile-placement.rst) |
+| Tile SLVT share | at most 25% | 0% | same run |
+| Tile utilization | 58% at the start | 57.3% at floorplan, 57.4% placed | same run |
+| Tile outline | near square | core 72.576 x 87.480 um (aspect 1.21) | same run |
+| Tile size | 48,000 cells (limit) | 29,069 at synthesis | same run |
+| Top placed setup slack | WNS no worse than -44 ps | open | top placement not finished |
+| Coverage | 90% lines and branches | passed | signoff coverage, commit 3fa597e |
+| Mutants | 26 of 30, 14 of 20 | 24 of 30, 13 of 20 | signoff mutants, commit 3fa597e (pending) |
+| Hold at FF, skew across levels (100 ps), IR drop (1% tile, 2% top), idle power (14%) | | not measured | needs clock trees and routing |
+
+## Using the repository
+
+Tools that the project needs, all on the machine's PATH: `signoff` (the sign-off
+command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
+Verilog, KLayout and Python 3 with pytest. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs from `.ci/run`, is:
+
+    scripts/ci.sh
+
+It runs the reference model's tests, `signoff run signoff/falcon_sbc.toml --only
+lock,design,bench,mutants`, the tile flow through global placement with its
+checks, `signoff run --early` on the placed tile and on the synthesized top,
+and `scripts/check_floorplan.tcl` on the placed tile. It ends with a line
+`ci: N passed, M failed`.
+
+Flow targets, each with its database under `build/` (a link to a cache folder
+is fine):
+
+| Level | Targets |
+|---|---|
+| tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-report`, `tile-abstract` |
+| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-report` |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/tile`, `rtl/top` | SystemVerilog, one module per file |
+| `sim` | behavioural models of the two SRAM macros |
+| `model` | Python reference model, its tests and the vector generator |
+| `tb` | self-checking top-level testbench, twelve runs |
+| `tests/cases` | vectors written by `model/make_vectors.py` |
+| `constraints` | SDC by level and mode (`func`, `shift`) |
+| `flow` | Tcl flow: common procedures and one folder per level |
+| `signoff` | sign-off configuration per level, locked limits, pending list |
+| `doc` | specification, interface, design review |
+| `runs` | run table and records |
+
+## Open items
+
+- Clock trees, routing, GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF,
+  SDC) are not built at either level, and no whole signoff run exists.
+- The top has not yet reached placed timing within the placement goal.
+- Mutants: 24 of 30 and 13 of 20 caught; better tests for the survivors are being
+  written.
+- The project's own scripts for scan shift simulation, the four-state Icarus
+  run, flat timing, skew across levels, SLVT share of the top and idle-to-load
+  power do not exist yet.
+- The RTL is not frozen.
