@@ -103,7 +103,7 @@ First review
      - Asynchronous assertion needs the kit's ``DFFASRHQNx1``, which has no
        scan version, so full scan could not be met.
      - medium
-     - The six synchronizer flops are listed by name, left off the chains and
+     - The four synchronizer flops are listed by name, left off the chains and
        bypassed in shift by ``test_mode``.
      - CI scan check (the only non-scan flops), signoff crossings check
    * - 12

@@ -138,10 +138,13 @@ and each held value is constrained with a data-path maximum delay of 888.8 ps,
 because it is stable for at least two destination cycles before the
 synchronized request or acknowledge uses it.
 
-Three synchronizers (``sbc_reset_sync``) bring the resets in: ``rst_n`` into
-``clk`` and into ``mem_clk``, and ``ring_rst_n`` into ``ring_clk``. Each is two
+Two synchronizers (``sbc_reset_sync``) bring the resets in: ``rst_n`` into
+``clk`` and ``ring_rst_n`` into ``ring_clk``. Each is two
 ``DFFASRHQNx1_ASAP7_75t_R`` flops with asynchronous assertion and synchronous
-release, followed by two plain scan flops. Only the output of the plain stage
+release, followed by two plain scan flops. The ``mem_clk`` domain takes the
+core's registered reset through one ``mem_clk`` flop. That path is timed like
+any other between the two related clocks, so it needs no synchronizer of its
+own, and ``fill_ready`` is released within 2.5 ``mem_clk`` periods. Only the output of the plain stage
 drives synchronous resets, ready registers and clock gate enables, so none of
 them changes except at a clock edge. ``test_mode`` bypasses the synchronizers
 in ``shift``. The reset inputs are false paths into the asynchronous clear
@@ -151,9 +154,9 @@ clear.
 
 The minimum reset lengths cover the longest chain that each reset must clear.
 
-* ``rst_n``, 32 ``clk`` cycles. The ``mem_clk`` domain needs its two plain
-  stages and one clearing edge, three ``mem_clk`` edges, and we add one period
-  for the phase at which ``rst_n`` falls. The core's chain (two plain stages,
+* ``rst_n``, 32 ``clk`` cycles. The ``mem_clk`` domain needs the core's reset,
+  its own reset flop and one clearing edge, under three ``mem_clk`` edges, and
+  we add one period for the phase at which ``rst_n`` falls. The core's chain (two plain stages,
   the tile's reset register, the gate latch and the clearing edge) is five
   ``clk`` edges. The 28.4 ns is also seven ``ring_clk`` periods, long enough
   for the ring to see the core reset through its synchronizer.
@@ -332,7 +335,7 @@ idle figure.
 Test
 ----
 
-All flops are scan flops apart from the six ``DFFASRHQNx1`` flops of the reset
+All flops are scan flops apart from the four ``DFFASRHQNx1`` flops of the reset
 synchronizers, which ``test_mode`` bypasses and which stay off the chains.
 Chains never mix clock domains.
 

@@ -149,11 +149,14 @@ module sbc_ring (
   // SNAPSHOT HANDSHAKE
   // The held counters are read only while snapshot_ready is set, which is after the core
   // has copied them and before any later request, so they are stable when sampled here.
+  // A SNAPSHOT write while one is pending or requested is ignored.
   logic snapshot_pending;
   logic snapshot_ready;
+  logic snapshot_take;
   logic snapshot_start;
   logic snapshot_done;
 
+  assign snapshot_take = snapshot_written && !snapshot_pending && !snapshot_request;
   assign snapshot_start = snapshot_pending && !snapshot_request && !snapshot_ack_synced;
   assign snapshot_done = snapshot_request && snapshot_ack_synced;
 
@@ -163,15 +166,15 @@ module sbc_ring (
       snapshot_request <= 1'b0;
       snapshot_ready <= 1'b0;
     end else begin
-      snapshot_pending <= snapshot_written || (snapshot_pending && !snapshot_start);
+      snapshot_pending <= snapshot_take || (snapshot_pending && !snapshot_start);
       if (snapshot_start) begin
         snapshot_request <= 1'b1;
       end else if (snapshot_ack_synced) begin
         snapshot_request <= 1'b0;
       end
-      if (snapshot_written) begin
+      if (snapshot_take) begin
         snapshot_ready <= 1'b0;
-      end else if (snapshot_done && !snapshot_pending) begin
+      end else if (snapshot_done) begin
         snapshot_ready <= 1'b1;
       end
     end
