@@ -35,7 +35,8 @@ step "tile early signoff" signoff run signoff/sbc_tile.toml --early build/sbc_ti
 step "tile floorplan and scan check" env DATABASE=build/sbc_tile/3_gpl.odb SETUP=flow/sbc_tile/setup.tcl \
     openroad -no_init -exit scripts/check_floorplan.tcl
 
-# TOP SYNTHESIS
+# TOP SYNTHESIS ON THE TILE'S VIEWS
+step "tile placement and views" make tile-place tile-abstract NUM_CORES=4
 step "top synthesis" make top-synth NUM_CORES=4
 step "top early signoff" signoff run signoff/falcon_sbc.toml --early build/falcon_sbc/1_synth.v -j 4
 

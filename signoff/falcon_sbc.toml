@@ -29,7 +29,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "sbc_tile"
 lef = "build/sbc_tile/sbc_tile.lef"
 gds = "build/sbc_tile/final.gds"
-lib = { slow = "build/sbc_tile/sbc_tile_SS.lib", fast = "build/sbc_tile/sbc_tile_FF.lib" }
+lib = { slow = "build/sbc_tile/sbc_tile_SS.lib", typical = "build/sbc_tile/sbc_tile_TT.lib", fast = "build/sbc_tile/sbc_tile_FF.lib" }
 
 # POWER
 [power]

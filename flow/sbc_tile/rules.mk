@@ -9,6 +9,7 @@ TILE_MODES = constraints/sbc_tile.shift.sdc
 TILE_LEF = $(TILE_BUILD)/sbc_tile.lef
 TILE_LIB_SLOW = $(TILE_BUILD)/sbc_tile_SS.lib
 TILE_LIB_FAST = $(TILE_BUILD)/sbc_tile_FF.lib
+TILE_LIB_TYPICAL = $(TILE_BUILD)/sbc_tile_TT.lib
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-report tile-abstract tile-clean
 
@@ -17,7 +18,7 @@ tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-gpl: $(TILE_BUILD)/3_gpl.odb
 tile-place: $(TILE_BUILD)/4_place.odb
 tile-report: $(TILE_BUILD)/reports/summary.txt $(TILE_BUILD)/sbc_tile.png
-tile-abstract: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+tile-abstract: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
 
 # SYNTHESIS
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(SYNTH_SCRIPTS) $(TILE_SETUP)

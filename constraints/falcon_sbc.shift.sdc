@@ -1,0 +1,84 @@
+source /opt/signoff/sdc.tcl
+
+set shift_period 10000.0
+
+# SHIFT CLOCKS
+# The tester drives the same 100 MHz clock into every clock port, so the three clocks
+# share period and phase and are timed together.
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name mem_clk -period $shift_period [get_ports mem_clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+
+# MARGINS
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The staging SRAMs and stack register files have only a typical view, so their own
+# delays carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Shifting selects the scan inputs and takes the reset synchronizers out of the path.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds both resets inactive while it shifts, and with test_mode high they
+# reach the reset registers directly.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# CORE SCAN CHAINS
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# JOB AND POP PORTS
+set core_inputs [get_ports {job_valid job_ray[*] job_slot[*] job_ref[*] job_coef[*] job_tmin[*] job_tmax[*]}]
+set core_outputs [get_ports {job_ready job_credit_valid job_credit_ray[*]}]
+set_input_delay {*}$outside -max 355 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 355 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+set pop_inputs [get_ports {pop_valid pop_ray[*]}]
+set pop_outputs [get_ports {pop_ready pop_rsp_valid pop_rsp_hit pop_rsp_count[*] pop_rsp_ref[*] pop_rsp_record[*] pop_avail[*]}]
+set_input_delay {*}$outside -max 400 $pop_inputs
+set_input_delay {*}$outside -min 0 $pop_inputs
+set_output_delay {*}$outside -max 400 $pop_outputs
+set_output_delay {*}$outside -min 0 $pop_outputs
+
+# MEMORY INTERFACE CHAIN AND FILL PORT
+set outside [at_mean_arrival mem_clk]
+set_input_delay {*}$outside -max 4000 [get_ports scan_mem_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_mem_in]
+set_output_delay {*}$outside -max 4000 [get_ports scan_mem_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_mem_out]
+set fill_inputs [get_ports {fill_valid fill_slot[*] fill_plane[*] fill_data[*]}]
+set_input_delay {*}$outside -max 355 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 355 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# RING CHAIN AND RING PORT
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 4000 [get_ports scan_ring_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_ring_in]
+set_output_delay {*}$outside -max 4000 [get_ports scan_ring_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_ring_out]
+set ring_inputs [get_ports {ring_in ring_in_frame}]
+set ring_outputs [get_ports {ring_out ring_out_frame}]
+set_input_delay {*}$outside -max 2000 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 2000 $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs

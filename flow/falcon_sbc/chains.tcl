@@ -1,0 +1,106 @@
+# SCAN CHAINS
+# Chains never mix clock domains. Core chain i runs from scan_in[i] through a share of the
+# top's own core flops into tile i, whose own chain ends at scan_out[i]. The top's core
+# flops are cut into four bands from south to north, one for each row of tiles, and each
+# band into four shares from west to east, one for each tile of the row. The memory
+# interface flops and the ring flops form one chain each. SDFH has only QN, so every link
+# inverts the data.
+set block [ord::get_db_block]
+
+proc scan_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${port}_chain]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A chain whose last flop is a synchronizer's first stage would give that stage a second
+# load, so such flops are moved to the front.
+proc chain_order {flops} {
+  set inner [lmap inst $flops { expr {[string match *first_stage* [$inst getName]] ? $inst : [continue]} }]
+  set others [lmap inst $flops { expr {[string match *first_stage* [$inst getName]] ? [continue] : $inst} }]
+  return [concat $inner $others]
+}
+
+proc link_chain {net flops} {
+  set block [ord::get_db_block]
+  foreach inst [chain_order $flops] {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+  return $net
+}
+
+# The RTL ties the memory and ring scan outputs low, and those tie cells go.
+proc drive_output {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set tied [$bterm getNet]
+  if {$tied ne "NULL"} {
+    $bterm disconnect
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $bterm connect $net
+}
+
+# DOMAINS
+set domains [dict create clk {} mem_clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+  if {[llength $clocks] != 1 || ![dict exists $domains $clocks]} {
+    utl::error FLW 71 "scan flop [$inst getName] is clocked by {$clocks}"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clocks [list $x $y $inst]
+}
+
+# CORE CHAINS
+set core [lsort -integer -index 1 [dict get $domains clk]]
+set tiles [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "sbc_tile" && [regexp {u_tile_(\d+)$} [$inst getName] -> index] ? [list $inst $index] : [continue]}
+}]]
+set band_size [expr {([llength $core] + 3) / 4}]
+set share_size [expr {($band_size + 3) / 4}]
+for {set row 0} {$row < 4} {incr row} {
+  set band [lsort -integer -index 0 [lrange $core [expr {$row * $band_size}] [expr {($row + 1) * $band_size - 1}]]]
+  for {set column 0} {$column < 4} {incr column} {
+    set index [expr {4 * $row + $column}]
+    set tile [lindex [lsearch -index 1 -inline -integer $tiles $index] 0]
+    set share [lmap flop [lrange $band [expr {$column * $share_size}] [expr {($column + 1) * $share_size - 1}]] { lindex $flop 2 }]
+    set input [scan_net scan_in\[$index\]]
+    set tile_input [$tile findITerm scan_in]
+    if {$tile_input eq "NULL"} {
+      utl::error FLW 74 "[$tile getName] has no scan_in pin"
+    }
+    $tile_input disconnect
+    set last [link_chain $input $share]
+    $tile_input connect $last
+    utl::info FLW 72 "scan chain $index: [llength $share] top flops, then [$tile getName]"
+  }
+}
+
+# MEMORY INTERFACE AND RING CHAINS
+foreach {clock input output} {mem_clk scan_mem_in scan_mem_out ring_clk scan_ring_in scan_ring_out} {
+  set flops [lmap flop [lsort -integer -index 0 [dict get $domains $clock]] { lindex $flop 2 }]
+  drive_output $output [link_chain [scan_net $input] $flops]
+  utl::info FLW 73 "scan chain $input to $output: [llength $flops] flops on $clock"
+}

@@ -1,0 +1,197 @@
+source flow/common/flow.tcl
+source flow/common/scan.tcl
+source flow/falcon_sbc/views.tcl
+
+# NETLIST
+read_kit_lefs
+read_top_lefs
+read_kit_liberty SS
+read_top_liberty SS
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints $sdc_func
+set_dont_use $dont_use
+
+# SCAN FLOPS
+# Flops become their scan twins before placement, so that placed timing and area include
+# the scan multiplexer. The chains are stitched once the flops are placed.
+puts "FLOORPLAN scan flops [scan_swap scan_en]"
+
+# BLOCK SIZES
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+lassign [master_size sbc_tile] tile_width tile_height
+lassign [master_size fakeram7_64x256] sram_width sram_height
+lassign [master_size fakeregfile_128x64] regfile_width regfile_height
+
+# DIE SIZE
+# The die is the tile array plus the macro columns and the strips beside them. Strip widths
+# follow from the cell area of the units placed in each (synthesis, then about a third more
+# for buffering and repair, at 50% utilization), but pin escape sets the floor.
+set west_strip 24.0                ;# job register, fill, staging output register: 1,080 um2 at synthesis
+set east_strip 30.0                ;# sort, stack control, pop response: 2,310 um2 at synthesis
+set south_strip 24.0               ;# ring, counters, reset synchronizers: 330 um2 at synthesis
+set north_strip $channel
+
+# Macros stand on a grid of 0.432 um across (sites and M3/M5 tracks) and 2.16 um up (rows
+# and M4 tracks), so they sit on the row grid and their pins on the top's tracks. The
+# channels come out just under 12 um.
+set x_grid 0.432
+set y_grid 2.16
+set column_pitch [snap_down [expr {$tile_width + $channel}] $x_grid]
+set row_pitch [snap_down [expr {$tile_height + $channel}] $y_grid]
+set array_width [expr {3 * $column_pitch + $tile_width}]
+set array_height [expr {3 * $row_pitch + $tile_height}]
+
+set width [expr {2 * $core_margin + $sram_width + $west_strip + $array_width + $east_strip + $regfile_width}]
+set height [expr {2 * $core_margin + $south_strip + $array_height + $north_strip}]
+set side [snap_up [expr {max($width, $height)}] $y_grid]
+
+# A square die leaves spare height to the south strip, or spare width to the east strip.
+set south_strip [expr {$south_strip + $side - $height}]
+set east_strip [expr {$east_strip + $side - $width}]
+puts [format "FLOORPLAN die %.3f um square, array %.3f x %.3f um, column pitch %.3f, row pitch %.3f" \
+  $side $array_width $array_height $column_pitch $row_pitch]
+puts [format "FLOORPLAN strips west %.2f east %.2f south %.2f north %.2f um" \
+  $west_strip $east_strip $south_strip $north_strip]
+
+set core_top [expr {$side - $core_margin}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $side $side] \
+  -core_area [list $core_margin $core_margin $core_top $core_top]
+source $kit_dir/openRoad/make_tracks.tcl
+setup_parasitics
+top_wire_estimates
+
+# TILE ARRAY
+# Tile i computes subtriangle i. Rows of four are stacked from the south, each row on
+# its own root clock gate.
+set block [ord::get_db_block]
+set array_x [snap_up [expr {$core_margin + $sram_width + $west_strip}] $x_grid]
+set array_y [snap_up [expr {$core_margin + $south_strip}] $y_grid]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sbc_tile"} continue
+  if {![regexp {u_tile_(\d+)$} [$inst getName] -> index]} {
+    error "tile instance [$inst getName] has no index"
+  }
+  set column [expr {$index % 4}]
+  set row [expr {$index / 4}]
+  set x [expr {$array_x + $column * $column_pitch}]
+  set y [expr {$array_y + $row * $row_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  lappend tiles $inst
+}
+if {[llength $tiles] != 16} {
+  error "found [llength $tiles] tiles, expected 16"
+}
+
+# Rows in the channels are cut away around the tiles alone, by a vertical halo of half a
+# channel, before the other macros are placed, so the strips keep their rows beside the
+# macro columns.
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$channel / 2 + 0.1}] -row_min_width 14
+
+# STAGING SRAMS
+# Plane p is read by every tile, so the five SRAMs are spread over the array's height,
+# mirrored so their pins face the staging output register in the west strip.
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]} }]]
+if {[llength $srams] != 5} {
+  error "found [llength $srams] staging SRAMs, expected 5"
+}
+set sram_pitch [expr {($array_height - $sram_height) / 4}]
+foreach inst $srams index {0 1 2 3 4} {
+  set y [snap_down [expr {$array_y + $index * $sram_pitch}] $y_grid]
+  place_macro -macro_name [$inst getName] -location [list $core_margin $y] -orientation MY -exact
+}
+
+# STACK REGISTER FILES
+# The register files stand flush with the east edge, centred on the array, pins facing west.
+set regfiles [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]} }]]
+if {[llength $regfiles] != 5} {
+  error "found [llength $regfiles] register files, expected 5"
+}
+set regfile_gap [expr {2 * $macro_halo}]
+set stack_height [expr {5 * $regfile_height + 4 * $regfile_gap}]
+set stack_y [expr {$array_y + ($array_height - $stack_height) / 2}]
+set regfile_x [expr {$core_margin + [snap_down [expr {$core_top - $regfile_width - $core_margin}] 0.054]}]
+foreach inst $regfiles index {0 1 2 3 4} {
+  set y [snap_down [expr {$stack_y + $index * ($regfile_height + $regfile_gap)}] $y_grid]
+  place_macro -macro_name [$inst getName] -location [list $regfile_x $y] -orientation R0 -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CHANNELS
+# No standard cell may sit between tiles. The rows there are cut away with the tiles'
+# own halo when the tiles are placed (above), and hard blockages follow after global
+# placement.
+set array_right [expr {$array_x + $array_width}]
+set array_top [expr {$array_y + $array_height}]
+
+# UNIT REGIONS
+# Each unit is held to its strip, following the data from west to east. Without them the
+# placer spreads the staging register and the sort over the whole die to meet the tile
+# pins halfway. The regions are inclusive, so buffers and glue logic may also use them.
+proc unit_region {name units boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] /] 0] in $units && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "FLOORPLAN region $name: $members cells of $units"
+}
+
+# Region boxes stay clear of the macros and their halos.
+set south_top [expr {$array_y - $macro_halo}]
+set west_left [expr {$core_margin + $sram_width + $macro_halo}]
+set west_right [expr {$array_x - $macro_halo}]
+set east_left [expr {$array_right + $macro_halo}]
+set east_right [expr {$regfile_x - $macro_halo}]
+set stack_bottom [expr {[ord::dbu_to_microns [[[lindex $regfiles 0] getBBox] yMin]] - $macro_halo}]
+set stack_top [expr {[ord::dbu_to_microns [[[lindex $regfiles end] getBBox] yMax]] + $macro_halo}]
+unit_region west {u_job_in u_fill u_dist} \
+  [list [list $west_left $south_top $west_right $core_top]]
+unit_region east {u_sort u_stack} [list \
+  [list $east_left $south_top $east_right $core_top] \
+  [list $east_right $south_top $core_top $stack_bottom] \
+  [list $east_right $stack_top $core_top $core_top]]
+unit_region south {u_ring u_counters u_core_reset_sync u_ring_reset_sync} \
+  [list [list $core_margin $core_margin $core_top $south_top]]
+
+# TAPS
+# Rows under 14 um beside a macro would get no tap, so they are removed.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+source flow/falcon_sbc/pins.tcl
+
+save_stage 2_floorplan

@@ -1,0 +1,29 @@
+source flow/common/flow.tcl
+source flow/common/checks.tcl
+source flow/falcon_sbc/views.tcl
+open_top_stage 3_power
+
+# FLOORPLAN CHECKS
+check_macros
+check_supplies 0
+
+# GLOBAL PLACEMENT
+# A first pass without the pins pulls each unit towards its macros and tiles, and the
+# pins are then placed against it. Timing-driven placement is left off: with the unit
+# regions it diverged (HPWL 4.8e6 um, worst slack -24.7 ns), and repair follows anyway.
+global_placement -skip_io -density $place_density
+source flow/falcon_sbc/pins.tcl
+global_placement -density $place_density
+source flow/falcon_sbc/channels.tcl
+source flow/falcon_sbc/chains.tcl
+
+# CHECKS
+# Cells are not legal yet, so the grid is checked for its own connections only.
+global_connect
+check_constraints
+check_macros
+check_supplies 0
+
+estimate_parasitics -placement
+report_stage 4_1_global
+save_stage 4_1_global
