@@ -482,7 +482,10 @@ Resets
 Both resets assert asynchronously and release synchronously. ``rst_n`` must be
 held low for at least 32 ``clk`` cycles (four ``mem_clk`` periods) and
 ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. They may be asserted in any
-phase of any clock, alone or together, and released in any order.
+phase of any clock, alone or together, and released in any order. With
+``test_mode`` at 1 the ``clk`` and ``ring_clk`` domains leave reset exactly two
+edges of their own clock earlier after a release than with ``test_mode`` at 0,
+because the bypass skips the two clearing flops of their synchronizers.
 
 Entering reset
 ~~~~~~~~~~~~~~

@@ -35,6 +35,8 @@ module falcon_sbc_tb;
   logic [4:0]   pop_ray = '0;
   logic         ring_in = 1'b0;
   logic         ring_in_frame = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
 
   wire          job_ready;
   wire          job_credit_valid;
@@ -87,8 +89,8 @@ module falcon_sbc_tb;
     .ring_in_frame    (ring_in_frame),
     .ring_out         (ring_out),
     .ring_out_frame   (ring_out_frame),
-    .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .scan_in          (16'd0),
     .scan_out         (scan_out),
     .scan_mem_in      (1'b0),
@@ -1175,6 +1177,9 @@ module falcon_sbc_tb;
   realtime      snapshot_done = 0.0;
   logic [31:0]  held_value [5];
   logic [4:0]   held_seen = '0;
+  logic [31:0]  held_reference [5];     // values of the last checked snapshot
+  logic         held_known = 1'b0;
+  int           checked_held_reads = 0;
 
   task automatic ring_reset_model();
     run_length = 0;
@@ -1183,6 +1188,7 @@ module falcon_sbc_tb;
     snapshot_busy = 1'b0;
     snapshot_ready = 1'b0;
     held_seen = '0;
+    held_known = 1'b0;
     history_on = 1'b0;
     history.delete();
     ring_resets++;
@@ -1202,6 +1208,7 @@ module falcon_sbc_tb;
           snapshot_ready = 1'b0;
           snapshot_start = t;
           held_seen = '0;
+          held_known = 1'b0;
           history.delete();
           history_on = 1'b1;
         end
@@ -1242,8 +1249,11 @@ module falcon_sbc_tb;
           $display("  model at %0.3f ns: JOBS %0d SURVIVORS %0d..%0d POPS %0d DROPPED %0d FILLS %0d valid %b",
                    history[i].time_stamp, history[i].jobs, history[i].survivors_low, history[i].survivors_high,
                    history[i].pops, history[i].dropped, history[i].fills, history[i].valid);
-    end else
+    end else begin
       checked_snapshots++;
+      held_reference = held_value;
+      held_known = 1'b1;
+    end
     history_on = 1'b0;
     history.delete();
     held_seen = '0;
@@ -1274,7 +1284,13 @@ module falcon_sbc_tb;
         snapshot_ready = 1'b1;
         snapshot_done = track.access_time;
       end
-      if (snapshot_ready) begin
+      // Held values stay fixed until the next snapshot, whatever the core counts meanwhile.
+      if (snapshot_ready && held_known) begin
+        checked_held_reads++;
+        if (value !== held_reference[track.address - 4])
+          fail($sformatf("counter 0x%0h reads %0d, but its snapshot held %0d", track.address, value,
+                         held_reference[track.address - 4]));
+      end else if (snapshot_ready) begin
         held_value[track.address - 4] = value;
         held_seen[track.address - 4] = 1'b1;
         if (held_seen == 5'b11111 && history_on)
@@ -1418,8 +1434,13 @@ module falcon_sbc_tb;
   frame_request_t ring_frame_now;
   logic           ring_gap = 1'b1;
   logic           ring_noise = 1'b1;       // random ring_in between frames
+  logic           ring_manual = 1'b0;      // the test drives ring_in itself
 
   task automatic drive_ring();
+    if (ring_manual) begin
+      in_tag[(ring_cycle + 1) % 256] = 0;
+      return;
+    end
     if (ring_sending) begin
       ring_bit++;
       if (ring_bit >= ring_frame_now.length) begin
@@ -2044,6 +2065,39 @@ module falcon_sbc_tb;
                      seen_pop_at_write, seen_push_and_pop, seen_inflight_pop, seen_full_ray_pop, seen_late_pop,
                      checked_empty_pops));
     snapshot_and_check();
+    held_counters();
+  endtask
+
+  // Counts events of every kind after a snapshot, reads the held values again, then takes a new snapshot.
+  task automatic held_counters();
+    logic [31:0] earlier [5];
+    int          reads_before;
+    int          drops_before;
+
+    earlier = held_reference;
+    drops_before = drops_total;
+    for (int i = 0; i < 5; i++)
+      job_queue.push_back(make_job(0, 16, i % 4, coef_pool[i]));
+    fill_slots(2, 1);
+    wait_jobs_sent();
+    wait_cycles(30);
+    for (int i = 0; i < 4; i++)
+      queue_pop(cycle + 4 + i, 16);
+    wait_cycles(20);
+    if (drops_total != drops_before + 1)
+      fail($sformatf("stimulus: held counter case dropped %0d records, intended 1", drops_total - drops_before));
+
+    reads_before = checked_held_reads;
+    for (int a = 4; a <= 8; a++)
+      void'(ring_access(8'd0, 1'b0, 7'(a), 32'd0));
+    ring_drain();
+    if (checked_held_reads != reads_before + 5)
+      fail($sformatf("%0d held counters read again after the events, intended 5", checked_held_reads - reads_before));
+
+    snapshot_and_check();
+    for (int i = 0; i < 5; i++)
+      if (held_reference[i] == earlier[i])
+        fail($sformatf("held counter 0x%0h did not move between snapshots (%0d)", i + 4, earlier[i]));
   endtask
 
   task automatic traffic_on(input logic all_valids);
@@ -2084,7 +2138,40 @@ module falcon_sbc_tb;
                      first_jobs_after_reset, first_pops_after_reset, first_fills_after_reset));
     if (seen_version_choice == 0)
       fail("no record was checked against both the reset and the ring settings");
+    core_bypass();
     snapshot_and_check();
+  endtask
+
+  // TEST MODE RESET BYPASS
+  // The same quiet rst_n pulse with test_mode at 0 and at 1 (scan_en 0). The bypass removes the two clearing
+  // flops, so job_ready must rise exactly two clk edges earlier. fill_ready is only reported.
+  task automatic core_release(input logic bypass, output int job_edges, output int fill_edges);
+    test_mode = bypass;
+    wait_cycles(4);
+    pulse_core_reset(3, 32);
+    wait_until_open();
+    job_edges = int'(job_open_edge - core_rise_edge);
+    fill_edges = int'(fill_open_edge / 8 - core_rise_edge / 8);
+    wait_cycles(8);
+    test_mode = 1'b0;
+    $display("rst_n release with test_mode %b: job_ready after %0d clk edges, fill_ready after %0d mem_clk edges",
+             bypass, job_edges, fill_edges);
+  endtask
+
+  task automatic core_bypass();
+    int job_plain;
+    int fill_plain;
+    int job_bypass;
+    int fill_bypass;
+    job_mode = JOBS_OFF;
+    pop_mode = POPS_OFF;
+    fill_mode = FILLS_OFF;
+    hold_valids = 1'b0;
+    wait_cycles(40);
+    core_release(1'b0, job_plain, fill_plain);
+    core_release(1'b1, job_bypass, fill_bypass);
+    if (job_plain - job_bypass != 2)
+      fail($sformatf("test_mode moves the rise of job_ready by %0d clk edges, expected 2", job_plain - job_bypass));
   endtask
 
   // The ring model expects the reset values, snapshot not ready and counters reading 0.
@@ -2147,13 +2234,54 @@ module falcon_sbc_tb;
     check_ring_reset_values();
     wait_cycles(300);
 
+    ring_bypass();
     drain();
     snapshot_and_check();
-    if (ring_resets != 5)
-      fail($sformatf("ring resets seen %0d, intended 5", ring_resets));
+    if (ring_resets != 7)
+      fail($sformatf("ring resets seen %0d, intended 7", ring_resets));
     // The frame cut in the first case still has its remainder to send, so three resets end with a new frame.
     if (first_frames_after_reset < 3)
       fail($sformatf("%0d frames started at the first edge after a ring reset, intended 3", first_frames_after_reset));
+  endtask
+
+  // ring_in_frame is held at 1 across the release, so the first bit that comes out 47 edges after it was sampled
+  // marks the first edge at which the node left reset.
+  task automatic ring_release(input logic bypass, output int first_edge);
+    longint seen;
+    ring_drain();
+    ring_manual = 1'b1;
+    test_mode = bypass;
+    ring_in = 1'b0;
+    ring_in_frame = 1'b1;
+    pulse_ring_reset(8);
+    seen = -1;
+    for (int i = 0; i < 80 && seen < 0; i++) begin
+      wait_ring_cycles(1);
+      if (i == 24)
+        ring_in_frame = 1'b0;
+      if (ring_out_frame === 1'b1)
+        seen = ring_cycle;
+    end
+    ring_in_frame = 1'b0;
+    ring_manual = 1'b0;
+    first_edge = seen < 0 ? -1000 : int'(seen - 47 - ring_rise_edge);
+    wait_ring_cycles(60);
+    test_mode = 1'b0;
+    $display("ring_rst_n release with test_mode %b: first bit sampled at ring edge %0d after the release", bypass,
+             first_edge);
+  endtask
+
+  task automatic ring_bypass();
+    int plain;
+    int bypassed;
+    ring_release(1'b0, plain);
+    ring_release(1'b1, bypassed);
+    if (plain < 0 || bypassed < 0)
+      fail("ring node passed no bit after its reset");
+    else if (plain - bypassed != 2)
+      fail($sformatf("test_mode moves the ring node's release by %0d ring_clk edges, expected 2", plain - bypassed));
+    ring_drain();
+    check_ring_reset_values();
   endtask
 
   task automatic test_reset_both();
@@ -2267,28 +2395,112 @@ module falcon_sbc_tb;
       fail($sformatf("only %0d ring frames checked", checked_frames));
   endtask
 
-  // Plane vectors go through the normal plane: planes 0 and 1 of a position hold the same offset, so the entry is
-  // RD(R) and the exit RU(R). Limits just at and just past each rounded value make the hit bit show every bit of it.
+  // PLANE PROBES
+  // A probe puts one plane evaluation r at the boundary of the ray limits while every other plane is neutral.
+  // An entry (RD) must hit with tmax = r and miss with tmax one step below r, an exit (RU) must hit with tmin = r
+  // and miss with tmin one step above, so the hit bit shows every bit of r. Evaluator 0 is the normal pair, with
+  // the same offset in planes 0 and 1, and evaluators 1 to 3 are edges 0 to 2. An infinite r is checked at the
+  // boundary only when a finite neighbour exists on the far side (RD giving -inf and RU giving +inf are not).
   int fp_jobs_planned = 0;
+  int probe_counts [4];
 
+  function automatic logic [319:0] probe_limits(input int evaluator, input logic [31:0] scale, input logic [31:0] bias);
+    logic [319:0] coefficients;
+    coefficients = neutral_coefficients();
+    if (evaluator == 0) begin
+      coefficients[31:0] = scale;
+      coefficients[63:32] = bias;
+    end else begin
+      coefficients[64 + 64*(evaluator - 1) +: 32] = scale;
+      coefficients[96 + 64*(evaluator - 1) +: 32] = bias;
+    end
+    return coefficients;
+  endfunction
+
+  task automatic queue_probe(input int slot, input int evaluator, input logic [15:0] offset, input logic [31:0] scale,
+                             input logic [31:0] bias, input logic up);
+    logic [319:0] c;
+    logic [31:0]  result;
+    result = plane_eval(offset, scale, bias, up);
+    c = probe_limits(evaluator, scale, bias);
+    probe_counts[evaluator]++;
+    if (!up) begin
+      c[287:256] = FP_NEG_INF;
+      c[319:288] = result;
+      job_queue.push_back(make_job(0, -1, slot, c));
+      fp_jobs_planned++;
+      if (result != FP_NEG_INF) begin
+        c[319:288] = fp_next_down(result);
+        job_queue.push_back(make_job(0, -1, slot, c));
+        fp_jobs_planned++;
+      end
+    end else begin
+      c[319:288] = FP_POS_INF;
+      c[287:256] = result;
+      job_queue.push_back(make_job(0, -1, slot, c));
+      fp_jobs_planned++;
+      if (result != FP_POS_INF) begin
+        c[287:256] = fp_next_up(result);
+        job_queue.push_back(make_job(0, -1, slot, c));
+        fp_jobs_planned++;
+      end
+    end
+  endtask
+
+  // An edge rounds down when its scale is negative. Edge 1 holds the negated offsets, so it takes -s for the
+  // same product and serves the lines whose scale sign suits neither edge 0 nor edge 2.
+  function automatic logic edge_fits(input int evaluator, input logic [15:0] offset, input logic [31:0] scale,
+                                     input logic up);
+    if (evaluator == 2)
+      return offset != 16'h8000 && scale[31] == up;
+    return scale[31] == !up;
+  endfunction
+
+  task automatic queue_line(input int slot, input int evaluator, input logic [15:0] offset, input logic [31:0] scale,
+                            input logic [31:0] bias, input logic up);
+    if (evaluator == 2)
+      queue_probe(slot, evaluator, -offset, {~scale[31], scale[30:0]}, bias, up);
+    else
+      queue_probe(slot, evaluator, offset, scale, bias, up);
+  endtask
+
+  task automatic fill_probe_word(input int slot, input logic [255:0] word);
+    fill_request_t request;
+    for (int p = 0; p < PLANES; p++) begin
+      request.edge_index = 0;
+      request.slot = 6'(slot);
+      request.plane = 3'(p);
+      request.data = word;
+      if (p == 3)
+        for (int i = 0; i < TILES; i++)
+          request.data[16*i +: 16] = -word[16*i +: 16];
+      fill_queue.push_back(request);
+    end
+  endtask
+
+  // Offsets with many lines go into 16 words in which each takes every position once, and their lines walk
+  // through those words, so that every tile sees the special operands. Other offsets are packed 16 to a word.
   task automatic run_plane_vectors();
     logic [115:0] vectors [8400];
     int           total;
-    int           offsets_seen [logic [15:0]];
-    logic [15:0]  offset_list [$];
+    int           mismatches;
+    int           line_count [logic [15:0]];
+    logic [15:0]  heavy [$];
+    int           heavy_index [logic [15:0]];
+    int           heavy_turn [logic [15:0]];
+    int           light_index [logic [15:0]];
+    logic [15:0]  light [$];
     logic [15:0]  offset;
     logic [31:0]  scale;
     logic [31:0]  bias;
-    logic [31:0]  down;
-    logic [31:0]  up;
+    logic         up;
     logic [255:0] word;
-    logic [319:0] c;
-    int           index;
-    int           slot;
-    int           position;
     int           words;
-    int           mismatches;
-    fill_request_t request;
+    int           word_index;
+    int           position;
+    int           options [$];
+    int           turn;
+    int           evaluator;
 
     // Unused bits [35:33] of a vector are 0, so all ones marks a line that was not read.
     foreach (vectors[i])
@@ -2309,67 +2521,241 @@ module falcon_sbc_tb;
           fail($sformatf("bench model disagrees with plane vector %0d", i));
       end
       offset = vectors[i][115:100];
-      if (!offsets_seen.exists(offset)) begin
-        offsets_seen[offset] = offset_list.size();
-        offset_list.push_back(offset);
-      end
+      if (!line_count.exists(offset))
+        line_count[offset] = 0;
+      line_count[offset]++;
     end
 
-    // two rounds of slots, planes 0 and 1 carrying 16 offsets each
-    words = (offset_list.size() + 15) / 16;
+    // word layout
+    for (int i = 0; i < total; i++) begin
+      offset = vectors[i][115:100];
+      if (line_count[offset] >= 64 && heavy.size() < TILES && !heavy_index.exists(offset)) begin
+        heavy_index[offset] = heavy.size();
+        heavy_turn[offset] = 0;
+        heavy.push_back(offset);
+      end
+    end
+    for (int i = 0; i < total; i++) begin
+      offset = vectors[i][115:100];
+      if (!heavy_index.exists(offset) && !light_index.exists(offset)) begin
+        light_index[offset] = light.size();
+        light.push_back(offset);
+      end
+    end
+    if (heavy.size() < 6)
+      fail($sformatf("plane vectors: %0d offsets with many lines, expected at least 6", heavy.size()));
+    words = TILES + (light.size() + 15) / 16;
+
+    turn = 0;
     for (int round = 0; round * 64 < words; round++) begin
       for (int w = round * 64; w < words && w < round * 64 + 64; w++) begin
-        for (int i = 0; i < TILES; i++)
-          word[16*i +: 16] = 16 * w + i < offset_list.size() ? offset_list[16 * w + i] : 16'd0;
-        for (int p = 0; p < PLANES; p++) begin
-          if (round > 0 && p > 1)
-            continue;
-          request.edge_index = 0;
-          request.slot = 6'(w % 64);
-          request.plane = 3'(p);
-          request.data = p < 2 ? word : '0;
-          fill_queue.push_back(request);
+        for (int i = 0; i < TILES; i++) begin
+          if (w < TILES)
+            word[16*i +: 16] = (i - w + TILES) % TILES < heavy.size() ? heavy[(i - w + TILES) % TILES] : 16'd0;
+          else
+            word[16*i +: 16] = 16 * (w - TILES) + i < light.size() ? light[16 * (w - TILES) + i] : 16'd0;
         end
+        fill_probe_word(w % 64, word);
       end
       wait_fills();
 
       for (int i = 0; i < total; i++) begin
-        if (vectors[i][32] != 1'b0)
-          continue;
         offset = vectors[i][115:100];
-        index = offsets_seen[offset];
-        if (index / 16 / 64 != round)
-          continue;
-        slot = (index / 16) % 64;
         scale = vectors[i][99:68];
         bias = vectors[i][67:36];
-        down = plane_eval(offset, scale, bias, 1'b0);
-        up = plane_eval(offset, scale, bias, 1'b1);
-        c = neutral_coefficients();
-        c[31:0] = scale;
-        c[63:32] = bias;
-        c[287:256] = FP_NEG_INF;
-        c[319:288] = down;
-        job_queue.push_back(make_job(0, -1, slot, c));
-        fp_jobs_planned++;
-        if (down != FP_NEG_INF) begin
-          c[319:288] = fp_next_down(down);
-          job_queue.push_back(make_job(0, -1, slot, c));
-          fp_jobs_planned++;
-        end
-        c[319:288] = FP_POS_INF;
-        c[287:256] = up;
-        job_queue.push_back(make_job(0, -1, slot, c));
-        fp_jobs_planned++;
-        if (up != FP_POS_INF) begin
-          c[287:256] = fp_next_up(up);
-          job_queue.push_back(make_job(0, -1, slot, c));
-          fp_jobs_planned++;
-        end
+        up = vectors[i][32];
+        if (heavy_index.exists(offset)) begin
+          word_index = heavy_turn[offset] % TILES;
+          if (round == 0)
+            heavy_turn[offset]++;
+        end else
+          word_index = TILES + light_index[offset] / 16;
+        if (word_index / 64 != round)
+          continue;
+        options.delete();
+        options.push_back(0);
+        for (int e = 1; e <= 3; e++)
+          if (edge_fits(e, offset, scale, up))
+            options.push_back(e);
+        evaluator = options[turn % options.size()];
+        turn++;
+        queue_line(word_index % 64, evaluator, offset, scale, bias, up);
       end
       wait_jobs_sent();
       wait_cycles(20);
     end
+  endtask
+
+  // Single-bit sums at every distance below the leading bit, through every evaluator of every tile. The bias
+  // walks down under a product of 2^14, then the product walks down under a bias of 1, each with both signs,
+  // so the sticky groups, the directed increments and the borrow of a cancellation all see each bit alone.
+  task automatic run_plane_sweeps();
+    logic [255:0] word;
+    logic [31:0]  scale;
+    logic [31:0]  bias;
+    int           slot;
+
+    for (int i = 0; i < TILES; i++)
+      word[16*i +: 16] = 16'd16384;
+    fill_probe_word(0, word);
+    for (int i = 0; i < TILES; i++)
+      word[16*i +: 16] = -16'd16384;
+    fill_probe_word(1, word);
+    wait_fills();
+
+    for (int distance = 1; distance <= 52; distance++) begin
+      for (int mode = 0; mode < 2; mode++) begin
+        for (int signs = 0; signs < 4; signs++) begin
+          if (mode == 0) begin
+            scale = fp_make(signs[0], 0, 23'd0);
+            bias = fp_make(signs[1], 14 - distance, 23'd0);
+          end else begin
+            scale = fp_make(signs[0], -14 - distance, 23'd0);
+            bias = fp_make(signs[1], 0, 23'd0);
+          end
+          for (int direction = 0; direction < 2; direction++) begin
+            queue_probe(0, 0, 16'd16384, scale, bias, direction[0]);
+            for (int e = 1; e <= 3; e++) begin
+              // slot 1 holds -16384 in every plane but edge 1, which then holds 16384
+              slot = (e == 2) ? (scale[31] == direction[0] ? 0 : 1) : (scale[31] == !direction[0] ? 0 : 1);
+              if (slot == 0)
+                queue_probe(0, e, e == 2 ? -16'd16384 : 16'd16384, e == 2 ? {~scale[31], scale[30:0]} : scale, bias,
+                            direction[0]);
+              else
+                queue_probe(1, e, e == 2 ? 16'd16384 : -16'd16384, e == 2 ? scale : {~scale[31], scale[30:0]}, bias,
+                            direction[0]);
+            end
+          end
+        end
+      end
+      if (distance % 8 == 0)
+        wait_jobs_sent();
+    end
+    wait_jobs_sent();
+    wait_cycles(20);
+  endtask
+
+  // ZEROS
+  // Every plane gives a zero of either sign, or is neutral, and the limits are zeros too, so every position must
+  // hit with key 0. A quarter of the jobs move one limit to the smallest denormal beyond zero, where a zero
+  // bound must cull.
+  task automatic run_zero_cases();
+    fill_request_t request;
+    logic [319:0] c;
+    logic         neutral;
+
+    for (int slot = 2; slot < 6; slot++)
+      for (int p = 0; p < PLANES; p++) begin
+        request.edge_index = 0;
+        request.slot = 6'(slot);
+        request.plane = 3'(p);
+        for (int i = 0; i < TILES; i++)
+          request.data[16*i +: 16] = $urandom_range(1, 0) ? 16'd1 : 16'hFFFF;
+        fill_queue.push_back(request);
+      end
+    wait_fills();
+
+    for (int n = 0; n < 256; n++) begin
+      c = neutral_coefficients();
+      if ($urandom_range(3, 0) != 0) begin
+        c[31:0] = {1'($urandom_range(1, 0)), 31'd0};
+        c[63:32] = {1'($urandom_range(1, 0)), 31'd0};
+      end
+      for (int e = 0; e < 3; e++) begin
+        neutral = $urandom_range(3, 0) == 0;
+        c[64 + 64*e +: 32] = {1'($urandom_range(1, 0)), 31'd0};
+        c[96 + 64*e +: 32] = neutral ? FP_POS_INF : {1'($urandom_range(1, 0)), 31'd0};
+        if (neutral)
+          c[64 + 64*e +: 32] = FP_POS_ZERO;
+      end
+      c[287:256] = {1'($urandom_range(1, 0)), 31'd0};
+      c[319:288] = {1'($urandom_range(1, 0)), 31'd0};
+      case ($urandom_range(7, 0))
+        0: c[287:256] = 32'h0000_0001;
+        1: c[319:288] = 32'h8000_0001;
+        default: ;
+      endcase
+      job_queue.push_back(make_job(0, -1, 2 + n % 4, c));
+      fp_jobs_planned++;
+    end
+    wait_jobs_sent();
+    wait_cycles(20);
+  endtask
+
+  // NEAR TIES
+  // Entries and exits within a few thousand steps of one base value B, with the step a power of two times the
+  // unit in the last place, so that the interval compares decide on low bits and carries, and keys can only be
+  // told apart by which candidate was selected.
+  task automatic run_cluster_cases();
+    fill_request_t request;
+    logic [319:0] c;
+    logic [31:0]  base;
+    int           power;
+    int           role;
+
+    for (int p = 0; p < PLANES; p++) begin
+      request.edge_index = 0;
+      request.slot = 6'd6;
+      request.plane = 3'(p);
+      for (int i = 0; i < TILES; i++)
+        case (p)
+          0: request.data[16*i +: 16] = 16'(-$urandom_range(48, 0));
+          1: request.data[16*i +: 16] = 16'($urandom_range(48, 0));
+          default: request.data[16*i +: 16] = 16'($urandom_range(96, 0) - 48);
+        endcase
+      fill_queue.push_back(request);
+    end
+    wait_fills();
+
+    for (int n = 0; n < 400; n++) begin
+      base = fp_make(1'b0, $urandom_range(40, 0) - 20, 23'(23'h20_0000 + $urandom_range(23'h3F_FFFF, 0)));
+      power = $urandom_range(13, 0);
+      c = neutral_coefficients();
+      c[31:0] = fp_make($urandom_range(1, 0), int'(base[30:23]) - 127 - 23 + power, 23'd0);
+      c[63:32] = base + 32'(($urandom_range(32, 0) - 16) << power);
+      for (int e = 0; e < 3; e++) begin
+        role = $urandom_range(3, 0);
+        if (role == 0)
+          continue;
+        c[64 + 64*e +: 32] = fp_make(role == 1, int'(base[30:23]) - 127 - 23 + power, 23'd0);
+        c[96 + 64*e +: 32] = base + 32'((role == 1 ? -$urandom_range(64, 0) : $urandom_range(64, 0)) << power);
+      end
+      c[287:256] = $urandom_range(5, 0) == 0 ? FP_NEG_INF : base + 32'(($urandom_range(96, 0) - 80) << power);
+      c[319:288] = $urandom_range(5, 0) == 0 ? FP_POS_INF : base + 32'(($urandom_range(96, 0) - 16) << power);
+      job_queue.push_back(make_job(0, -1, 6, c));
+      fp_jobs_planned++;
+    end
+    wait_jobs_sent();
+    wait_cycles(20);
+  endtask
+
+  // LONE JOBS
+  // Jobs one to three idle cycles apart, each doubling or halving every entry of the one before, so that every
+  // position's key changes from job to job and a stage that keeps an old job shows in the record.
+  task automatic run_lone_jobs();
+    fill_request_t request;
+    logic [319:0] c;
+    longint       e;
+
+    for (int p = 0; p < PLANES; p++) begin
+      request.edge_index = 0;
+      request.slot = 6'd7;
+      request.plane = 3'(p);
+      request.data = p < 2 ? probe_word(p, 1'b0) : '0;
+      fill_queue.push_back(request);
+    end
+    wait_fills();
+
+    c = probe_coefficients(0);
+    e = cycle + 12;
+    for (int n = 0; n < 60; n++) begin
+      c[31:0] = n % 2 == 0 ? FP_ONE : 32'h4000_0000;
+      job_queue.push_back(make_job(e, -1, 7, c));
+      fp_jobs_planned++;
+      e = e + 2 + n % 3;
+    end
+    wait_jobs_sent();
+    wait_cycles(20);
   endtask
 
   task automatic run_job_vectors();
@@ -2431,7 +2817,16 @@ module falcon_sbc_tb;
     records_before = checked_records;
     run_job_vectors();
     run_plane_vectors();
+    run_plane_sweeps();
+    run_zero_cases();
+    run_cluster_cases();
+    run_lone_jobs();
     drain();
+    $display("FP probes: normal %0d, edge 0 %0d, edge 1 %0d, edge 2 %0d", probe_counts[0], probe_counts[1],
+             probe_counts[2], probe_counts[3]);
+    foreach (probe_counts[e])
+      if (probe_counts[e] < 2000)
+        fail($sformatf("only %0d probes through evaluator %0d", probe_counts[e], e));
     if (checked_records - records_before != fp_jobs_planned || fp_jobs_planned < 15000)
       fail($sformatf("%0d FP records checked of %0d jobs", checked_records - records_before, fp_jobs_planned));
     snapshot_and_check();
