@@ -176,3 +176,9 @@ Second review
      - medium
      - First in, first out.
      - bench run test=stack
+
+Of the checks named in the last columns, the bench runs, the CI floorplan
+check and the early signoff runs exist and pass. The gate-level bench, the
+signoff crossings and ir checks, the scan shift simulation of the top and
+placed timing at the top have not been run yet, because neither level has a
+clock tree or routing.
