@@ -78,5 +78,13 @@ denormal, which a plane never returns. The control bar is met with no margin.
      - 32.5 s
      - 36.0 s
 
-The after figures for the mutants come from the bench rebuilt on signoff's
-mutant netlist; the CI run of the commit that adds the tests repeats them.
+The CI run of commit ec7bc2a, which adds the tests, repeated the draw:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 245 s
+   PASS  mutants      2 of 2 items passed, 1148 s
+   mutants_percent 96.7, control_mutants_percent 75.0
+
+That is 29 of 30 and 15 of 20. The six survivors are the kinds listed above
+that change nothing at the ports.

@@ -23,7 +23,7 @@ What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit 370560a unless a row says otherwise.
+Each row names the run or commit that its figure comes from.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Figures are from commit 370560a unless a row says otherwise.
 | Tile size | 48,000 cells (limit) | 29,069 at synthesis | same run |
 | Top placed setup slack | WNS no worse than -44 ps | open | top placement not finished |
 | Coverage | 90% lines and branches | passed | signoff coverage, commit 3fa597e |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30, 13 of 20 | signoff mutants, commit 3fa597e (pending) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | signoff mutants in the CI run of commit ec7bc2a |
 | Hold at FF, skew across levels (100 ps), IR drop (1% tile, 2% top), idle power (14%) | | not measured | needs clock trees and routing |
 
 ## Using the repository
@@ -85,8 +85,6 @@ is fine):
 - Clock trees, routing, GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC) are not built at either level, and no whole signoff run exists.
 - The top has not yet reached placed timing within the placement goal.
-- Mutants: 24 of 30 and 13 of 20 caught; better tests for the survivors are being
-  written.
 - The project's own scripts for scan shift simulation, the four-state Icarus
   run, flat timing, skew across levels, SLVT share of the top and idle-to-load
   power do not exist yet.
