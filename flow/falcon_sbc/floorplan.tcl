@@ -36,12 +36,14 @@ lassign [master_size fakeram7_64x256] sram_width sram_height
 lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 
 # DIE SIZE
-# The die is the tile array plus the macro columns and the strips beside them. Strip widths
-# follow from the cell area of the units placed in each (synthesis, then about a third more
-# for buffering and repair, at 50% utilization), but pin escape sets the floor.
-set west_strip 24.0                ;# job register, fill, staging output register: 1,080 um2 at synthesis
-set east_strip 30.0                ;# sort, stack control, pop response: 2,310 um2 at synthesis
-set south_strip 24.0               ;# ring, counters, reset synchronizers: 330 um2 at synthesis
+# The die is the tile array plus the macro columns and the strips beside them. A strip's
+# cell area from synthesis, a third more for buffers and repair, at 50% utilization, needs
+# 7 um (west), 15 um (east) and 1 um (south) along the array. The wider strips leave room
+# for the pin escape of the five SRAMs and the register files (520 and 200 pins each) and
+# for the ports.
+set west_strip 24.0                ;# job register, fill, staging output register: 1,090 um2
+set east_strip 30.0                ;# sort, stack control, pop response: 2,200 um2
+set south_strip 24.0               ;# ring, counters, reset synchronizers: 390 um2
 set north_strip $channel
 
 # Macros stand on a grid of 0.432 um across (sites and M3/M5 tracks) and 2.16 um up (rows
@@ -97,9 +99,10 @@ if {[llength $tiles] != 16} {
   error "found [llength $tiles] tiles, expected 16"
 }
 
-# Rows in the channels are cut away around the tiles alone, by a vertical halo of half a
-# channel, before the other macros are placed, so the strips keep their rows beside the
-# macro columns.
+# No standard cell may sit between tiles. The rows in the channels are cut away around
+# the tiles alone, by a vertical halo of half a channel, before the other macros are
+# placed, so the strips keep their rows beside the macro columns. Hard blockages follow
+# after global placement.
 cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$channel / 2 + 0.1}] -row_min_width 14
 
 # STAGING SRAMS
@@ -138,17 +141,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHANNELS
-# No standard cell may sit between tiles. The rows there are cut away with the tiles'
-# own halo when the tiles are placed (above), and hard blockages follow after global
-# placement.
-set array_right [expr {$array_x + $array_width}]
-set array_top [expr {$array_y + $array_height}]
-
 # UNIT REGIONS
 # Each unit is held to its strip, following the data from west to east. Without them the
 # placer spreads the staging register and the sort over the whole die to meet the tile
-# pins halfway. The regions are inclusive, so buffers and glue logic may also use them.
+# pins halfway. They serve global placement only and are removed after it.
 proc unit_region {name units boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -169,6 +165,7 @@ proc unit_region {name units boxes} {
 }
 
 # Region boxes stay clear of the macros and their halos.
+set array_right [expr {$array_x + $array_width}]
 set south_top [expr {$array_y - $macro_halo}]
 set west_left [expr {$core_margin + $sram_width + $macro_halo}]
 set west_right [expr {$array_x - $macro_halo}]

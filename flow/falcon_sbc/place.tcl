@@ -17,6 +17,17 @@ global_placement -density $place_density
 source flow/falcon_sbc/channels.tcl
 source flow/falcon_sbc/chains.tcl
 
+# The unit regions serve global placement only. The detailed placer treats them as fences
+# that port buffers and repair buffers may not enter, so they go now that every unit lies
+# in its strip.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # CHECKS
 # Cells are not legal yet, so the grid is checked for its own connections only.
 global_connect

@@ -63,4 +63,32 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# SUPPLY SOURCES
+# The parent's M8 straps run east to west on a 40 um pitch for each net, VDD at 20 um
+# and VSS at 40 um from the south edge, and feed every M7 strap of their net that they
+# cross. Those crossings are the sources for the drop analysis.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set handle [open $build/power_sources.toml w]
+puts $handle "\[power\]"
+foreach {net first} {VDD 20.0 VSS 40.0} {
+  set columns {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend columns [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set points {}
+  for {set y $first} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + 40.0}]} {
+    foreach x [lsort -real -unique $columns] {
+      lappend points [format {["M7", %.3f, %.1f]} $x $y]
+    }
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+  utl::info FLW 90 "$net: [llength $points] sources on [llength [lsort -unique $columns]] M7 straps"
+}
+close $handle
+
 save_stage 3_power

@@ -6,7 +6,8 @@ estimate_parasitics -placement
 # Wire and cell delay of the worst path through the given pins or cells, from the text
 # report: an arrival at an input pin or port is wire, at an output pin is cell.
 proc path_split {args} {
-  set text [sta::with_output_to_variable report_checks -path_delay max -format full -digits 1 {*}$args]
+  set command [list report_checks -path_delay max -format full -fields {input_pin} -digits 1 {*}$args]
+  sta::with_output_to_variable text $command
   set wire 0.0
   set cell 0.0
   set start ""
