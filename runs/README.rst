@@ -48,3 +48,23 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      - 3,618
      - `tile placement <2026-12-22-tile-placement.rst>`_
+   * - top synthesis
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,703 (cells only)
+     - `top placement <2026-12-23-top-placement.rst>`_
+   * - top placement, run1
+     - top
+     - placement, global route estimate
+     - -202.1 placed, -663.0 global route
+     - -30,900 placed, -167,680 global route
+     - not timed
+     - 0
+     -
+     - die 188,495
+     - `top placement <2026-12-23-top-placement.rst>`_

@@ -17,7 +17,8 @@ The picture is the tile after detailed placement (run
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model,
-both levels' constraints and the flow through placement exist. Neither level
+both levels' constraints and the flow through placement exist. The tile meets
+the placement goal; the top does not yet. Neither level
 has a clock tree, routing or GDS yet, so no whole `signoff` run has been made.
 What is open is listed below and in `signoff/pending`.
 
@@ -35,7 +36,10 @@ Each row names the run or commit that its figure comes from.
 | Tile utilization | 58% at the start | 57.3% at floorplan, 57.4% placed | same run |
 | Tile outline | near square | core 72.576 x 87.480 um (aspect 1.21) | same run |
 | Tile size | 48,000 cells (limit) | 29,069 at synthesis | same run |
-| Top placed setup slack | WNS no worse than -44 ps | open | top placement not finished |
+| Top placed setup slack at SS | WNS no worse than -44 ps (placement goal) | -202.1 ps placed, -663.0 ps at global route (missed) | [top placement](runs/2026-12-23-top-placement.rst) |
+| Top SLVT share | at most 25% | 3.6% | same run |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 29,336 at synthesis | same run |
+| Top outline | square | 434.16 um square, 12 um channels, no global-route overflow | same run |
 | Coverage | 90% lines and branches | passed | signoff coverage, commit 3fa597e |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | signoff mutants in the CI run of commit ec7bc2a |
 | Hold at FF, skew across levels (100 ps), IR drop (1% tile, 2% top), idle power (14%) | | not measured | needs clock trees and routing |
@@ -84,7 +88,10 @@ is fine):
 
 - Clock trees, routing, GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC) are not built at either level, and no whole signoff run exists.
-- The top has not yet reached placed timing within the placement goal.
+- The top misses the placement goal. The registered core reset needs a tree of
+  register copies, the credit return needs a register near the west edge, and
+  the broadcast to the far tile column needs one more register stage
+  (latency 15 to 16). See the top placement record.
 - The project's own scripts for scan shift simulation, the four-state Icarus
   run, flat timing, skew across levels, SLVT share of the top and idle-to-load
   power do not exist yet.
