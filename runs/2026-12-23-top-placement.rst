@@ -4,7 +4,10 @@ Top placement on the tile abstract
 The top was synthesized with the tile as a black box (its SS Liberty from the
 placed tile), floorplanned as planned and placed with repair
 (``make top-synth top-floorplan top-power top-gpl top-place top-report`` with
-``BUILD_ROOT=build/top_flow`` renamed ``run1``, four threads). The flow files
+four threads, in ``build/top_flow/run1`` and then ``run2``). The two runs
+differ only in the tile's timing views: run2 reads a copy of the tile's SS
+Liberty without its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+(below). The flow files
 are those of the commit that adds this record; after the run only comments and
 the report script changed. It decided that the top needs RTL changes before
 its placed timing can meet the goal.
@@ -24,8 +27,8 @@ Figures
    die_um   434.160
    wns_ps   -202.1
    tns_ps   -30899.6
-   wns_grt_ps -663.0
-   tns_grt_ps -167679.6
+   wns_grt_ps -561.1        (run2; run1 -663.0)
+   tns_grt_ps -164422.9     (run2)
 
 Synthesis gave 29,336 standard cells (5,077 flops, 21 clock gates), against
 the plan's 18,000 and the limit of 54,000. Global routing of the placed top
@@ -42,22 +45,51 @@ picture script draws the tiles only as their pin grid.
 Causes
 ------
 
-- ``core_reset`` reaches the enables of the staging SRAM clock gates and the
-  rest of the core from one flop. At placement this gave the worst path
-  (-202.1 ps into ``u_job_in/g_staging[4].u_gate.u_icg``). The registered
-  reset needs a small tree of register copies, one per strip.
-- ``job_credit_valid`` comes from the stack in the east strip and leaves on the
-  west edge, so its path crosses the die. With global-route parasitics it
-  misses by 663 ps. The credit needs a register near the west edge, and the
-  interface document must then give the credit one more cycle.
-- The coefficient and offset broadcast from the staging output register to the
-  far column of tiles has 620 to 780 ps of wire (``staging to tile 15``,
-  -78.7 ps at placement, -529.4 ps at global route). The latency reserve of
-  three cycles allows one more register stage between the tile columns, which
-  would take the latency from 15 to 16.
+.. list-table::
+   :header-rows: 1
 
-The report's table of tile-to-sort paths prints slacks of over 2 ns with
-negative cell delays, which cannot be right. We did not use those rows.
+   * - Path (run2)
+     - Placed slack (ps)
+     - After global route (ps)
+   * - ``core_reset`` to ``u_job_in/g_staging[4].u_gate.u_icg/ENA``
+     - -202
+     -
+   * - ``u_job_in/record_next_ray[1]`` to ``u_stack/pop_avail[14]``
+     - -152
+     -
+   * - ``u_sort/hit_q10[0]`` to ``u_sort/rank_q11[1][22]``
+     - -140
+     - -189
+   * - ``u_sort/out_valid`` to ``u_counters/dropped[22]``
+     - -125
+     - -246
+   * - staging register to tile 15
+     - -79
+     - -552
+   * - ``u_stack/credit_ray[0]`` to port ``job_credit_ray[0]``
+     -
+     - -561
+
+- ``core_reset`` reaches the clock gate enables and the rest of the core from
+  one flop. Each unit needs its own registered copy.
+- The pop availability is computed from a record ray that crosses from the
+  west strip to the east strip in the same cycle. It should be produced one
+  cycle earlier and registered at the stack.
+- The sort's compare and popcount still share E11 (911 ps of cells). A
+  separate rank stage takes the latency from 15 to 16, inside the limit of 18.
+- One register drives the broadcast coefficients to all 16 tiles. Each tile
+  row needs its own copy, as the plan has it.
+- ``job_credit_*`` comes from the stack in the east strip and leaves on the
+  west edge. It needs a register near the west edge, and the interface
+  document must then give the credit one more cycle.
+- The event pulses into the counters should be registered.
+
+The tile's Liberty views, written by ``flow/common/abstract.tcl``, give the
+clock pin ``min_clock_tree_path`` 0 and ``max_clock_tree_path`` 1990 ps, so
+OpenSTA times the tile's clock-to-output at -1845 ps and every tile-to-sort
+path shows over 2 ns of false slack (run1's ``central.rpt``). The views must
+be written without those arcs before the top's tile-to-sort slack means
+anything. run2 used a corrected copy that is not in the repository.
 
 What was not checked
 --------------------

@@ -58,11 +58,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      - 3,703 (cells only)
      - `top placement <2026-12-23-top-placement.rst>`_
-   * - top placement, run1
+   * - top placement, run1 and run2
      - top
      - placement, global route estimate
-     - -202.1 placed, -663.0 global route
-     - -30,900 placed, -167,680 global route
+     - -202.1 placed, -561.1 global route (run2)
+     - -30,900 placed, -164,423 global route (run2)
      - not timed
      - 0
      -

@@ -5,7 +5,7 @@ TOP_ENV = DESIGN_SETUP=$(TOP_SETUP) DESIGN_BUILD=$(TOP_BUILD) RTL_FILES="$(TOP_R
   TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
 TOP_TILE = $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 TOP_SCRIPTS = $(COMMON_SCRIPTS) $(TOP_SETUP) flow/falcon_sbc/views.tcl constraints/falcon_sbc.func.sdc
-TOP_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef $(TILE_LEF)
+TOP_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef $(abspath $(TILE_LEF))
 
 .PHONY: top-synth top-floorplan top-power top-gpl top-place top-report top-clean
 
@@ -25,7 +25,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(SYNTH_SCRIPTS) $(TOP_SETUP) $(TILE_LIB_SLOW
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SCRIPTS) $(TOP_TILE) $(addprefix flow/falcon_sbc/,floorplan.tcl pins.tcl)
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
-$(TOP_BUILD)/3_power.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/falcon_sbc/power.tcl
+$(TOP_BUILD)/3_power.odb $(TOP_BUILD)/power_sources.toml &: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/falcon_sbc/power.tcl
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/power.tcl,$(TOP_BUILD)/logs/3_power.log)
 
 # PLACEMENT

@@ -36,7 +36,7 @@ Each row names the run or commit that its figure comes from.
 | Tile utilization | 58% at the start | 57.3% at floorplan, 57.4% placed | same run |
 | Tile outline | near square | core 72.576 x 87.480 um (aspect 1.21) | same run |
 | Tile size | 48,000 cells (limit) | 29,069 at synthesis | same run |
-| Top placed setup slack at SS | WNS no worse than -44 ps (placement goal) | -202.1 ps placed, -663.0 ps at global route (missed) | [top placement](runs/2026-12-23-top-placement.rst) |
+| Top placed setup slack at SS | WNS no worse than -44 ps (placement goal) | -202.1 ps placed, -561.1 ps at global route (missed) | [top placement](runs/2026-12-23-top-placement.rst) |
 | Top SLVT share | at most 25% | 3.6% | same run |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 29,336 at synthesis | same run |
 | Top outline | square | 434.16 um square, 12 um channels, no global-route overflow | same run |
@@ -88,10 +88,13 @@ is fine):
 
 - Clock trees, routing, GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF,
   SDC) are not built at either level, and no whole signoff run exists.
-- The top misses the placement goal. The registered core reset needs a tree of
-  register copies, the credit return needs a register near the west edge, and
-  the broadcast to the far tile column needs one more register stage
-  (latency 15 to 16). See the top placement record.
+- The top misses the placement goal. The registered core reset needs a copy
+  per unit, the credit return a register near the west edge, the sort a
+  separate rank stage (latency 15 to 16), the broadcast one register per tile
+  row, and pop availability an earlier, registered record ray. See the top
+  placement record.
+- The tile's Liberty views carry a false clock-tree-path arc on the clock pin,
+  which hides the tile-to-sort paths at the top.
 - The project's own scripts for scan shift simulation, the four-state Icarus
   run, flat timing, skew across levels, SLVT share of the top and idle-to-load
   power do not exist yet.
