@@ -22,3 +22,12 @@ help:
 # LEVELS
 include flow/sbc_tile/rules.mk
 -include flow/falcon_sbc/rules.mk
+
+# OWN CHECKS
+# Four-state run of the RTL and a shift through the tile's chain on its placed netlist.
+.PHONY: xcheck scan-shift
+xcheck:
+	scripts/xcheck.sh
+
+scan-shift: $(BUILD_ROOT)/sbc_tile/3_gpl.odb
+	DATABASE=$< scripts/scan_shift.sh

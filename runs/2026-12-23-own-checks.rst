@@ -1,0 +1,35 @@
+Own checks: four-state run and tile scan shift
+==============================================
+
+Two of the project's own scripts were run for the first time.
+
+``make xcheck`` runs ``scripts/xcheck.sh``: Icarus on the full RTL with every
+register starting at X, both resets at their minimum lengths, then every
+control output sampled from release, and again after one job, one pop and one
+ring frame. Elaborating the 16 tiles takes Icarus about 25 minutes; the run
+itself takes 12 s.
+
+.. code-block:: text
+
+   XCHECK PASS clk_samples=984 ring_samples=218 unknown=0
+
+On a copy of the RTL with the reset of one control register removed, the
+same script failed:
+
+.. code-block:: text
+
+   XCHECK FAIL clk_samples=1074 ring_samples=238 unknown=1075 errors=3
+
+``make scan-shift`` runs ``scripts/scan_shift.sh``: it writes the netlist of
+the globally placed tile, counts its SDFH flops and shifts a pattern through
+the chain at 10 ns with ``scan_en`` at 1.
+
+.. code-block:: text
+
+   SCAN PASS chain_length=2754 parity=0 shifted=2882 compared=128
+
+A netlist copy with one link cut and one with two links swapped both failed
+(65 and 64 mismatches of 128).
+
+Not covered: the top's chains, which are not stitched in the committed flow
+yet, and the ``mem_clk`` and ``ring_clk`` chains.
