@@ -31,5 +31,5 @@ the chain at 10 ns with ``scan_en`` at 1.
 A netlist copy with one link cut and one with two links swapped both failed
 (65 and 64 mismatches of 128).
 
-Not covered: the top's chains, which are not stitched in the committed flow
-yet, and the ``mem_clk`` and ``ring_clk`` chains.
+Not covered: the top's 16 core chains and its ``mem_clk`` and ``ring_clk``
+chains, which the top flow stitches but which have not been simulated.

@@ -95,7 +95,9 @@ is fine):
   placement record.
 - The tile's Liberty views carry a false clock-tree-path arc on the clock pin,
   which hides the tile-to-sort paths at the top.
-- The project's own scripts for scan shift simulation, the four-state Icarus
-  run, flat timing, skew across levels, SLVT share of the top and idle-to-load
-  power do not exist yet.
+- Of the project's own scripts, the four-state Icarus run (`make xcheck`) and
+  the scan shift of the tile's chain (`make scan-shift`) exist and pass
+  ([own checks](runs/2026-12-23-own-checks.rst)). The top's chains are not
+  simulated, and flat timing, skew across levels and idle-to-load power have
+  no script yet.
 - The RTL is not frozen.
