@@ -13,8 +13,8 @@ itself takes 12 s.
 
    XCHECK PASS clk_samples=984 ring_samples=218 unknown=0
 
-On a copy of the RTL with the reset of one control register removed, the
-same script failed:
+On a copy of the RTL with the reset of the stack's availability counters
+removed, the same script failed (``pop_avail`` unknown from 32.4 ns):
 
 .. code-block:: text
 
@@ -33,3 +33,18 @@ A netlist copy with one link cut and one with two links swapped both failed
 
 Not covered: the top's 16 core chains and its ``mem_clk`` and ``ring_clk``
 chains, which the top flow stitches but which have not been simulated.
+
+Weaknesses of these runs:
+
+- The Icarus elaboration time grows with the square of the tile count. The
+  per-bit generate blocks of ``sbc_prefix_adder`` account for most of it; a
+  whole-vector form of one level compiled in a fraction of the time, but its
+  equivalence was not checked and the RTL is unchanged.
+- Icarus 13 returned a wrong ``$isunknown`` on a wide concatenation in a small
+  test, so the bench gathers the control outputs into one 37-bit net first.
+- Only start-up from an all-unknown state is tried, and ``ring_rst_n`` is held
+  for 31.37 ns, slightly under its 8-cycle minimum of 32 ns. Data outputs are
+  not checked.
+- The scan shift uses the globally placed netlist without delays. Capture mode
+  and hold are not covered, and the chain must be checked again after the
+  clock tree and repair.
