@@ -361,7 +361,7 @@ pops never wait.
   count, reference and bits.
 * Otherwise the pop is empty: ``pop_rsp_hit``, ``pop_rsp_count``,
   ``pop_rsp_ref`` and ``pop_rsp_record`` are all 0.
-* A pop that takes a record is credited after edge P+1: ``job_credit_valid``
+* A pop that takes a record is credited after edge P+2: ``job_credit_valid``
   is 1 for one cycle with ``job_credit_ray`` equal to the popped ray. An empty
   pop returns no credit.
 
@@ -379,10 +379,10 @@ response.
 Latency
 ~~~~~~~
 
-The record of a job accepted at E0 is loaded into the record register at E12
-and written to the stack at E13. ``pop_avail`` is 1 after E12, a pop accepted
-at E13 reads the stack at E14, and the response is loaded at E15. Latency,
-counted from the accept edge to the edge that loads the response, is 15
+The record of a job accepted at E0 is loaded into the record register at E13
+and written to the stack at E14. ``pop_avail`` is 1 after E13, a pop accepted
+at E14 reads the stack at E15, and the response is loaded at E16. Latency,
+counted from the accept edge to the edge that loads the response, is 16
 cycles when nothing else is queued for the ray.
 
 Overflow
@@ -469,10 +469,10 @@ edges: JOBS at the accept edge, SURVIVORS and DROPPED at the record's write
 edge, POPS at the pop's accept edge and FILLS at the write edge W.
 
 A write of SNAPSHOT clears snapshot ready and requests a snapshot through a
-second handshake. At one edge S the core captures all five counters into
-holding registers, and each held value counts the events at edges before S.
-After that the ring raises snapshot ready, and 0x04 to 0x08 read the held
-values.
+second handshake. At one edge S the core takes a snapshot of all five
+counters, and each held value counts the events at edges before S. The
+holding registers load one edge after S. After that the ring raises snapshot
+ready, and 0x04 to 0x08 read the held values.
 While snapshot ready is 0 these reads return 0. A SNAPSHOT write while a
 snapshot is in progress is ignored, and the one in progress completes.
 
@@ -585,8 +585,8 @@ Hazards
    * - A record written and a pop accepted for one ray at one edge
      - Independent. They use different entries and ``avail`` counts both.
    * - A pop of the record being written
-     - The record counts in ``pop_avail`` from E12, so the earliest pop is at
-       E13 and reads at E14, after the write at E13. A read and a write of one
+     - The record counts in ``pop_avail`` from E13, so the earliest pop is at
+       E14 and reads at E15, after the write at E14. A read and a write of one
        entry never meet at one edge.
    * - A pop of an empty ray
      - Empty response, no credit, not counted in POPS.

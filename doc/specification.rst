@@ -33,15 +33,17 @@ Units of the top, one module per file:
 
 * ``sbc_job_in`` takes the job, gives the staging SRAMs their address and
   keeps the job's tag (ray, reference, tile enables, survivor limit) in step
-  with the tiles.
+  with the tiles. It also holds the last register of the credit return, next
+  to the west edge.
 * ``sbc_fill`` is the ``mem_clk`` side of the fill port. It chooses the free
   ``clk`` edge and writes the word.
-* ``sbc_dist`` contains the staging output register and the coefficient copy,
-  and sends each tile its offsets and every tile the coefficients.
+* ``sbc_dist`` contains the staging output register and one coefficient copy
+  for each tile row, and sends each tile its offsets and the coefficients of
+  its row.
 * ``sbc_sort`` compares the 16 keys pair by pair, ranks the hits and places
   them in the record.
 * ``sbc_stack`` keeps the pointers and counts of each ray, writes the records,
-  answers pops and drives ``pop_avail`` and the credits.
+  answers pops and drives ``pop_avail``. It starts the credit return.
 * ``sbc_ring`` is the ring node with its registers on ``ring_clk`` and the ring
   side of both handshakes. The counters themselves are in the core.
 * Wrappers for the macros and special cells: ``sbc_sram_64x256``,
@@ -71,8 +73,8 @@ Edge     Stage                                                       Placed in
 ======== =========================================================== =====================
 E0       job port register                                           west strip
 E1       staging SRAM read at the job's slot                         west macro column
-E2       staging output register (1,280 offset bits), copy of the    west strip
-         coefficients and limits (320 bits)
+E2       staging output register (1,280 offset bits), four copies of  west strip
+         the coefficients and limits (320 bits each, one per row)
 E3       tile input register                                         tile
 E4       multiply, partial products reduced to carry-save form       tile
 E5       carry-propagate add of the product                          tile
@@ -82,16 +84,27 @@ E8       rounding and flush                                          tile
 E9       interval, hit, key, tile output register                    tile
 E10      registers at the sort inputs                                east strip
 E11      key comparison of every pair                                east strip
-E12      ranking and scatter into the record register                east strip
-E13      register file write, pointer and count update               east strip and column
-E14      register file read for a pop accepted at E13                east column
-E15      pop response register                                       east strip
+E12      rank of every survivor (population count) and record count  east strip
+E13      scatter into the record register                            east strip
+E14      register file write, pointer and count update               east strip and column
+E15      register file read for a pop accepted at E14                east column
+E16      pop response register                                       east strip
 ======== =========================================================== =====================
 
-The latency from accept to the response register is 15 cycles against the
-limit of 18. We hold the other 3 back for stages that placed timing may need.
-One more cycle could be recovered by addressing the staging SRAMs directly from
-the job port at the accept edge.
+The latency from accept to the response register is 16 cycles against the
+limit of 18. The first placement of the top put the key comparison and the
+rank in one stage, with 911 ps of cells from the sort input register to the
+rank register, so the rank has a stage of its own. We hold the other 2 cycles
+back for stages that placed timing may still need. One more cycle could be
+recovered by addressing the staging SRAMs directly from the job port at the
+accept edge.
+
+The stack learns the ray of each record from the job's tag at E11 and
+registers it at E12, next to its own logic, so that ``pop_avail`` is loaded
+at E13 together with the record register without a path across the die. For
+the same reason the credit return has a second register in the west strip,
+which delays the credit by one cycle. The event pulses into the counters are
+registered at the counters, and the snapshot is delayed by the same edge.
 
 The multiply takes two stages because a 16 by 24 bit product with carry-save
 reduction and a 40-bit carry-propagate add does not fit one 888.8 ps cycle at
@@ -152,14 +165,27 @@ pins, because the synchronizer is built to absorb them. Every other register
 has a synchronous reset, because the kit's scan flops have no asynchronous
 clear.
 
+The second plain flop of the core is repeated once for each of ``sbc_job_in``,
+``sbc_fill``, ``sbc_dist``, ``sbc_sort``, ``sbc_stack`` and ``sbc_counters``
+and once for the root gate enables. Every copy is loaded from the first plain
+flop at the same edge as the second, so no reset edge moves, and each copy can
+be placed next to its unit. A single flop for the whole core gave -202 ps at
+the first placement, into the enables of the staging SRAM gates. The second
+plain flop itself still drives the tiles, which register it once more, and the
+ring's synchronizer. The plain stage and the copies carry a keep attribute so
+that synthesis does not merge them.
+
 The minimum reset lengths cover the longest chain that each reset must clear.
 
 * ``rst_n``, 32 ``clk`` cycles. The ``mem_clk`` domain needs the core's reset,
   its own reset flop and one clearing edge, under three ``mem_clk`` edges, and
-  we add one period for the phase at which ``rst_n`` falls. The core's chain (two plain stages,
-  the tile's reset register, the gate latch and the clearing edge) is five
-  ``clk`` edges. The 28.4 ns is also seven ``ring_clk`` periods, long enough
-  for the ring to see the core reset through its synchronizer.
+  we add one period for the phase at which ``rst_n`` falls. The core's chain
+  (two plain stages, the tile's reset register, the gate latch and the
+  clearing edge) is five ``clk`` edges. The unit copies of the reset sit beside
+  the second plain stage, and every register added for placed timing is
+  cleared by its copy directly, so the chain is still five edges. The 28.4 ns
+  is also seven ``ring_clk`` periods, long enough for the ring to see the core
+  reset through its synchronizer.
 * ``ring_rst_n``, 8 ``ring_clk`` cycles. The ring's own chain is three edges
   (two plain stages and the clearing edge). While the ring is held in reset the
   core must also see each handshake request fall and drop its acknowledge, so
@@ -263,9 +289,10 @@ settings.
   ``BUFx12f`` every 160 um. We take 60 ps per 100 um. A row segment of 240 um
   driven from its end by ``BUFx12f`` with four tile loads gives 123 ps, which
   agrees.
-* Farthest input: from the coefficient copy at mid-height in the west strip to
-  the west edge of column 3 is about 240 um east, and the outer rows are
-  128 um from mid-height, so about 370 um.
+* Farthest input: from a row's coefficient copy in the west strip to the west
+  edge of column 3 is about 240 um east. We keep the 128 um from mid-height to
+  an outer row in the estimate, for offset bits placed away from their row, so
+  about 370 um.
 * Farthest output: from the east edge of column 0 to the sort input registers
   near mid-height of the east strip is about 240 um east and 128 um north or
   south, again about 370 um.
@@ -282,8 +309,8 @@ margin                       248 ps      358 ps
 ============================ =========== ============
 
 The input margin holds the hierarchy skew (up to 100 ps) and the extra buffer
-stage of the 16-way coefficient broadcast. Inside the tile each of these paths
-has only the boundary register and one buffer, which get
+stage of each row's four-way coefficient broadcast. Inside the tile each of
+these paths has only the boundary register and one buffer, which get
 888.8 - 27 - 600 = 261.8 ps. An output pin drives an unrepeated M6 run of up
 to 240 um across the next tiles, so it gets a ``BUFx12f``-class driver and the
 tile's constraints load it with that wire (about 45 fF) rather than with a
@@ -348,8 +375,8 @@ core (``clk``)   16     tile i's own chain (M = 1) and a share of the top's core
 ring             1      ring node, registers and ring-side synchronizers
 ================ ====== =========================================================
 
-With about 2,300 flops per tile and about 4,200 core flops in the top, a core
-chain is about 2,560 flops long and takes 25.6 us to load at 100 MHz. No chain
+With about 2,300 flops per tile and about 6,000 core flops in the top, a core
+chain is about 2,680 flops long and takes 26.8 us to load at 100 MHz. No chain
 ends on the first stage of a synchronizer. The scan chain description delivered
 with the block gives the cells of every chain in shift order and names the
 excluded flops.

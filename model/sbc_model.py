@@ -28,11 +28,13 @@ KEY_BITS = 12
 REF_MASK = (1 << 28) - 1
 
 # EDGES AFTER ACCEPT
-RECORD_EDGE = 12  # record register loaded, counts for pop_avail
-WRITE_EDGE = 13  # register-file write, full-ray check
-CREDIT_DELAY = 1
+RECORD_EDGE = 13  # record register loaded, counts for pop_avail
+WRITE_EDGE = 14  # register-file write, full-ray check
+CREDIT_DELAY = 2
 RESPONSE_DELAY = 2
 FREE_DELAY = 2  # a popped entry can be written again this many edges after the pop
+LATENCY = RECORD_EDGE + 1 + RESPONSE_DELAY  # accept to response, earliest pop
+LATENCY_LIMIT = 18
 
 
 # FP32 FIELDS
@@ -415,3 +417,8 @@ class FalconModel:
 
     def credits_at(self, edge):
         return [ray for when, ray in self.credits if when == edge]
+
+    def snapshot(self, edge):
+        """Counters held by a capture at `edge`. Call it before any other event at that edge."""
+        self.advance(edge - 1)
+        return dict(self.counters)

@@ -409,18 +409,28 @@ def filled_model(slots=(0,)):
 JOB = dict(slot=0, coef=coef_word([ONE, 0x00000000] + OPEN_EDGES), tmin=0xFF800000, tmax=0x7F800000)
 
 
-def test_record_readable_thirteen_edges_after_accept():
+def test_record_readable_fourteen_edges_after_accept():
     block = filled_model()
     block.job(0, ray=3, ref=7, **JOB)
-    assert block.pop_avail(11) == 0
-    assert block.pop_avail(12) == 1 << 3
-    assert not block.pop(12, 3).hit  # pop_avail was still 0 before edge 12
+    assert block.pop_avail(12) == 0
+    assert block.pop_avail(13) == 1 << 3
+    assert not block.pop(13, 3).hit  # pop_avail was still 0 before edge 13
 
-    response = block.pop(13, 3)
+    response = block.pop(14, 3)
     assert response.hit and response.ref == 7 and response.count == 16
-    assert response.response_edge == 15
-    assert block.credits_at(14) == [3]
-    assert block.pop_avail(13) == 0
+    assert response.response_edge == 16
+    assert block.credits_at(15) == []
+    assert block.credits_at(16) == [3]
+    assert block.pop_avail(14) == 0
+
+
+def test_latency_within_limit():
+    assert (model.RECORD_EDGE, model.WRITE_EDGE, model.CREDIT_DELAY) == (13, 14, 2)
+    assert model.LATENCY == 16 <= model.LATENCY_LIMIT
+    block = filled_model()
+    block.job(0, ray=1, ref=5, **JOB)
+    earliest = next(edge for edge in range(40) if block.pop_avail(edge) >> 1 & 1) + 1
+    assert block.pop(earliest, 1).response_edge == model.LATENCY
 
 
 def test_pops_return_oldest_first():
@@ -437,7 +447,7 @@ def test_empty_pop():
     block = filled_model()
     response = block.pop(0, 9)
     assert (response.hit, response.count, response.ref, response.record) == (False, 0, 0, 0)
-    assert block.credits_at(1) == []
+    assert block.credits_at(model.CREDIT_DELAY) == []
 
 
 def test_fifth_record_is_dropped():
@@ -472,10 +482,22 @@ def test_counters_and_fills():
     assert block.counters["FILLS"] == 10
     block.job(0, ray=0, ref=1, **JOB)
     block.job(1, ray=1, ref=2, **dict(JOB, tmin=0x7F800000, tmax=0x00000000))
-    block.advance(14)
+    block.advance(model.WRITE_EDGE)
     assert block.counters["JOBS"] == 2
     assert block.counters["SURVIVORS"] == 16
-    assert block.pop(14, 1).count == 0 and block.counters["POPS"] == 1
+    assert block.pop(model.RECORD_EDGE + 2, 1).count == 0 and block.counters["POPS"] == 1
+
+
+def test_snapshot_counts_edges_before_capture():
+    block = filled_model()
+    block.job(0, ray=0, ref=1, **JOB)
+    assert block.snapshot(1)["JOBS"] == 1
+    assert block.snapshot(model.WRITE_EDGE)["SURVIVORS"] == 0
+    assert block.snapshot(model.WRITE_EDGE + 1)["SURVIVORS"] == 16
+    block.pop(model.RECORD_EDGE + 1, 0)
+    assert block.snapshot(model.RECORD_EDGE + 2)["POPS"] == 1
+    with pytest.raises(ValueError):
+        block.snapshot(model.RECORD_EDGE + 1)  # events at the capture edge were already taken
 
 
 def test_core_reset_keeps_staging():
@@ -485,7 +507,8 @@ def test_core_reset_keeps_staging():
     assert block.pop_avail(20) == 0
     assert block.counters == dict.fromkeys(model.COUNTER_NAMES, 0)
     block.job(30, ray=4, ref=2, **JOB)
-    assert block.pop(43, 4).ref == 2
+    assert not block.pop(30 + model.RECORD_EDGE, 4).hit
+    assert block.pop(31 + model.RECORD_EDGE, 4).ref == 2
 
 
 def test_unfilled_slot_is_an_error():

@@ -34,3 +34,41 @@ lib = { slow = "build/sbc_tile/sbc_tile_SS.lib", typical = "build/sbc_tile/sbc_t
 # POWER
 [power]
 workload = "test=sustained"
+
+# CROSSINGS
+# clk and mem_clk share one source and are timed together. ring_clk is asynchronous
+# to both, and every transfer with the ring is a four-phase handshake.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
+reason = "ring reset, asserted asynchronously and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.settings_request", "u_ring.snapshot_request", "u_job_in.settings_ack", "u_counters.snapshot_ack"]
+reason = "request and acknowledge levels of the settings and snapshot handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset"]
+reason = "registered core reset, read by the ring as a level so that it starts no handshake while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings_value"]
+to = ["u_job_in.job_enable", "u_job_in.fill_enable", "u_job_in.tile_enable", "u_job_in.survivor_limit"]
+reason = "settings are held by the ring from the request until the acknowledge, and loaded in the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.held_jobs", "u_counters.held_survivors", "u_counters.held_pops", "u_counters.held_dropped", "u_counters.held_fills"]
+to = ["u_ring.data_stage", "u_ring.address"]
+reason = "held counter values are stable from the snapshot acknowledge until the next request, and the ring reads them only once the synchronized acknowledge has set snapshot ready (the address field is part of the shift register)"

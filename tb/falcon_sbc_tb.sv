@@ -296,6 +296,7 @@ module falcon_sbc_tb;
   job_t      ray_fifo [RAYS][$];
   response_t responses [$];
   credit_t   credits [$];
+  longint    taken_pops [RAYS][$];    // accept edges of recent pops that took a record
 
   // COUNTER MODEL
   logic [31:0] count_jobs = '0;
@@ -304,9 +305,7 @@ module falcon_sbc_tb;
   logic [31:0] count_pops = '0;
   logic [31:0] count_dropped = '0;
   logic [31:0] count_fills = '0;
-  int          next_survivors_low = 0;
-  int          next_survivors_high = 0;
-  int          next_dropped = 0;
+  write_event_t write_events [$];
   logic        history_on = 1'b0;
   counters_t   history [$];
 
@@ -375,6 +374,7 @@ module falcon_sbc_tb;
     inflight.delete();
     foreach (ray_fifo[r]) begin
       ray_fifo[r].delete();
+      taken_pops[r].delete();
       inflight_rays[r] = 0;
     end
     responses.delete();
@@ -385,9 +385,7 @@ module falcon_sbc_tb;
     count_pops = '0;
     count_dropped = '0;
     count_fills = '0;
-    next_survivors_low = 0;
-    next_survivors_high = 0;
-    next_dropped = 0;
+    write_events.delete();
     register_valid = 1'b0;
     register_dirty = 1'b0;
     read_next = 1'b0;
@@ -567,6 +565,9 @@ module falcon_sbc_tb;
     logic    bubble;
     logic    took;
     logic    discard;
+    int      not_freed;
+    longint  write_edge;
+    write_event_t write_event;
     logic    have_record;
     job_t    record_job;
     job_t    popped;
@@ -598,12 +599,13 @@ module falcon_sbc_tb;
     end
 
     // counter events of the record written at this edge
-    count_survivors_low += next_survivors_low;
-    count_survivors_high += next_survivors_high;
-    count_dropped += next_dropped;
-    next_survivors_low = 0;
-    next_survivors_high = 0;
-    next_dropped = 0;
+    while (write_events.size() > 0 && write_events[0].edge_index <= k) begin
+      write_event_t written;
+      written = write_events.pop_front();
+      count_survivors_low += written.survivors_low;
+      count_survivors_high += written.survivors_high;
+      count_dropped += written.dropped;
+    end
 
     // JOB PORT READY
     if (!job_open && core_fall_handled) begin
@@ -730,7 +732,7 @@ module falcon_sbc_tb;
 
     // POP AND RECORD
     took = 1'b0;
-    have_record = inflight.size() > 0 && inflight[0].accept == k - 12;
+    have_record = inflight.size() > 0 && inflight[0].accept == k - RECORD_EDGE;
     if (have_record)
       record_job = inflight.pop_front();
     if (pop_fire) begin
@@ -740,51 +742,65 @@ module falcon_sbc_tb;
         popped = ray_fifo[pop_ray].pop_front();
         if (size_before == 4)
           seen_full_ray_pop++;
-        if (k == popped.loaded + 1)
+        if (k == popped.loaded + WRITE_EDGE - RECORD_EDGE)
           seen_pop_at_write++;
         if (k > popped.loaded + 500)
           seen_late_pop++;
         foreach (ray_fifo[pop_ray][i])
-          if (ray_fifo[pop_ray][i].loaded == k - 1)
+          if (ray_fifo[pop_ray][i].loaded == k - (WRITE_EDGE - RECORD_EDGE))
             seen_push_and_pop++;
-        response.edge_index = k + 2;
+        taken_pops[pop_ray].push_back(k);
+        response.edge_index = k + RESPONSE_DELAY;
         response.hit = 1'b1;
         response.job = popped;
         responses.push_back(response);
-        credit.edge_index = k + 1;
+        credit.edge_index = k + CREDIT_DELAY;
         credit.ray = pop_ray;
         credits.push_back(credit);
         count_pops++;
+
+        // pop_avail is 1 from the load edge on, so the earliest pop is one edge later
         if (popped.uncontended && k == popped.loaded + 1) begin
           latency_samples++;
-          if (k + 2 - popped.accept > latency_max)
-            latency_max = int'(k + 2 - popped.accept);
-          if (k + 2 - popped.accept < latency_min)
-            latency_min = int'(k + 2 - popped.accept);
+          if (k + RESPONSE_DELAY - popped.accept > latency_max)
+            latency_max = int'(k + RESPONSE_DELAY - popped.accept);
+          if (k + RESPONSE_DELAY - popped.accept < latency_min)
+            latency_min = int'(k + RESPONSE_DELAY - popped.accept);
         end
       end else begin
         if (inflight_rays[pop_ray] > 0 || (have_record && record_job.ray == pop_ray))
           seen_inflight_pop++;
-        response.edge_index = k + 2;
+        response.edge_index = k + RESPONSE_DELAY;
         response.hit = 1'b0;
         response.job = record_job;
         responses.push_back(response);
       end
     end
+    // A record is discarded when its ray holds four records at the write edge. Pops accepted later than
+    // FREE_DELAY edges before that edge have left ray_fifo but still hold their entries.
     if (have_record) begin
       inflight_rays[record_job.ray]--;
-      discard = ray_fifo[record_job.ray].size() + (took && pop_ray == record_job.ray ? 1 : 0) >= 4;
+      write_edge = k + WRITE_EDGE - RECORD_EDGE;
+      while (taken_pops[record_job.ray].size() > 0 && taken_pops[record_job.ray][0] <= write_edge - FREE_DELAY)
+        void'(taken_pops[record_job.ray].pop_front());
+      not_freed = taken_pops[record_job.ray].size();
+      discard = ray_fifo[record_job.ray].size() + not_freed >= ENTRIES;
+      write_event.edge_index = write_edge;
+      write_event.survivors_low = 0;
+      write_event.survivors_high = 0;
+      write_event.dropped = 0;
       if (discard) begin
-        next_dropped++;
+        write_event.dropped = 1;
         drops_total++;
       end else begin
         if (ray_fifo[record_job.ray].size() != 0)
           record_job.uncontended = 1'b0;
         record_job.loaded = k;
         ray_fifo[record_job.ray].push_back(record_job);
-        next_survivors_low += record_job.count_low;
-        next_survivors_high += record_job.count_high;
+        write_event.survivors_low = record_job.count_low;
+        write_event.survivors_high = record_job.count_high;
       end
+      write_events.push_back(write_event);
     end
 
     // OUTPUTS AFTER THIS EDGE
@@ -816,7 +832,7 @@ module falcon_sbc_tb;
             checked_empty_pops++;
         end
       end else if (pop_rsp_valid !== 1'b0)
-        fail("pop_rsp_valid is 1 with no pop accepted two edges before");
+        fail($sformatf("pop_rsp_valid is 1 with no pop accepted %0d edges before", RESPONSE_DELAY));
 
       if (credits.size() > 0 && credits[0].edge_index == k) begin
         credit_t expected_credit;
@@ -827,7 +843,7 @@ module falcon_sbc_tb;
         else
           checked_credits++;
       end else if (job_credit_valid !== 1'b0)
-        fail("job_credit_valid is 1 with no pop that took a record one edge before");
+        fail($sformatf("job_credit_valid is 1 with no pop that took a record %0d edges before", CREDIT_DELAY));
     end
 
     // counter history for snapshots
@@ -1773,10 +1789,12 @@ module falcon_sbc_tb;
       fail("no uncontended job was popped at its earliest edge, latency not measured");
     else begin
       $display("FIGURE latency_cycles %0d", latency_max);
-      if (latency_max > 18)
-        fail($sformatf("latency %0d cycles exceeds 18", latency_max));
+      if (latency_max > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
       if (latency_min != latency_max)
         fail($sformatf("latency varies from %0d to %0d cycles on uncontended jobs", latency_min, latency_max));
+      if (latency_max != LATENCY)
+        fail($sformatf("latency %0d cycles, expected %0d", latency_max, LATENCY));
     end
     drain();
     snapshot_and_check();
@@ -1981,9 +1999,9 @@ module falcon_sbc_tb;
     e = cycle + 12;
     job_queue.push_back(make_job(e, 5, 0, c));
     queue_pop(e + 6, 5);
-    queue_pop(e + 12, 5);
-    queue_pop(e + 13, 5);
-    queue_pop(e + 14, 5);
+    queue_pop(e + RECORD_EDGE, 5);
+    queue_pop(e + RECORD_EDGE + 1, 5);
+    queue_pop(e + RECORD_EDGE + 2, 5);
     wait_cycles(40);
 
     // back-to-back jobs on one ray, then pops in order while later records are written
@@ -1991,17 +2009,14 @@ module falcon_sbc_tb;
     for (int i = 0; i < 4; i++)
       job_queue.push_back(make_job(e + i, 9, i % 4, coef_pool[2 + i]));
     for (int i = 0; i < 4; i++)
-      queue_pop(e + 13 + i, 9);
+      queue_pop(e + RECORD_EDGE + 1 + i, 9);
     wait_cycles(40);
 
     e = cycle + 12;
     for (int i = 0; i < 4; i++)
       job_queue.push_back(make_job(e + i, 7, 1, coef_pool[i]));
-    queue_pop(e + 14, 7);
-    queue_pop(e + 15, 7);
-    queue_pop(e + 16, 7);
-    queue_pop(e + 17, 7);
-    queue_pop(e + 18, 7);
+    for (int i = 0; i < 5; i++)
+      queue_pop(e + RECORD_EDGE + 2 + i, 7);
     wait_cycles(40);
 
     // empty pops of rays that never had a record
@@ -2031,8 +2046,8 @@ module falcon_sbc_tb;
       job_queue.push_back(make_job(e + 20 + i, 13, i, c));
     job_queue.push_back(make_job(e + 40, 12, 0, c));
     job_queue.push_back(make_job(e + 41, 13, 0, c));
-    queue_pop(e + 40 + 13 - 2, 12);
-    queue_pop(e + 41 + 13 - 1, 13);
+    queue_pop(e + 40 + WRITE_EDGE - FREE_DELAY, 12);
+    queue_pop(e + 41 + WRITE_EDGE - FREE_DELAY + 1, 13);
     wait_cycles(80);
     if (drops_total != drops_before + 1)
       fail($sformatf("stimulus: pop-before-write case dropped %0d records, intended 1", drops_total - drops_before));

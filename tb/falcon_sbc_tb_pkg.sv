@@ -17,6 +17,15 @@ package falcon_sbc_tb_pkg;
   localparam int RAYS    = 32;
   localparam int ENTRIES = 4;
 
+  // PIPELINE EDGES
+  localparam int RECORD_EDGE    = 13;   // record register load after the accept edge, counts in pop_avail
+  localparam int WRITE_EDGE     = 14;   // register-file write and full-ray check
+  localparam int RESPONSE_DELAY = 2;    // pop accept to response register
+  localparam int CREDIT_DELAY   = 2;    // pop accept to credit register
+  localparam int FREE_DELAY     = 2;    // pop accept to the first write into its entry
+  localparam int LATENCY        = 16;   // stated latency, accept to response with nothing queued
+  localparam int LATENCY_LIMIT  = 18;
+
   // Core copy of CONTROL, TILE_ENABLE and SURVIVOR_LIMIT
   typedef struct packed {
     logic        job_enable;
@@ -65,6 +74,14 @@ package falcon_sbc_tb_pkg;
     longint     edge_index;
     logic [4:0] ray;
   } credit_t;
+
+  // SURVIVORS and DROPPED change at the write edge, after the record register load.
+  typedef struct {
+    longint edge_index;
+    int     survivors_low;
+    int     survivors_high;
+    int     dropped;
+  } write_event_t;
 
   typedef struct {
     realtime     time_stamp;

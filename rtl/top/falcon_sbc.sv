@@ -66,12 +66,63 @@ module falcon_sbc (
     .reset_out_n (core_reset_n_async)
   );
 
+  (* keep *)
   always_ff @(posedge clk) begin
     core_reset_stage <= {core_reset_stage[0], !core_reset_n_async};
   end
 
   assign core_reset_early = core_reset_stage[0];
   assign core_reset = core_reset_stage[1];
+
+  // RESET COPIES
+  // The second plain flop is repeated for each unit and for the root gate enables. Every
+  // copy is loaded from the first plain flop at the same edge as core_reset, so no reset
+  // edge moves. core_reset itself is left to the tiles, which register it again, and to the
+  // ring. The keep attribute sits on the plain stage and on each copy, because the front
+  // end passes it to the flops only from the process, and the copies would otherwise be
+  // merged with core_reset.
+  logic reset_job_in;
+  logic reset_fill;
+  logic reset_dist;
+  logic reset_sort;
+  logic reset_stack;
+  logic reset_counters;
+  logic reset_gates;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_job_in <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_fill <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_dist <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_sort <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stack <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_counters <= core_reset_early;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_gates <= core_reset_early;
+  end
 
   // RING RESET
   logic       ring_reset_n_async;
@@ -133,7 +184,7 @@ module falcon_sbc (
   sbc_fill u_fill (
     .mem_clk     (mem_clk),
     .scan_en     (scan_en),
-    .core_reset  (core_reset),
+    .core_reset  (reset_fill),
     .fill_enable (fill_enable),
     .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
@@ -164,10 +215,12 @@ module falcon_sbc (
   logic          sort_gate_enable;
   logic          event_job;
   logic          event_fill;
+  logic          credit_valid;
+  logic [4:0]    credit_ray;
 
   sbc_job_in u_job_in (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (reset_job_in),
     .reset_early       (core_reset_early),
     .scan_en           (scan_en),
     .job_valid         (job_valid),
@@ -178,6 +231,10 @@ module falcon_sbc (
     .job_coef          (job_coef),
     .job_tmin          (job_tmin),
     .job_tmax          (job_tmax),
+    .credit_valid      (credit_valid),
+    .credit_ray        (credit_ray),
+    .job_credit_valid  (job_credit_valid),
+    .job_credit_ray    (job_credit_ray),
     .settings_request  (settings_request),
     .settings_value    (settings_value),
     .settings_ack      (settings_ack),
@@ -207,13 +264,13 @@ module falcon_sbc (
 
   // DISTRIBUTION
   logic [15:0][79:0] tile_offset;
-  logic [255:0]      tile_coef;
-  logic [31:0]       tile_tmin;
-  logic [31:0]       tile_tmax;
+  logic [3:0][255:0] tile_coef;     // one copy per tile row
+  logic [3:0][31:0]  tile_tmin;
+  logic [3:0][31:0]  tile_tmax;
 
   sbc_dist u_dist (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (reset_dist),
     .scan_en      (scan_en),
     .stage_read   (stage_read),
     .stage_valid  (stage_valid),
@@ -233,35 +290,35 @@ module falcon_sbc (
 
   sbc_clock_gate u_row_gate_0 (
     .clk         (clk),
-    .enable      (row_enable[0] || core_reset),
+    .enable      (row_enable[0] || reset_gates),
     .scan_en     (scan_en),
     .gated_clock (row_clock[0])
   );
 
   sbc_clock_gate u_row_gate_1 (
     .clk         (clk),
-    .enable      (row_enable[1] || core_reset),
+    .enable      (row_enable[1] || reset_gates),
     .scan_en     (scan_en),
     .gated_clock (row_clock[1])
   );
 
   sbc_clock_gate u_row_gate_2 (
     .clk         (clk),
-    .enable      (row_enable[2] || core_reset),
+    .enable      (row_enable[2] || reset_gates),
     .scan_en     (scan_en),
     .gated_clock (row_clock[2])
   );
 
   sbc_clock_gate u_row_gate_3 (
     .clk         (clk),
-    .enable      (row_enable[3] || core_reset),
+    .enable      (row_enable[3] || reset_gates),
     .scan_en     (scan_en),
     .gated_clock (row_clock[3])
   );
 
   sbc_clock_gate u_sort_gate (
     .clk         (clk),
-    .enable      (sort_gate_enable || core_reset),
+    .enable      (sort_gate_enable || reset_gates),
     .scan_en     (scan_en),
     .gated_clock (sort_clock)
   );
@@ -278,9 +335,9 @@ module falcon_sbc (
     .scan_out   (scan_out[0:0]),
     .in_valid   (tile_valid[0]),
     .in_offset  (tile_offset[0]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[0]),
+    .in_tmin    (tile_tmin[0]),
+    .in_tmax    (tile_tmax[0]),
     .out_valid  (),
     .out_hit    (tile_hit[0]),
     .out_key    (tile_key[12*0 +: 12])
@@ -294,9 +351,9 @@ module falcon_sbc (
     .scan_out   (scan_out[1:1]),
     .in_valid   (tile_valid[1]),
     .in_offset  (tile_offset[1]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[0]),
+    .in_tmin    (tile_tmin[0]),
+    .in_tmax    (tile_tmax[0]),
     .out_valid  (),
     .out_hit    (tile_hit[1]),
     .out_key    (tile_key[12*1 +: 12])
@@ -310,9 +367,9 @@ module falcon_sbc (
     .scan_out   (scan_out[2:2]),
     .in_valid   (tile_valid[2]),
     .in_offset  (tile_offset[2]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[0]),
+    .in_tmin    (tile_tmin[0]),
+    .in_tmax    (tile_tmax[0]),
     .out_valid  (),
     .out_hit    (tile_hit[2]),
     .out_key    (tile_key[12*2 +: 12])
@@ -326,9 +383,9 @@ module falcon_sbc (
     .scan_out   (scan_out[3:3]),
     .in_valid   (tile_valid[3]),
     .in_offset  (tile_offset[3]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[0]),
+    .in_tmin    (tile_tmin[0]),
+    .in_tmax    (tile_tmax[0]),
     .out_valid  (),
     .out_hit    (tile_hit[3]),
     .out_key    (tile_key[12*3 +: 12])
@@ -342,9 +399,9 @@ module falcon_sbc (
     .scan_out   (scan_out[4:4]),
     .in_valid   (tile_valid[4]),
     .in_offset  (tile_offset[4]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[1]),
+    .in_tmin    (tile_tmin[1]),
+    .in_tmax    (tile_tmax[1]),
     .out_valid  (),
     .out_hit    (tile_hit[4]),
     .out_key    (tile_key[12*4 +: 12])
@@ -358,9 +415,9 @@ module falcon_sbc (
     .scan_out   (scan_out[5:5]),
     .in_valid   (tile_valid[5]),
     .in_offset  (tile_offset[5]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[1]),
+    .in_tmin    (tile_tmin[1]),
+    .in_tmax    (tile_tmax[1]),
     .out_valid  (),
     .out_hit    (tile_hit[5]),
     .out_key    (tile_key[12*5 +: 12])
@@ -374,9 +431,9 @@ module falcon_sbc (
     .scan_out   (scan_out[6:6]),
     .in_valid   (tile_valid[6]),
     .in_offset  (tile_offset[6]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[1]),
+    .in_tmin    (tile_tmin[1]),
+    .in_tmax    (tile_tmax[1]),
     .out_valid  (),
     .out_hit    (tile_hit[6]),
     .out_key    (tile_key[12*6 +: 12])
@@ -390,9 +447,9 @@ module falcon_sbc (
     .scan_out   (scan_out[7:7]),
     .in_valid   (tile_valid[7]),
     .in_offset  (tile_offset[7]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[1]),
+    .in_tmin    (tile_tmin[1]),
+    .in_tmax    (tile_tmax[1]),
     .out_valid  (),
     .out_hit    (tile_hit[7]),
     .out_key    (tile_key[12*7 +: 12])
@@ -406,9 +463,9 @@ module falcon_sbc (
     .scan_out   (scan_out[8:8]),
     .in_valid   (tile_valid[8]),
     .in_offset  (tile_offset[8]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[2]),
+    .in_tmin    (tile_tmin[2]),
+    .in_tmax    (tile_tmax[2]),
     .out_valid  (),
     .out_hit    (tile_hit[8]),
     .out_key    (tile_key[12*8 +: 12])
@@ -422,9 +479,9 @@ module falcon_sbc (
     .scan_out   (scan_out[9:9]),
     .in_valid   (tile_valid[9]),
     .in_offset  (tile_offset[9]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[2]),
+    .in_tmin    (tile_tmin[2]),
+    .in_tmax    (tile_tmax[2]),
     .out_valid  (),
     .out_hit    (tile_hit[9]),
     .out_key    (tile_key[12*9 +: 12])
@@ -438,9 +495,9 @@ module falcon_sbc (
     .scan_out   (scan_out[10:10]),
     .in_valid   (tile_valid[10]),
     .in_offset  (tile_offset[10]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[2]),
+    .in_tmin    (tile_tmin[2]),
+    .in_tmax    (tile_tmax[2]),
     .out_valid  (),
     .out_hit    (tile_hit[10]),
     .out_key    (tile_key[12*10 +: 12])
@@ -454,9 +511,9 @@ module falcon_sbc (
     .scan_out   (scan_out[11:11]),
     .in_valid   (tile_valid[11]),
     .in_offset  (tile_offset[11]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[2]),
+    .in_tmin    (tile_tmin[2]),
+    .in_tmax    (tile_tmax[2]),
     .out_valid  (),
     .out_hit    (tile_hit[11]),
     .out_key    (tile_key[12*11 +: 12])
@@ -470,9 +527,9 @@ module falcon_sbc (
     .scan_out   (scan_out[12:12]),
     .in_valid   (tile_valid[12]),
     .in_offset  (tile_offset[12]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[3]),
+    .in_tmin    (tile_tmin[3]),
+    .in_tmax    (tile_tmax[3]),
     .out_valid  (),
     .out_hit    (tile_hit[12]),
     .out_key    (tile_key[12*12 +: 12])
@@ -486,9 +543,9 @@ module falcon_sbc (
     .scan_out   (scan_out[13:13]),
     .in_valid   (tile_valid[13]),
     .in_offset  (tile_offset[13]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[3]),
+    .in_tmin    (tile_tmin[3]),
+    .in_tmax    (tile_tmax[3]),
     .out_valid  (),
     .out_hit    (tile_hit[13]),
     .out_key    (tile_key[12*13 +: 12])
@@ -502,9 +559,9 @@ module falcon_sbc (
     .scan_out   (scan_out[14:14]),
     .in_valid   (tile_valid[14]),
     .in_offset  (tile_offset[14]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[3]),
+    .in_tmin    (tile_tmin[3]),
+    .in_tmax    (tile_tmax[3]),
     .out_valid  (),
     .out_hit    (tile_hit[14]),
     .out_key    (tile_key[12*14 +: 12])
@@ -518,9 +575,9 @@ module falcon_sbc (
     .scan_out   (scan_out[15:15]),
     .in_valid   (tile_valid[15]),
     .in_offset  (tile_offset[15]),
-    .in_coef    (tile_coef),
-    .in_tmin    (tile_tmin),
-    .in_tmax    (tile_tmax),
+    .in_coef    (tile_coef[3]),
+    .in_tmin    (tile_tmin[3]),
+    .in_tmax    (tile_tmax[3]),
     .out_valid  (),
     .out_hit    (tile_hit[15]),
     .out_key    (tile_key[12*15 +: 12])
@@ -536,7 +593,7 @@ module falcon_sbc (
     .TAG_WIDTH (33)
   ) u_sort (
     .clk        (sort_clock),
-    .rst        (core_reset),
+    .rst        (reset_sort),
     .in_valid   (sort_valid),
     .in_hit     (tile_hit),
     .in_key     (tile_key),
@@ -557,7 +614,7 @@ module falcon_sbc (
 
   sbc_stack u_stack (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (reset_stack),
     .reset_early       (core_reset_early),
     .scan_en           (scan_en),
     .record_next_valid (record_next_valid),
@@ -576,8 +633,8 @@ module falcon_sbc (
     .pop_rsp_ref       (pop_rsp_ref),
     .pop_rsp_record    (pop_rsp_record),
     .pop_avail         (pop_avail),
-    .credit_valid      (job_credit_valid),
-    .credit_ray        (job_credit_ray),
+    .credit_valid      (credit_valid),
+    .credit_ray        (credit_ray),
     .event_pop_taken   (event_pop_taken),
     .event_stored      (event_stored),
     .event_dropped     (event_dropped),
@@ -587,7 +644,7 @@ module falcon_sbc (
   // COUNTERS
   sbc_counters u_counters (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (reset_counters),
     .scan_en          (scan_en),
     .event_job        (event_job),
     .event_stored     (event_stored),

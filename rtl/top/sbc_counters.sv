@@ -22,9 +22,41 @@ module sbc_counters (
   output logic [31:0] held_fills
 );
 
+  // EVENT REGISTER
+  // The events come from units spread over the die, so they are registered here first, and
+  // every counter counts one edge after its event.
+  logic       job_seen;
+  logic       stored_seen;
+  logic [4:0] count_seen;
+  logic       pop_taken_seen;
+  logic       dropped_seen;
+  logic       fill_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_seen <= 1'b0;
+      stored_seen <= 1'b0;
+      pop_taken_seen <= 1'b0;
+      dropped_seen <= 1'b0;
+      fill_seen <= 1'b0;
+    end else begin
+      job_seen <= event_job;
+      stored_seen <= event_stored;
+      pop_taken_seen <= event_pop_taken;
+      dropped_seen <= event_dropped;
+      fill_seen <= event_fill;
+    end
+    count_seen <= event_count;
+  end
+
   // SNAPSHOT HANDSHAKE
+  // The snapshot is taken at the edge S that first samples the synchronized request. The
+  // held registers load one edge later, because an event at the edge before S reaches its
+  // counter only at S. The acknowledge rises with that load.
   logic request_synced;
+  logic request_seen;
   logic snapshot_take;
+  logic snapshot_load;
 
   sbc_sync u_request_sync (
     .clk      (clk),
@@ -32,13 +64,17 @@ module sbc_counters (
     .data_out (request_synced)
   );
 
-  assign snapshot_take = request_synced && !snapshot_ack && !reset;
+  assign snapshot_take = request_synced && !request_seen && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      request_seen <= 1'b0;
+      snapshot_load <= 1'b0;
       snapshot_ack <= 1'b0;
     end else begin
-      snapshot_ack <= request_synced;
+      request_seen <= request_synced;
+      snapshot_load <= snapshot_take;
+      snapshot_ack <= request_seen;
     end
   end
 
@@ -46,7 +82,7 @@ module sbc_counters (
   logic counter_clock;
   logic counter_enable;
 
-  assign counter_enable = event_job || event_stored || event_pop_taken || event_dropped || event_fill || snapshot_take || reset;
+  assign counter_enable = job_seen || stored_seen || pop_taken_seen || dropped_seen || fill_seen || snapshot_load || reset;
 
   sbc_clock_gate u_counter_gate (
     .clk         (clk),
@@ -70,24 +106,24 @@ module sbc_counters (
       dropped <= 32'd0;
       fills <= 32'd0;
     end else begin
-      jobs <= jobs + {31'd0, event_job};
-      survivors <= survivors + (event_stored ? {27'd0, event_count} : 32'd0);
-      pops <= pops + {31'd0, event_pop_taken};
-      dropped <= dropped + {31'd0, event_dropped};
-      fills <= fills + {31'd0, event_fill};
+      jobs <= jobs + {31'd0, job_seen};
+      survivors <= survivors + (stored_seen ? {27'd0, count_seen} : 32'd0);
+      pops <= pops + {31'd0, pop_taken_seen};
+      dropped <= dropped + {31'd0, dropped_seen};
+      fills <= fills + {31'd0, fill_seen};
     end
   end
 
   // HELD COPY
-  // The held registers have no reset and never load in reset, because the ring may be
-  // reading them at any time while its snapshot ready bit is set. Jobs and pops reach
-  // their counters one edge after the accept edge, so the pending event is added here
-  // to keep all five values at the same edge.
+  // The held registers have no reset, because the ring may be reading them at any time
+  // while its snapshot ready bit is set. Jobs and pops come from registers loaded at their
+  // accept edge, one edge behind the other events, so their pending event is added here to
+  // keep all five values at S.
   always_ff @(posedge counter_clock) begin
-    if (snapshot_take) begin
-      held_jobs <= jobs + {31'd0, event_job};
+    if (snapshot_load) begin
+      held_jobs <= jobs + {31'd0, job_seen};
       held_survivors <= survivors;
-      held_pops <= pops + {31'd0, event_pop_taken};
+      held_pops <= pops + {31'd0, pop_taken_seen};
       held_dropped <= dropped;
       held_fills <= fills;
     end

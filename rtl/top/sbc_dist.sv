@@ -14,9 +14,9 @@ module sbc_dist (
 
   // E2 register to the tiles
   output logic [15:0][79:0]  tile_offset,
-  output logic [255:0]       tile_coef,
-  output logic [31:0]        tile_tmin,
-  output logic [31:0]        tile_tmax
+  output logic [3:0][255:0]  tile_coef,    // one copy per tile row
+  output logic [3:0][31:0]   tile_tmin,
+  output logic [3:0][31:0]   tile_tmax
 );
 
   // OFFSET REGISTER
@@ -35,7 +35,7 @@ module sbc_dist (
     offset <= staging_data;
   end
 
-  // COEFFICIENT REGISTER
+  // COEFFICIENT REGISTERS
   logic coef_clock;
 
   sbc_clock_gate u_coef_gate (
@@ -45,10 +45,16 @@ module sbc_dist (
     .gated_clock (coef_clock)
   );
 
-  always_ff @(posedge coef_clock) begin
-    tile_coef <= stage_coef;
-    tile_tmin <= stage_tmin;
-    tile_tmax <= stage_tmax;
+  // Each tile row gets its own copy, loaded at the same edge, so that no one register drives
+  // all 16 tiles. The keep attribute stands on the process because the front end passes it
+  // to the flops only from there, and the copies would otherwise be merged into one.
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    (* keep *)
+    always_ff @(posedge coef_clock) begin
+      tile_coef[row] <= stage_coef;
+      tile_tmin[row] <= stage_tmin;
+      tile_tmax[row] <= stage_tmax;
+    end
   end
 
   // PER-TILE OFFSETS

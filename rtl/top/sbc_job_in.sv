@@ -15,6 +15,12 @@ module sbc_job_in (
   input  logic [31:0]   job_tmin,
   input  logic [31:0]   job_tmax,
 
+  // credit return, from the stack to the west edge
+  input  logic          credit_valid,
+  input  logic [4:0]    credit_ray,
+  output logic          job_credit_valid,
+  output logic [4:0]    job_credit_ray,
+
   // settings from the ring
   input  logic          settings_request,
   input  logic [22:0]   settings_value,
@@ -44,7 +50,7 @@ module sbc_job_in (
   output logic [15:0]   sort_enable,
   output logic [4:0]    sort_limit,
 
-  // record stage E11 for the stack
+  // E11 stage, registered at the stack ahead of the record register
   output logic          record_next_valid,
   output logic [4:0]    record_next_ray,
 
@@ -57,7 +63,8 @@ module sbc_job_in (
   output logic          event_fill
 );
 
-  localparam int LAST_STAGE = 11;
+  localparam int LAST_STAGE = 12;
+  localparam int RAY_STAGE = 11;
   localparam int TAG_STAGE = 9;
 
   // SETTINGS COPY
@@ -251,7 +258,7 @@ module sbc_job_in (
   // PIPELINE GATE
   logic                  pipe_clock;
   logic [LAST_STAGE:1]   valid_stage;
-  logic [4:0]            ray_stage [1:LAST_STAGE];
+  logic [4:0]            ray_stage [1:RAY_STAGE];
   logic [27:0]           ref_stage [1:TAG_STAGE];
   logic [15:0]           enable_stage [1:TAG_STAGE];
   logic [4:0]            limit_stage [1:TAG_STAGE];
@@ -275,7 +282,7 @@ module sbc_job_in (
     stage_tmax <= tmax_0;
   end
 
-  // TAG PIPELINE E1 TO E11
+  // TAG PIPELINE E1 TO E12
   always_ff @(posedge pipe_clock) begin
     if (reset) begin
       valid_stage <= '0;
@@ -286,7 +293,7 @@ module sbc_job_in (
     ref_stage[1] <= ref_0;
     enable_stage[1] <= enable_0;
     limit_stage[1] <= limit_0;
-    for (int k = 2; k <= LAST_STAGE; k++) begin
+    for (int k = 2; k <= RAY_STAGE; k++) begin
       ray_stage[k] <= ray_stage[k-1];
     end
     for (int k = 2; k <= TAG_STAGE; k++) begin
@@ -302,12 +309,12 @@ module sbc_job_in (
   assign sort_tag = {ref_stage[TAG_STAGE], ray_stage[TAG_STAGE]};
   assign sort_enable = enable_stage[TAG_STAGE];
   assign sort_limit = limit_stage[TAG_STAGE];
-  assign record_next_valid = valid_stage[LAST_STAGE];
-  assign record_next_ray = ray_stage[LAST_STAGE];
+  assign record_next_valid = valid_stage[RAY_STAGE];
+  assign record_next_ray = ray_stage[RAY_STAGE];
 
   // ROOT GATE ENABLES
   // A row is clocked from E3 to E10 of every job that enables one of its tiles, and the
-  // sort from E10 to E13. Each enable is a register so that it reaches the root gate early.
+  // sort from E10 to E14. Each enable is a register so that it reaches the root gate early.
   logic [3:0] row_busy;
 
   always_comb begin
@@ -321,7 +328,20 @@ module sbc_job_in (
 
   always_ff @(posedge clk) begin
     row_enable <= row_busy | {4{reset || hold}};
-    sort_gate_enable <= (|valid_stage[11:8]) || reset || hold;
+    sort_gate_enable <= (|valid_stage[12:8]) || reset || hold;
+  end
+
+  // CREDIT RETURN
+  // The credit comes from the stack on the east side and leaves on the west edge, so it
+  // takes one more register here, in the west strip.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_credit_valid <= 1'b0;
+      job_credit_ray <= 5'd0;
+    end else begin
+      job_credit_valid <= credit_valid;
+      job_credit_ray <= credit_ray;
+    end
   end
 
   // COUNTER EVENTS

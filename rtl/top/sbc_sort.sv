@@ -49,7 +49,7 @@ module sbc_sort #(
   end
 
   // ====================================================================
-  // E11 PAIRWISE COMPARE, RANK AND COUNT
+  // E11 PAIRWISE COMPARE
   // ====================================================================
 
   logic [15:0] survivor;
@@ -70,6 +70,39 @@ module sbc_sort #(
     end
   end
 
+  // E11 register
+  logic                 valid_q11;
+  logic [119:0]         precedes_q11;
+  logic [15:0]          survivor_q11;
+  logic [11:0]          key_q11 [0:15];
+  logic [4:0]           limit_q11;
+  logic [TAG_WIDTH-1:0] tag_q11;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q11 <= 1'b0;
+    end else begin
+      valid_q11 <= valid_q10;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    precedes_q11 <= precedes;
+    survivor_q11 <= survivor;
+    limit_q11 <= limit_q10;
+    tag_q11 <= tag_q10;
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_stage11
+    always_ff @(posedge clk) begin
+      key_q11[i] <= key_q10[i];
+    end
+  end
+
+  // ====================================================================
+  // E12 RANK AND COUNT
+  // ====================================================================
+
   // rank of position i: survivors that go before it, at most 15
   logic [4:0] rank [0:15];
 
@@ -78,9 +111,9 @@ module sbc_sort #(
 
     for (genvar j = 0; j < 16; j++) begin : g_ahead
       if (j < i) begin : g_lower
-        assign ahead[j] = survivor[j] & precedes[pair_index(j, i)];
+        assign ahead[j] = survivor_q11[j] & precedes_q11[pair_index(j, i)];
       end else if (j > i) begin : g_higher
-        assign ahead[j] = survivor[j] & ~precedes[pair_index(i, j)];
+        assign ahead[j] = survivor_q11[j] & ~precedes_q11[pair_index(i, j)];
       end else begin : g_self
         assign ahead[j] = 1'b0;
       end
@@ -95,57 +128,57 @@ module sbc_sort #(
   // survivors, then the limit; limits above 16 act as 16
   logic [4:0] survivor_total;
   logic [4:0] limit_clamped;
-  logic [4:0] count_d11;
+  logic [4:0] count_d12;
 
   sbc_sort_popcount u_survivor_total (
-    .bits  (survivor),
+    .bits  (survivor_q11),
     .count (survivor_total)
   );
 
-  assign limit_clamped = (limit_q10 > 5'd16) ? 5'd16 : limit_q10;
-  assign count_d11 = (survivor_total < limit_clamped) ? survivor_total : limit_clamped;
+  assign limit_clamped = (limit_q11 > 5'd16) ? 5'd16 : limit_q11;
+  assign count_d12 = (survivor_total < limit_clamped) ? survivor_total : limit_clamped;
 
-  // E11 register
-  logic                 valid_q11;
-  logic [15:0]          survivor_q11;
-  logic [3:0]           rank_q11 [0:15];
-  logic [11:0]          key_q11 [0:15];
-  logic [4:0]           count_q11;
-  logic [TAG_WIDTH-1:0] tag_q11;
+  // E12 register
+  logic                 valid_q12;
+  logic [15:0]          survivor_q12;
+  logic [3:0]           rank_q12 [0:15];
+  logic [11:0]          key_q12 [0:15];
+  logic [4:0]           count_q12;
+  logic [TAG_WIDTH-1:0] tag_q12;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q11 <= 1'b0;
+      valid_q12 <= 1'b0;
     end else begin
-      valid_q11 <= valid_q10;
+      valid_q12 <= valid_q11;
     end
   end
 
   always_ff @(posedge clk) begin
-    survivor_q11 <= survivor;
-    count_q11 <= count_d11;
-    tag_q11 <= tag_q10;
+    survivor_q12 <= survivor_q11;
+    count_q12 <= count_d12;
+    tag_q12 <= tag_q11;
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_stage11
+  for (genvar i = 0; i < 16; i++) begin : g_stage12
     always_ff @(posedge clk) begin
-      key_q11[i] <= key_q10[i];
-      rank_q11[i] <= rank[i][3:0];
+      key_q12[i] <= key_q11[i];
+      rank_q12[i] <= rank[i][3:0];
     end
   end
 
   // ====================================================================
-  // E12 SCATTER
+  // E13 SCATTER
   // ====================================================================
 
   logic [15:0] kept;
 
   for (genvar i = 0; i < 16; i++) begin : g_kept
-    assign kept[i] = survivor_q11[i] & ({1'b0, rank_q11[i]} < count_q11);
+    assign kept[i] = survivor_q12[i] & ({1'b0, rank_q12[i]} < count_q12);
   end
 
   // every kept position has its own rank, so each entry ORs in at most one position
-  logic [255:0] record_d12;
+  logic [255:0] record_d13;
 
   for (genvar k = 0; k < 16; k++) begin : g_entry
     logic [15:0] chosen;
@@ -153,8 +186,8 @@ module sbc_sort #(
     logic [15:0] entry;
 
     for (genvar i = 0; i < 16; i++) begin : g_candidate
-      assign chosen[i] = kept[i] & (rank_q11[i] == k);
-      assign entry_terms[i] = {16{chosen[i]}} & {4'(i), key_q11[i]};
+      assign chosen[i] = kept[i] & (rank_q12[i] == k);
+      assign entry_terms[i] = {16{chosen[i]}} & {4'(i), key_q12[i]};
     end
 
     always_comb begin
@@ -164,22 +197,22 @@ module sbc_sort #(
       end
     end
 
-    assign record_d12[16*k+15:16*k] = entry;
+    assign record_d13[16*k+15:16*k] = entry;
   end
 
-  // E12 record register
+  // E13 record register
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_q11;
+      out_valid <= valid_q12;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_count <= count_q11;
-    out_record <= record_d12;
-    out_tag <= tag_q11;
+    out_count <= count_q12;
+    out_record <= record_d13;
+    out_tag <= tag_q12;
   end
 
 endmodule

@@ -5,11 +5,11 @@ module sbc_stack (
   input  logic         reset_early,
   input  logic         scan_en,
 
-  // record stage E11 (ahead of the record register)
+  // record stage E11, two edges ahead of the record register
   input  logic         record_next_valid,
   input  logic [4:0]   record_next_ray,
 
-  // record register E12
+  // record register E13
   input  logic         record_valid,
   input  logic [4:0]   record_ray,
   input  logic [27:0]  record_ref,
@@ -62,12 +62,28 @@ module sbc_stack (
     pop_ready <= !reset && !reset_early;
   end
 
+  // INCOMING RECORD (UNGATED CLOCK)
+  // The ray of the record that the record register loads at the next edge. It comes from
+  // the job tag pipeline in the west strip and is registered here, so that the
+  // availability logic starts from a local register.
+  logic       incoming_valid;
+  logic [4:0] incoming_ray;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= record_next_valid;
+    end
+    incoming_ray <= record_next_ray;
+  end
+
   // LOCAL GATE
   logic stack_clock;
   logic stack_enable;
   logic read_valid;
 
-  assign stack_enable = request_valid || read_valid || record_next_valid || record_valid || reset;
+  assign stack_enable = request_valid || read_valid || incoming_valid || record_valid || reset;
 
   sbc_clock_gate u_stack_gate (
     .clk         (clk),
@@ -96,9 +112,6 @@ module sbc_stack (
   logic [RAYS-1:0] pull_here;
   logic [RAYS-1:0] incoming_here;
   logic [RAYS-1:0] take_here;
-  logic       will_drop;
-
-  assign will_drop = held_next[record_next_ray] == 3'd4;
 
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
@@ -110,9 +123,27 @@ module sbc_stack (
     end
   end
 
+  // A record whose ray will still hold four records at its write edge is discarded. The
+  // decision is taken one edge early from the next-state counts, so pop_avail never counts it.
+  // The count of the incoming ray is selected from the registers and only then corrected
+  // for this cycle's push and pull, so the record register's ray skips the 32-way select.
+  logic [2:0] incoming_held;
+  logic [1:0] incoming_pointer;
+  logic       incoming_push;
+  logic       incoming_pull;
+  logic [2:0] incoming_held_next;
+  logic       will_drop;
+
+  assign incoming_held = held[incoming_ray];
+  assign incoming_pointer = pointer[incoming_ray];
+  assign incoming_push = store && (record_ray == incoming_ray);
+  assign incoming_pull = request_take && (request_ray == incoming_ray);
+  assign incoming_held_next = incoming_held + {2'b00, incoming_push} - {2'b00, incoming_pull};
+  assign will_drop = incoming_held_next == 3'd4;
+
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
-      incoming_here[r] = record_next_valid && !will_drop && (record_next_ray == 5'(r));
+      incoming_here[r] = incoming_valid && !will_drop && (incoming_ray == 5'(r));
       avail_next[r] = avail[r] + {2'b00, incoming_here[r]} - {2'b00, pull_here[r]};
     end
   end
@@ -131,15 +162,14 @@ module sbc_stack (
     end
   end
 
-  // A record whose ray will still hold four records at its write edge is discarded. The
-  // decision is taken one edge early from the next-state counts, so pop_avail never counts it.
+  // drop decision and write entry
   always_ff @(posedge stack_clock) begin
     if (reset) begin
       drop_pending <= 1'b0;
     end else begin
       drop_pending <= will_drop;
     end
-    entry_pending <= pointer_next[record_next_ray];
+    entry_pending <= incoming_pointer + {1'b0, incoming_push};
   end
 
   // POP AVAILABILITY (UNGATED CLOCK)
