@@ -2,10 +2,15 @@ Falcon-SBC design review
 ========================
 
 The plan was checked against the requirements before design work began, by
-reviewers independent of its authors who worked concrete cases through it. A second
-review of the revised plan found five more faults. Every finding below has a
-failing case, and every fix is now part of the specification and the interface
-document. No target was relaxed.
+reviewers independent of its authors who worked concrete cases through it. A
+second review of the revised plan found five more faults. A third review
+covered the pipeline change made after the first placement of the top: the
+separate rank stage of the sort, the second register of the credit return,
+the unit copies of the core reset, the row copies of the coefficient register,
+the registered counter events and the incoming record register at the stack.
+It found six faults, all in the documents, and the RTL needed no change.
+Every finding below has a failing case, and every fix is now part of the
+specification and the interface document. No target was relaxed.
 
 First review
 ------------
@@ -177,8 +182,103 @@ Second review
      - First in, first out.
      - bench run test=stack
 
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A job of one ray accepted at A shows in ``pop_avail`` after A+13, is
+       popped at A+14 at the earliest and returns its credit after A+16, so
+       the credit is spent again at A+17. Four credits carry at most four jobs
+       of one ray in 17 edges, and a sender that rotates four rays offers only
+       16 jobs in 17 cycles. The interface gave the credit edge but not this
+       consequence.
+     - low
+     - The interface states the 17-edge round trip and that one job per cycle
+       needs at least five rays in rotation.
+     - document only. The credit edge is checked in every bench run that
+       pops. Bench run test=sustained rotates all 32 rays, so the five-ray
+       limit itself is not exercised.
+   * - 20
+     - The specification opened the stack gate for the registered pop request,
+       a push or reset. A lone job's record needs the gated clock at E13, where
+       the drop decision, the write entry and the availability count take it
+       from the incoming record register, and at E13 there is neither a pop
+       nor a push. A gate built as described would show the record in
+       ``pop_avail`` for one cycle and write it to a stale entry.
+     - medium
+     - The specification gives the enable as built (valid bits of the pop
+       request register, the read stage, the incoming record register and the
+       record register, and reset) and lists the registers that stay on the
+       ungated clock, ``pop_avail`` among them.
+     - document only. The gate as built runs in bench run test=stack.
+   * - 21
+     - The west strip estimate (about 1,600 um2, 23% of a 20 by 354 um strip)
+       was not recomputed for the three added row copies. They add 960 flops,
+       about 350 um2 as scan flops, which gives about 1,950 um2 and 28%.
+     - medium
+     - The floorplan section gives the built floorplan. The west strip is
+       24 um wide, and its cells with the copies need about 9.7 um at 50% with
+       a third more for repair.
+     - document only. The copies have not been placed yet.
+   * - 22
+     - The list of reset copies names ``sbc_counters``, but the unit list had
+       no such module and said that the counters are in the core, so the
+       registers behind that copy could not be found from the document.
+     - low
+     - ``sbc_counters`` is listed with its counters, event registers, holding
+       registers and the core side of the snapshot handshake. The core side of
+       the settings handshake and the core copies of CONTROL, TILE_ENABLE and
+       SURVIVOR_LIMIT are listed under ``sbc_job_in``, where the RTL has them.
+     - document only
+   * - 23
+     - The specification gave a synchronous reset to every register but the
+       synchronizer flops, while the interface keeps the held snapshot values
+       through ``rst_n`` alone. Holding registers built with a reset would read
+       0 through the ring after a core reset with snapshot ready still set.
+     - low
+     - The specification says that the five holding registers have no reset
+       and why, and that data registers qualified by a valid bit have none
+       either.
+     - document only
+   * - 24
+     - The clock gating list named no gate for the staging output register or
+       for the four row copies of the coefficients and limits (1,280 flops
+       each), so the idle power estimate could not tell whether 2,560 flops are
+       clocked in every cycle.
+     - low
+     - The list gives every gate of the RTL, among them the offset gate,
+       opened after a staging read, and the coefficient gate, opened at E2 of
+       every job.
+     - document only
+
+The third review also worked these cases through the changed pipeline and
+found them correct: a pop of one ray at the record's load edge E13 and at its
+write edge E14, four back-to-back jobs on one ray with four credits, the
+credit rule against overflow, an overflow at the new write edge on a full ray,
+``pop_avail`` against the discard decision, entering ``rst_n`` with the second
+credit register, leaving it with the unit copies of the reset, the 32-cycle
+minimum reset against the longer pipeline, the ring reset alone and with the
+core reset, the first access after each reset, a snapshot at the edge where an
+event is registered, the held values read through the ring, ring writes in
+mid-traffic, the latency limit and the fill cost, the scan chain length, the M6
+row tracks with the row copies, the farthest tile input, the tiles' reset from
+the second plain flop, the east strip with the added rank stage, the credit
+path across the die, the sort's root gate for the added stage, entering and
+leaving reset with the copies, and the rendering of the documents.
+
 Of the checks named in the last columns, the bench runs, the CI floorplan
-check and the early signoff runs exist and pass. The gate-level bench, the
-signoff crossings and ir checks, the scan shift simulation of the top and
-placed timing at the top have not been run yet, because neither level has a
-clock tree or routing.
+check of the tile, the early signoff runs, the four-state Icarus run and the
+scan shift simulation of the tile exist and pass. The signoff crossings check
+has passed on the synthesized top only. Placed timing at the top has been run
+once, on the RTL before the pipeline change. The gate-level bench, the signoff
+ir check and the scan shift simulation of the top's chains have not been run
+yet, because neither level has a clock tree or routing.

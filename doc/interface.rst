@@ -295,6 +295,17 @@ credits for each ray. Each job spends one credit of its ray, and each pulse of
 never has more than four jobs of one ray accepted and not yet credited never
 loses a record.
 
+A credit can be spent again 17 edges after the job that spent it, at the
+earliest. For a job accepted at edge A, ``pop_avail`` shows its record after
+A+13, a pop can be accepted at A+14, and its credit is on ``job_credit_valid``
+after A+16, so the next job that uses the credit can be accepted at A+17.
+Under the credit rule, jobs of one ray are therefore accepted at no more than
+four of any 17 consecutive edges, and a sender that offers a job in every
+cycle must rotate at least five rays. With R rays in rotation and R below
+five, at most 4R jobs are accepted in any 17 consecutive edges. A sender that
+registers the credit before using it adds one edge, and five rays still
+suffice.
+
 Fill port and staging
 ---------------------
 

@@ -31,12 +31,15 @@ model.
 
 Units of the top, one module per file:
 
-* ``sbc_job_in`` takes the job, gives the staging SRAMs their address and
-  keeps the job's tag (ray, reference, tile enables, survivor limit) in step
-  with the tiles. It also holds the last register of the credit return, next
-  to the west edge.
-* ``sbc_fill`` is the ``mem_clk`` side of the fill port. It chooses the free
-  ``clk`` edge and writes the word.
+* ``sbc_job_in`` takes the job, contains the staging SRAMs, chooses for each
+  ``clk`` edge between a job's read and a fill write, and keeps the job's tag
+  (ray, reference, tile enables, survivor limit) in step with the tiles. It
+  holds the core side of the settings handshake with the core copies of
+  CONTROL, TILE_ENABLE and SURVIVOR_LIMIT, the root gate enables and the last
+  register of the credit return, next to the west edge.
+* ``sbc_fill`` is the ``mem_clk`` side of the fill port: ``fill_ready`` and
+  the fill register, which holds the word for a whole ``mem_clk`` period until
+  ``sbc_job_in`` writes it.
 * ``sbc_dist`` contains the staging output register and one coefficient copy
   for each tile row, and sends each tile its offsets and the coefficients of
   its row.
@@ -44,8 +47,11 @@ Units of the top, one module per file:
   them in the record.
 * ``sbc_stack`` keeps the pointers and counts of each ray, writes the records,
   answers pops and drives ``pop_avail``. It starts the credit return.
+* ``sbc_counters`` contains the five event counters, the registers that take
+  their event pulses, the five holding registers of the snapshot and the core
+  side of the snapshot handshake.
 * ``sbc_ring`` is the ring node with its registers on ``ring_clk`` and the ring
-  side of both handshakes. The counters themselves are in the core.
+  side of both handshakes.
 * Wrappers for the macros and special cells: ``sbc_sram_64x256``,
   ``sbc_rf_128x64``, ``sbc_clock_gate`` (ICG), ``sbc_sync`` (two-flop
   synchronizer) and ``sbc_reset_sync``.
@@ -162,8 +168,11 @@ drives synchronous resets, ready registers and clock gate enables, so none of
 them changes except at a clock edge. ``test_mode`` bypasses the synchronizers
 in ``shift``. The reset inputs are false paths into the asynchronous clear
 pins, because the synchronizer is built to absorb them. Every other register
-has a synchronous reset, because the kit's scan flops have no asynchronous
-clear.
+that needs a reset value has a synchronous reset, because the kit's scan flops
+have no asynchronous clear. Data registers that are qualified by a valid bit
+have no reset. The five holding registers of the counter snapshot have none
+either. They keep their values through ``rst_n`` because the ring may read
+them at any time while snapshot ready is set.
 
 The second plain flop of the core is repeated once for each of ``sbc_job_in``,
 ``sbc_fill``, ``sbc_dist``, ``sbc_sort``, ``sbc_stack`` and ``sbc_counters``
@@ -199,81 +208,150 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every clock gate is ``sbc_clock_gate`` (``ICGx1_ASAP7_75t_R`` with
-``SE`` = ``scan_en``), and every enable is ORed with the registered reset of
-its domain so that gated registers see the reset edges.
+``SE`` = ``scan_en``). Every enable is ORed with the reset of its unit (the
+unit's copy of the core reset, the tile's reset register or the ``mem_clk``
+reset flop), so gated registers see the reset edges. A gate passes edge k when
+its enable is 1 after edge k-1.
 
 * At the clock entry, one root gate per tile row of four tiles and one for the
-  sort and record path. Each opens from the occupancy of the pipeline a cycle
-  ahead of the data. After a reset they are held open until the tiles' own
-  reset registers have released.
-* In the tile, gates per stage driven by the valid bits.
-* Near the east column, a gate for the stack pointers and counts and for the
-  read clocks of the register files. The registered pop request, a push or
-  reset opens it. The pop request register (valid and ray) stays on the
-  ungated clock, since ``pop_valid`` comes too late in the cycle to enable a
-  gate and that register has to capture every request.
-* Gates on the staging SRAM clocks, opened for a read or a write, and on the
-  register files' write clocks, opened for a push.
+  sort. Their enables are registers in ``sbc_job_in``, loaded from the valid
+  bits of the tag pipeline a cycle ahead of the data: a row is clocked from E3
+  to E10 of every job that enables one of its tiles, and the sort from E10 to
+  E14. After a reset they are held open until the tiles' own reset registers
+  have released.
+* In the tile, one gate per stage from E3 to E9, open while the stage or the
+  stage before it holds a valid job.
+* In ``sbc_job_in``, a gate for the E1 stage and the tag pipeline, open while a
+  job is in E0 to E12, and one gate per staging SRAM, opened for a read or for
+  a write of its plane.
+* In ``sbc_dist``, a gate for the staging output register (1,280 bits), opened
+  at E2 only when the job read the staging SRAMs at E1, so that a job that
+  repeats the previous slot keeps the register. A second gate clocks the four
+  row copies of the coefficients and limits (1,280 bits) at E2 of every job.
+* Near the east column, the stack gate clocks the per-ray counts and pointers,
+  the drop decision and write entry, the read stage, the response data
+  registers and the read clocks of the register files. Its enable is the valid
+  bit of the pop request register, the read stage, the incoming record
+  register or the record register, or the stack's reset. It therefore passes
+  edges P+1 and P+2 of a pop accepted at P, and edges E13 and E14 of a record.
+  At E13 the drop decision, the write entry and the availability count take
+  the record, and at E14 it is pushed.
+* One gate per register file on its write clock, opened for a record that is
+  written and not discarded.
+* In ``sbc_counters``, a gate for the five counters and the holding registers,
+  opened by any registered event and by the load of a snapshot.
+* On ``mem_clk``, a gate for the fill register, opened by every fill transfer.
+
+Some registers stay on the ungated ``clk`` because they must capture an input
+at any edge or change at a pop's accept edge: the job register, the pop
+request register (valid, ray and the sampled ``pop_avail`` bit), the incoming
+record register, ``pop_avail``, ``pop_rsp_valid``, both credit registers,
+``job_ready``, ``pop_ready``, the counters' event registers and both
+handshakes. ``pop_valid`` comes too late in the cycle to enable a gate.
 
 Floorplan
 ---------
 
-Data flows west to east and the top is laid out that way. The sizes below are
-a first estimate and will be replaced from the first synthesis.
+Data flows west to east and the top is laid out that way. The figures below
+are those of the built floorplan. The tile is sized from its synthesized
+netlist, and the top is built around the tile's abstract.
 
 Tile
 ~~~~
 
-We take 24,000 cells per tile, of which about 2,300 are pipeline flops
-(``SDFHx1``, 0.365 um2). The rest are estimated at 0.08 um2 on average
-(``NAND2xp5`` 0.058, ``AOI21xp5`` 0.073, ``XOR2xp5`` 0.131, ``FAx1`` 0.204).
+The flat synthesis of the tile gives 29,069 cells, 2,754 of them flops, in
+3,437 um2. Once every flop is swapped for its scan flop the cells take
+3,638 um2.
 
-* Cell area: 2,300 x 0.365 + 21,700 x 0.08 = 2,570 um2.
-* At 58% starting utilization: 4,440 um2.
-* Outline: 60.48 by 73.44 um (1,120 sites by 272 rows), 4,442 um2, aspect
-  1.21, utilization 58%.
+* At 58% starting utilization and a height of 1.2 times the width, the core
+  would be 72.30 by 86.75 um.
+* The width is rounded up to whole steps of 0.432 um (eight sites, also whole
+  M4 and M5 pitches) and the height to whole row pairs of 0.54 um, so that both
+  outer rails are on one net. The core is 72.576 by 87.480 um, at 57.3%
+  utilization.
+* With a margin of 1.08 um on every side the tile is 74.736 by 89.64 um
+  (aspect 1.20).
 
 All tiles are placed R0 with their inputs on the west edge and outputs on the
 east edge, on M4. The west edge has 405 input pins (401 data bits, ``clk``,
-``rst``, ``scan_en`` and ``scan_in``). At the M4 pitch of 0.048 um the 73.44 um
-edge offers 1,530 tracks, and pins on every second track take 810 of them
-(53%). The east edge has 15 output pins.
+``rst``, ``scan_en`` and ``scan_in``). Between the margins it offers 1,822 M4
+tracks at 0.048 um, and the pins are spread evenly on every fourth track. The
+15 output pins are spread over the middle third of the east edge.
 
 Top
 ~~~
 
-* The five staging SRAMs (33.25 by 46.8 um) are stacked against the west
-  edge and mirrored (MY), which turns their pins to the east. With 4 um gaps the column is
-  250 um tall.
-* A west strip of 20 um holds the job register, the fill logic, the staging
-  output register and the row drivers (about 1,600 um2 of cells, 23%). The
-  vertical spread of offsets and coefficients to the four tile rows runs on M5
-  and M7 in the strip and over the SRAM column, which blocks only M1 to M4.
-* The tiles sit in a 4 by 4 array, and a plain channel of 12 um surrounds
-  each tile. The array is 4 x 60.48 + 5 x 12 = 301.9 um wide and
-  4 x 73.44 + 5 x 12 = 353.8 um tall.
-* A 30 um east strip holds the sort, the stack control and the pop port. Its
-  cells take only about 10% of it, because the sort is wire-bound and its
-  compare network must spread.
-* The five stack register files (8.36 by 33.6 um) are stacked against the east
-  edge in R0, where their pins already face west. With 4 um gaps the column is
-  184 um tall.
-* Die width: 33.25 + 2 (halo) + 20 + 301.9 + 30 + 2 + 8.36 = 397.5 um. The die
-  is square at about 398 um, so a south strip of 44 um makes up the height. It
-  holds the ring node and registers, the reset and test logic and the ring and
-  scan pins.
+The top is built outward from the tile array. Tiles and macros stand on a grid
+of 0.432 um across and 2.16 um up (eight rows, also whole M4 pitches), so that
+they sit on the row grid and their pins on the top's tracks.
 
-Job, fill, clock and reset pins are on the west edge, pop pins on the east edge
-and ring and scan pins on the south edge. The west and east pins use M6 so that
-they can cross the macro columns.
+* Tile pitch: the tile plus a 12 um channel, rounded down to the grid. That is
+  86.400 um across (channel 11.664 um) and 101.520 um up (channel 11.880 um).
+  The channels carry no cells.
+* Array: 3 x 86.400 + 74.736 = 333.936 um wide and
+  3 x 101.520 + 89.640 = 394.200 um tall. Tile i is in row i/4 from the south
+  and column i mod 4 from the west.
+* Strip cells: at the synthesis recorded with the first top placement, before
+  the rank stage and the row copies were added, the west units (``sbc_job_in``,
+  ``sbc_fill``, ``sbc_dist``) take 1,090 um2, the east units (``sbc_sort``,
+  ``sbc_stack``) 2,200 um2 and the south units (``sbc_ring``,
+  ``sbc_counters``) 390 um2. At 50% utilization with a third more for buffers
+  and repair they need 7.4, 14.9 and 2.6 um along the 394.2 um of the array.
+  The three added row copies are 960 flops (about 350 um2 as scan flops) and
+  the rank stage about 370 flops (about 135 um2), so the west strip needs
+  about 9.7 um and the east strip about 15.8 um. The top's cell count at the
+  synthesis of the current RTL is given in the run records.
+* Strip widths: the strips are set wider than their cells need, for the pin
+  escape of the macros and the ports. The west strip is 24 um, the east strip
+  30 um, the south strip 24 um and the north strip 12 um (one channel).
+* Die: the width is 1.08 + 33.25 (SRAM) + 24 + 333.936 + 30 + 8.36 (register
+  file) + 1.08 = 431.71 um and the height 1.08 + 24 + 394.2 + 12 + 1.08 =
+  432.36 um. The die is square, with its side rounded up to the 2.16 um grid,
+  at 434.16 um. The spare 2.45 um of width goes to the east strip (32.45 um)
+  and the spare 1.8 um of height to the south strip (25.8 um). The core margin
+  is 1.08 um, so the core is 433.08 um square.
+* The array's corner is also rounded up to the grid, to (58.752, 28.08) um.
+  In the placed design the west strip is therefore 24.42 um wide, the east
+  strip 32.02 um, the south strip 27.0 um tall and the north strip 10.8 um.
+
+The west strip holds the job register, the staging arbitration, the fill
+register, the staging output register and the four row copies of the
+coefficients. The vertical spread of offsets and coefficients to the four
+tile rows runs on M5 and M7 in the strip and over the SRAM column, which
+blocks only M1 to M4. The east strip holds the sort, the stack control and
+the pop port. The sort is wire-bound and its compare network must spread, so
+its cells stay sparse. The south strip holds the ring node and registers, the
+counters, the reset synchronizers and the test logic. During global placement
+each unit is held to its strip by a placement region.
+
+The macros stand in two columns at the edges of the core.
+
+* The five staging SRAMs (33.25 by 46.8 um) are flush with the west core edge
+  and mirrored (MY), which turns their pins east toward the staging output
+  register. Every tile reads every plane, so they are spread over the array's
+  height at a pitch of (394.2 - 46.8) / 4 = 86.85 um. Each position is rounded
+  down to the 2.16 um grid, so they stand at y = 28.08 um and every 86.4 um
+  above it, with gaps of 39.6 um that carry the west pins.
+* The five stack register files (8.36 by 33.6 um) are R0 and flush with the
+  east core edge (to within one 0.054 um site), where their pins already face
+  west. They are stacked with 4 um gaps (two 2 um halos) into a 184 um column
+  centred on the array. Rounding each to the 2.16 um grid puts them between
+  y = 131.76 and 316.56 um, with gaps of 3.12 to 5.28 um.
+
+Job, fill, clock and reset pins (637) are on the west edge and the pop pins
+(330) on the east edge, both on M4. The ring, scan and test pins (44) are on
+the south edge, on M5. The macro columns block M4 at the west and east edges,
+so those pins are placed in the gaps between the macros, clear of their
+halos. On the west edge about 180 um of edge is left, with room for about
+1,870 pins at two tracks apart, and the 637 pins take a third of it.
 
 The offset and coefficient wires of a tile row run east on M6 above that row
 and turn down in the channel west of each tile to reach its pins. At the west
-end of a row there are 640 of them (80 offset bits for each of four tiles, and
-the 320 coefficient and limit bits once). The
-row pitch of 85.44 um gives 1,335 M6 tracks at 0.064 um. The M6 power straps
-(a VDD and VSS pair of 0.544 um every 10.8 um) take about 160 of them, which
-leaves about 1,175 and puts the distribution at 54%.
+end of a row there are 640 of them (80 offset bits for each of four tiles and
+the row's 320 coefficient and limit bits). The row pitch of 101.52 um gives
+1,586 M6 tracks at 0.064 um. The M6 power straps (a VDD and VSS pair of
+0.288 um every 5.4 um) take about 12 tracks per pair, about 225 in all, which
+leaves about 1,360 and puts the distribution at 47%.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -289,33 +367,39 @@ settings.
   ``BUFx12f`` every 160 um. We take 60 ps per 100 um. A row segment of 240 um
   driven from its end by ``BUFx12f`` with four tile loads gives 123 ps, which
   agrees.
-* Farthest input: from a row's coefficient copy in the west strip to the west
-  edge of column 3 is about 240 um east. We keep the 128 um from mid-height to
-  an outer row in the estimate, for offset bits placed away from their row, so
-  about 370 um.
+* Farthest input: from a row's coefficient copy in the middle of the west
+  strip to the west edge of column 3 is 12 + 3 x 86.4 = 271 um east. We keep
+  the 152 um from mid-height to the centre of an outer row in the estimate,
+  for offset bits placed away from their row, so about 420 um.
 * Farthest output: from the east edge of column 0 to the sort input registers
-  near mid-height of the east strip is about 240 um east and 128 um north or
-  south, again about 370 um.
+  near mid-height of the east strip is 3 x 86.4 + 16 = 275 um east and 152 um
+  north or south, again about 420 um.
 
 ============================ =========== ============
 Path (top side)              Input       Output
 ============================ =========== ============
 clock to output              130 ps      in the tile
-wire, 370 um at 60 ps/100 um 222 ps      222 ps
+wire, 420 um at 60 ps/100 um 252 ps      252 ps
 setup allowance                          20 ps
-total                        352 ps      242 ps
+total                        382 ps      272 ps
 budget                       600 ps      600 ps
-margin                       248 ps      358 ps
+margin                       218 ps      328 ps
 ============================ =========== ============
 
 The input margin holds the hierarchy skew (up to 100 ps) and the extra buffer
 stage of each row's four-way coefficient broadcast. Inside the tile each of
 these paths has only the boundary register and one buffer, which get
 888.8 - 27 - 600 = 261.8 ps. An output pin drives an unrepeated M6 run of up
-to 240 um across the next tiles, so it gets a ``BUFx12f``-class driver and the
-tile's constraints load it with that wire (about 45 fF) rather than with a
-nominal pin load. Both budgets are checked again when the first placed top is
-timed with the tile's abstract.
+to 259 um across the next tiles. The tile's constraints load every output with
+5 fF, so that wire is seen only when the top is timed with the tile's
+Liberty view.
+
+The first placement of the top did not check these budgets. The tile's
+Liberty view then carried clock tree arcs that gave every tile-to-sort path a
+false slack. The input side failed while one coefficient register drove all
+16 tiles: from that register to tile 15 by 79 ps placed and by 552 ps after
+global routing. The row copies replace that register, and both budgets are
+checked again at the next placement of the top.
 
 Power
 -----
@@ -375,8 +459,8 @@ core (``clk``)   16     tile i's own chain (M = 1) and a share of the top's core
 ring             1      ring node, registers and ring-side synchronizers
 ================ ====== =========================================================
 
-With about 2,300 flops per tile and about 6,000 core flops in the top, a core
-chain is about 2,680 flops long and takes 26.8 us to load at 100 MHz. No chain
+With 2,754 flops per tile and about 6,000 core flops in the top, a core chain
+is about 3,130 flops long and takes 31.3 us to load at 100 MHz. No chain
 ends on the first stage of a synchronizer. The scan chain description delivered
 with the block gives the cells of every chain in shift order and names the
 excluded flops.
