@@ -68,3 +68,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      - die 188,495
      - `top placement <2026-12-23-top-placement.rst>`_
+   * - top placement after the pipeline change
+     - top
+     - placement, global route estimate
+     - +17.4 placed, -338.0 global route
+     - 0 placed, -6,072 global route
+     - not timed
+     - 0
+     -
+     - die 188,495
+     - `top placement 2 <2026-12-23-top-placement-2.rst>`_
