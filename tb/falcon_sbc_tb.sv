@@ -2408,6 +2408,41 @@ module falcon_sbc_tb;
     snapshot_and_check();
     if (checked_frames < 60)
       fail($sformatf("only %0d ring frames checked", checked_frames));
+    count_past_bit_15();
+  endtask
+
+  // LONG COUNT
+  // JOBS must carry into bit 15 before a snapshot reads it, so jobs run until the count since reset passes 33,000.
+  // The tiles are switched off to keep this fast, and with no pops every record after the fourth of a ray is
+  // dropped.
+  task automatic count_past_bit_15();
+    localparam logic [31:0] LONG_COUNT = 32'd33000;
+    int waited;
+
+    ring_write(7'h01, 32'h0000_0000);
+    slot_first = 0;
+    slot_count = 1;
+    job_mode = JOBS_RANDOM;
+    job_rate = 100;
+    pop_mode = POPS_OFF;
+    fill_mode = FILLS_OFF;
+    hold_valids = 1'b1;
+    waited = 0;
+    while (count_jobs < LONG_COUNT && waited < 40000) begin
+      wait_cycles(500);
+      waited += 500;
+    end
+    job_mode = JOBS_OFF;
+    hold_valids = 1'b0;
+    wait_cycles(30);
+
+    snapshot_and_check();
+    if (held_reference[0] <= 32'h0000_8000)
+      fail($sformatf("stimulus: snapshot JOBS %0d, intended above 32768", held_reference[0]));
+
+    ring_write(7'h01, 32'h0000_FFFF);
+    drain();
+    snapshot_and_check();
   endtask
 
   // PLANE PROBES
@@ -2938,6 +2973,7 @@ module falcon_sbc_tb;
     case (test_name)
       "fp": cycle_limit = 120000;
       "random": cycle_limit = 60000;
+      "ring": cycle_limit = 60000;
       default: cycle_limit = 40000;
     endcase
     settings_ready = 1'b1;
