@@ -78,3 +78,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      - die 188,495
      - `top placement 2 <2026-12-23-top-placement-2.rst>`_
+   * - function checks after the pipeline change
+     - top
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function 2 <2026-12-23-function.rst>`_
