@@ -176,11 +176,13 @@ them at any time while snapshot ready is set.
 
 The second plain flop of the core is repeated once for each of ``sbc_job_in``,
 ``sbc_fill``, ``sbc_dist``, ``sbc_sort``, ``sbc_stack`` and ``sbc_counters``
-and once for the root gate enables. Every copy is loaded from the first plain
-flop at the same edge as the second, so no reset edge moves, and each copy can
-be placed next to its unit. A single flop for the whole core gave -202 ps at
-the first placement, into the enables of the staging SRAM gates. The second
-plain flop itself still drives the tiles, which register it once more, and the
+once for the root gate enables and once for each row of four tiles. Every
+copy is loaded from the first plain flop at the same edge as the second, so no
+reset edge moves, and each copy can be placed next to its unit or its row. A
+single flop for the whole core gave -202 ps at the first placement, into the
+enables of the staging SRAM gates, and a single flop for the 16 tile reset
+pins gave -135 ps, because no repeater can stand over the array. The tiles
+register their reset once more. The second plain flop itself drives only the
 ring's synchronizer. The plain stage and the copies carry a keep attribute so
 that synthesis does not merge them.
 

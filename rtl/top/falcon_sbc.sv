@@ -75,12 +75,13 @@ module falcon_sbc (
   assign core_reset = core_reset_stage[1];
 
   // RESET COPIES
-  // The second plain flop is repeated for each unit and for the root gate enables. Every
-  // copy is loaded from the first plain flop at the same edge as core_reset, so no reset
-  // edge moves. core_reset itself is left to the tiles, which register it again, and to the
-  // ring. The keep attribute sits on the plain stage and on each copy, because the front
-  // end passes it to the flops only from the process, and the copies would otherwise be
-  // merged with core_reset.
+  // The second plain flop is repeated for each unit, for the root gate enables and for
+  // each tile row. Every copy is loaded from the first plain flop at the same edge as
+  // core_reset, so no reset edge moves. One flop could not reach the 16 tile reset pins
+  // across the array in a cycle (-135 ps at placement), hence the row copies. core_reset
+  // itself is left to the ring. The keep attribute sits on the plain stage and on each
+  // copy, because the front end passes it to the flops only from the process, and the
+  // copies would otherwise be merged with core_reset.
   logic reset_job_in;
   logic reset_fill;
   logic reset_dist;
@@ -88,6 +89,7 @@ module falcon_sbc (
   logic reset_stack;
   logic reset_counters;
   logic reset_gates;
+  logic [3:0] reset_tile_row;   // one copy per tile row
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -122,6 +124,13 @@ module falcon_sbc (
   (* keep *)
   always_ff @(posedge clk) begin
     reset_gates <= core_reset_early;
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : g_tile_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_tile_row[row] <= core_reset_early;
+    end
   end
 
   // RING RESET
@@ -329,7 +338,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_0 (
     .clk        (row_clock[0]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[0:0]),
     .scan_out   (scan_out[0:0]),
@@ -345,7 +354,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_1 (
     .clk        (row_clock[0]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1:1]),
     .scan_out   (scan_out[1:1]),
@@ -361,7 +370,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_2 (
     .clk        (row_clock[0]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[2:2]),
     .scan_out   (scan_out[2:2]),
@@ -377,7 +386,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_3 (
     .clk        (row_clock[0]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:3]),
     .scan_out   (scan_out[3:3]),
@@ -393,7 +402,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_4 (
     .clk        (row_clock[1]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[4:4]),
     .scan_out   (scan_out[4:4]),
@@ -409,7 +418,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_5 (
     .clk        (row_clock[1]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[5:5]),
     .scan_out   (scan_out[5:5]),
@@ -425,7 +434,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_6 (
     .clk        (row_clock[1]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[6:6]),
     .scan_out   (scan_out[6:6]),
@@ -441,7 +450,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_7 (
     .clk        (row_clock[1]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:7]),
     .scan_out   (scan_out[7:7]),
@@ -457,7 +466,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_8 (
     .clk        (row_clock[2]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[8:8]),
     .scan_out   (scan_out[8:8]),
@@ -473,7 +482,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_9 (
     .clk        (row_clock[2]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[9:9]),
     .scan_out   (scan_out[9:9]),
@@ -489,7 +498,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_10 (
     .clk        (row_clock[2]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[10:10]),
     .scan_out   (scan_out[10:10]),
@@ -505,7 +514,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_11 (
     .clk        (row_clock[2]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:11]),
     .scan_out   (scan_out[11:11]),
@@ -521,7 +530,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_12 (
     .clk        (row_clock[3]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[12:12]),
     .scan_out   (scan_out[12:12]),
@@ -537,7 +546,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_13 (
     .clk        (row_clock[3]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[13:13]),
     .scan_out   (scan_out[13:13]),
@@ -553,7 +562,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_14 (
     .clk        (row_clock[3]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[14:14]),
     .scan_out   (scan_out[14:14]),
@@ -569,7 +578,7 @@ module falcon_sbc (
 
   sbc_tile u_tile_15 (
     .clk        (row_clock[3]),
-    .rst        (core_reset),
+    .rst        (reset_tile_row[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:15]),
     .scan_out   (scan_out[15:15]),
