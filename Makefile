@@ -17,13 +17,18 @@ run = mkdir -p $(dir $(2)) && $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-gpl tile-place tile-report tile-abstract tile-clean"
+	@echo "tile: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-views tile-clean"
+	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-route top-final top-handoff top-clean"
+	@echo "own checks: xcheck scan-shift scan-area-checks flat-timing idle-power; all of it: signoff"
 
 # LEVELS
 include flow/sbc_tile/rules.mk
 -include flow/falcon_sbc/rules.mk
 
 # OWN CHECKS
+include flow/checks_scan.mk
+include flow/checks_timing.mk
+
 # Four-state run of the RTL and a shift through the tile's chain on its placed netlist.
 .PHONY: xcheck scan-shift
 xcheck:
@@ -31,3 +36,15 @@ xcheck:
 
 scan-shift: $(BUILD_ROOT)/sbc_tile/3_gpl.odb
 	DATABASE=$< scripts/scan_shift.sh
+
+# SIGN-OFF
+# Both levels to GDS, the command on each level (the tile first, since the top's levels
+# check reads the tile's run), then the project's own checks on the routed databases.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views
+	signoff run signoff/sbc_tile.toml -j $(NUM_CORES)
+	$(MAKE) top-handoff
+	signoff run signoff/falcon_sbc.toml -j $(NUM_CORES)
+	$(MAKE) xcheck scan-shift scan-area-checks flat-timing idle-power \
+	  CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb

@@ -13,7 +13,32 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
   "reset": {"port": "rst", "active": "high", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "falcon_sbc_tb",
+    "files": [
+      "rtl/top/sbc_sync.sv",
+      "rtl/top/sbc_reset_sync.sv",
+      "rtl/top/sbc_sram_64x256.sv",
+      "rtl/top/sbc_rf_128x64.sv",
+      "rtl/top/sbc_job_in.sv",
+      "rtl/top/sbc_fill.sv",
+      "rtl/top/sbc_dist.sv",
+      "rtl/top/sbc_sort_popcount.sv",
+      "rtl/top/sbc_sort.sv",
+      "rtl/top/sbc_stack.sv",
+      "rtl/top/sbc_counters.sv",
+      "rtl/top/sbc_ring.sv",
+      "rtl/top/falcon_sbc.sv",
+      "tb/falcon_sbc_tb_pkg.sv",
+      "tb/falcon_sbc_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/job_vectors.hex", "tests/cases/plane_vectors.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "instance": "dut.u_tile_0",
+    "plusargs": ["+test=sustained"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/sbc_model.py",
   "macros": [],

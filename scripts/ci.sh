@@ -27,7 +27,7 @@ step() {
 step "model tests" python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
-step "signoff function" signoff run signoff/falcon_sbc.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-function
+step "signoff function" signoff run signoff/falcon_sbc.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
 
 # TILE THROUGH GLOBAL PLACEMENT
 step "tile flow to global placement" make tile-gpl NUM_CORES=4
@@ -36,9 +36,13 @@ step "tile floorplan and scan check" env DATABASE=build/sbc_tile/3_gpl.odb SETUP
     openroad -no_init -exit scripts/check_floorplan.tcl
 
 # TOP SYNTHESIS ON THE TILE'S VIEWS
-step "tile placement and views" make tile-place tile-abstract NUM_CORES=4
-step "top synthesis" make top-synth NUM_CORES=4
-step "top early signoff" signoff run signoff/falcon_sbc.toml --early build/falcon_sbc/1_synth.v -j 4
+# The tile is not routed in CI, so the top is synthesized on the placed tile's views.
+early=build/sbc_tile/early
+step "tile placement and views" make tile-place tile-early-views NUM_CORES=4
+step "top synthesis" make top-synth NUM_CORES=4 \
+    TILE_LEF=$early/sbc_tile.lef TILE_LIB_SLOW=$early/sbc_tile_SS.lib TILE_LIB_FAST=$early/sbc_tile_FF.lib
+step "top early signoff" signoff run signoff/falcon_sbc.toml --early build/falcon_sbc/1_synth.v \
+    -D tile_views=$early -j 4 --out build/signoff/ci-top-early
 
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"

@@ -2,6 +2,11 @@ include = "signoff/falcon_sbc.limits.toml"
 design = "designs/falcon_sbc.json"
 related_clocks = [["clk", "mem_clk"]]
 
+# The tile's views are those of the routed tile. CI gives -D tile_views=build/sbc_tile/early,
+# the placed tile's, for the early check of the synthesized top.
+[vars]
+tile_views = "build/sbc_tile"
+
 [files]
 synth = "build/falcon_sbc/1_synth.v"
 odb = "build/falcon_sbc/final.odb"
@@ -27,9 +32,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "sbc_tile"
-lef = "build/sbc_tile/sbc_tile.lef"
+lef = "$tile_views/sbc_tile.lef"
 gds = "build/sbc_tile/final.gds"
-lib = { slow = "build/sbc_tile/sbc_tile_SS.lib", typical = "build/sbc_tile/sbc_tile_TT.lib", fast = "build/sbc_tile/sbc_tile_FF.lib" }
+lib = { slow = "$tile_views/sbc_tile_SS.lib", typical = "$tile_views/sbc_tile_TT.lib", fast = "$tile_views/sbc_tile_FF.lib" }
 
 # POWER
 [power]

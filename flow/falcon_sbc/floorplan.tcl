@@ -144,8 +144,11 @@ foreach inst [$block getInsts] {
 # UNIT REGIONS
 # Each unit is held to its strip, following the data from west to east. Without them the
 # placer spreads the staging register and the sort over the whole die to meet the tile
-# pins halfway. They serve global placement only and are removed after it.
-proc unit_region {name units boxes} {
+# pins halfway. They serve global placement only and are removed after it. A unit's copy
+# of the core reset (reset_UNIT) and the tile rows' copies are registers of the top
+# itself and join the region of the logic they reset; left free, the placer put the
+# stack's copy in the south strip, 300 um from the stack.
+proc unit_region {name units boxes {registers {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -156,7 +159,9 @@ proc unit_region {name units boxes} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[lindex [split [$inst getName] /] 0] in $units && ![[$inst getMaster] isBlock]} {
+    set owner [lindex [split [$inst getName] /] 0]
+    set copy [lmap pattern $registers { expr {[string match "$pattern\$*" $owner] ? 1 : [continue]} }]
+    if {($owner in $units || [llength $copy]) && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
       incr members
     }
@@ -174,13 +179,16 @@ set east_right [expr {$regfile_x - $macro_halo}]
 set stack_bottom [expr {[ord::dbu_to_microns [[[lindex $regfiles 0] getBBox] yMin]] - $macro_halo}]
 set stack_top [expr {[ord::dbu_to_microns [[[lindex $regfiles end] getBBox] yMax]] + $macro_halo}]
 unit_region west {u_job_in u_fill u_dist} \
-  [list [list $west_left $south_top $west_right $core_top]]
+  [list [list $west_left $south_top $west_right $core_top]] \
+  {reset_job_in reset_fill reset_dist reset_tile_row*}
 unit_region east {u_sort u_stack} [list \
   [list $east_left $south_top $east_right $core_top] \
   [list $east_right $south_top $core_top $stack_bottom] \
-  [list $east_right $stack_top $core_top $core_top]]
+  [list $east_right $stack_top $core_top $core_top]] \
+  {reset_sort reset_stack}
 unit_region south {u_ring u_counters u_core_reset_sync u_ring_reset_sync} \
-  [list [list $core_margin $core_margin $core_top $south_top]]
+  [list [list $core_margin $core_margin $core_top $south_top]] \
+  {reset_counters}
 
 # TAPS
 # Rows under 14 um beside a macro would get no tap, so they are removed.

@@ -1,37 +1,8 @@
 source flow/common/flow.tcl
 source flow/common/checks.tcl
 source flow/falcon_sbc/views.tcl
+source flow/falcon_sbc/array.tcl
 open_top_stage 4_1_global
-
-# The array has no rows, so a repeater that repair drops over a tile cannot be legalized
-# nearby. Such cells are moved out to the nearest edge of the array first, where the west,
-# east, north or south strip takes them.
-proc move_out_of_array {} {
-  set block [ord::get_db_block]
-  set boxes [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "sbc_tile" ? [$inst getBBox] : [continue]}
-  }]
-  set left [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-  set right [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-  set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-  set margin [ord::microns_to_dbu 2.5]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-    lassign [$inst getLocation] x y
-    if {$x < $left || $x >= $right || $y < $bottom || $y >= $top} continue
-    set exits [list \
-      [list [expr {$x - $left}] [expr {$left - $margin}] $y] \
-      [list [expr {$right - $x}] [expr {$right + $margin}] $y] \
-      [list [expr {$y - $bottom}] $x [expr {$bottom - $margin}]] \
-      [list [expr {$top - $y}] $x [expr {$top + $margin}]]]
-    lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr moved
-  }
-  puts "REPAIR moved $moved cells out of the tile array"
-}
 
 # PORT BUFFERS
 # buffer_ports passes over inputs held by case analysis, so those get a buffer by hand.

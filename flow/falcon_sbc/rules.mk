@@ -6,8 +6,14 @@ TOP_ENV = DESIGN_SETUP=$(TOP_SETUP) DESIGN_BUILD=$(TOP_BUILD) RTL_FILES="$(TOP_R
 TOP_TILE = $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 TOP_SCRIPTS = $(COMMON_SCRIPTS) $(TOP_SETUP) flow/falcon_sbc/views.tcl constraints/falcon_sbc.func.sdc
 TOP_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef $(abspath $(TILE_LEF))
+TOP_BACKEND = $(TOP_SCRIPTS) $(TILE_LIB_FAST) flow/common/backend.tcl $(addprefix flow/falcon_sbc/,array.tcl clock.tcl)
+TILE_GDS ?= $(TILE_BUILD)/final.gds
+TOP_GDS_ALLOW_EMPTY ?= fake.*
+TOP_HANDOFF = $(TOP_BUILD)/handoff
+TOP_VIEWS = $(addprefix $(TOP_HANDOFF)/falcon_sbc,_SS.lib _FF.lib _SS.spef _FF.spef .lef .v .func.sdc .shift.sdc)
 
 .PHONY: top-synth top-floorplan top-power top-gpl top-place top-report top-clean
+.PHONY: top-cts top-grt top-route top-final top-views top-handoff
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -15,6 +21,12 @@ top-power: $(TOP_BUILD)/3_power.odb
 top-gpl: $(TOP_BUILD)/4_1_global.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-report: $(TOP_BUILD)/reports/summary.txt $(TOP_BUILD)/falcon_sbc.png
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-grt: $(TOP_BUILD)/6_1_grt.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+top-views: $(TOP_VIEWS)
+top-handoff: top-final top-views
 
 # SYNTHESIS
 # The tiles and macros are black boxes, read from their Liberty views.
@@ -45,6 +57,48 @@ $(TOP_BUILD)/reports/summary.txt $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/4_plac
 
 $(TOP_BUILD)/falcon_sbc.png: $(TOP_BUILD)/4_place.def flow/common/picture.py
 	LEFS="$(TOP_LEFS)" DEF=$< PNG=$@ WIDTH=700 HEIGHT=700 klayout -zz -r flow/common/picture.py
+
+# CLOCK TREE
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BACKEND) flow/falcon_sbc/cts.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
+	cat $(TOP_BUILD)/reports/5_cts.summary $(TOP_BUILD)/reports/5_clock.rpt
+
+# ROUTING
+# Global routing is a stage of its own, so that its congestion and timing can be judged
+# before the long detailed route.
+$(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BACKEND) flow/falcon_sbc/grt.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/grt.tcl,$(TOP_BUILD)/logs/6_1_grt.log)
+	cat $(TOP_BUILD)/reports/6_grt.summary
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BACKEND) flow/falcon_sbc/route.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/route.tcl,$(TOP_BUILD)/logs/6_route.log)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_route.odb $(TOP_BACKEND) flow/falcon_sbc/final.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/final.tcl,$(TOP_BUILD)/logs/6_final.log)
+	cat $(TOP_BUILD)/reports/final.summary
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
+# The tile's stream brings its own copies of the kit cells, which must not add to the
+# kit's. The macros of the kit have no layout.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/falcon_sbc/stream.py flow/common/gds_check.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	$(call run,klayout -zz -rd design_name=falcon_sbc -rd in_def=$< -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd allow_empty="$(TOP_GDS_ALLOW_EMPTY)" -rd out_file=$@ \
+	  -r flow/falcon_sbc/stream.py,$(TOP_BUILD)/logs/7_gds.log)
+	klayout -zz -rd gds_file=$@ -rd def_file=$< -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd lefs="$(TOP_LEFS)" -r flow/common/gds_check.py | tee $(TOP_BUILD)/reports/7_gds_vias.txt
+
+# HAND-OFF VIEWS
+# One session a corner, and one for the shift constraints.
+$(TOP_HANDOFF)/falcon_sbc_%.lib $(TOP_HANDOFF)/falcon_sbc_%.spef: $(TOP_BUILD)/final.odb $(TOP_BACKEND) flow/falcon_sbc/handoff.tcl flow/falcon_sbc/abstract.sdc
+	$(call run,$(TOP_ENV) CORNER=$* MODE=func $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_$*.log)
+
+$(TOP_HANDOFF)/falcon_sbc.lef $(TOP_HANDOFF)/falcon_sbc.v $(TOP_HANDOFF)/falcon_sbc.func.sdc: $(TOP_HANDOFF)/falcon_sbc_SS.lib
+
+$(TOP_HANDOFF)/falcon_sbc.shift.sdc: $(TOP_BUILD)/final.odb $(TOP_BACKEND) flow/falcon_sbc/handoff.tcl constraints/falcon_sbc.shift.sdc
+	$(call run,$(TOP_ENV) CORNER=SS MODE=shift $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_shift.log)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

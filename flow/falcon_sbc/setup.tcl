@@ -26,16 +26,35 @@ set port_buffer BUFx4_ASAP7_75t_L
 set case_ports {scan_en 0 test_mode 0}        ;# held in the functional constraints
 set slew_margin 20
 set cap_margin 20
+set hold_margin 10                             ;# ps, at the fast corner
 
 # FLOORPLAN
 set channel 12.0                              ;# between tiles, the specification's limit
 set core_margin 1.08
 set macro_halo 2.0
 
-# ROUTING
+# CLOCK TREE
+# Repeaters stand every 100 um along the ring, about the span that a BUFx12f drives on M5
+# without a slow edge. Padding buffers give about 16 ps each at the slow corner, and a
+# second pass corrects the count.
+set clock_ring_step 100.0                     ;# um
+set clock_cluster_span 120.0                  ;# um of ring for one cluster of port registers
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_ring_buffer BUFx16f_ASAP7_75t_L
+set clock_entry_buffer BUFx16f_ASAP7_75t_L
+set tile_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_feed_buffer BUFx4_ASAP7_75t_L
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_pad_delay 20.0                      ;# ps, on the slow side
+set clock_balance_margin 2.0                  ;# ps
+
+# ROUTING AND FILL
 set min_layer M2
 set max_layer M7
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # CONSTRAINTS
 set sdc_func constraints/falcon_sbc.func.sdc
 set sdc_shift constraints/falcon_sbc.shift.sdc
+set sdc_abstract flow/falcon_sbc/abstract.sdc

@@ -4,21 +4,31 @@ TILE_RTL ?= $(sort $(wildcard rtl/tile/*.sv)) rtl/top/sbc_clock_gate.sv
 TILE_ENV = DESIGN_SETUP=$(TILE_SETUP) DESIGN_BUILD=$(TILE_BUILD) RTL_FILES="$(TILE_RTL)"
 TILE_SCRIPTS = $(COMMON_SCRIPTS) $(TILE_SETUP) constraints/sbc_tile.func.sdc
 TILE_MODES = constraints/sbc_tile.shift.sdc
+TILE_BACKEND = $(TILE_SCRIPTS) flow/common/backend.tcl
+KIT_GDS ?= $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # VIEWS FOR THE TOP
 TILE_LEF = $(TILE_BUILD)/sbc_tile.lef
 TILE_LIB_SLOW = $(TILE_BUILD)/sbc_tile_SS.lib
 TILE_LIB_FAST = $(TILE_BUILD)/sbc_tile_FF.lib
 TILE_LIB_TYPICAL = $(TILE_BUILD)/sbc_tile_TT.lib
+TILE_SPEF = $(TILE_BUILD)/sbc_tile_SS.spef $(TILE_BUILD)/sbc_tile_FF.spef
+TILE_VIEWS = $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST) $(TILE_SPEF) \
+  $(TILE_BUILD)/final.v $(TILE_BUILD)/sbc_tile.sdc
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-report tile-abstract tile-clean
+.PHONY: tile-cts tile-route tile-final tile-views
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-gpl: $(TILE_BUILD)/3_gpl.odb
 tile-place: $(TILE_BUILD)/4_place.odb
 tile-report: $(TILE_BUILD)/reports/summary.txt $(TILE_BUILD)/sbc_tile.png
-tile-abstract: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
+tile-cts: $(TILE_BUILD)/5_cts.odb
+tile-route: $(TILE_BUILD)/final.odb
+tile-final: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_VIEWS)
+tile-abstract: tile-views
 
 # SYNTHESIS
 $(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(SYNTH_SCRIPTS) $(TILE_SETUP)
@@ -46,12 +56,54 @@ $(TILE_BUILD)/reports/summary.txt $(TILE_BUILD)/4_place.def &: $(TILE_BUILD)/4_p
 $(TILE_BUILD)/sbc_tile.png: $(TILE_BUILD)/4_place.def flow/common/picture.py
 	LEFS="$(KIT_LEFS)" DEF=$< PNG=$@ klayout -zz -r flow/common/picture.py
 
-# ABSTRACT
-# One session a corner; the slow one also writes the LEF.
-$(TILE_BUILD)/sbc_tile_%.lib: $(TILE_BUILD)/4_place.odb flow/common/abstract.tcl flow/sbc_tile/abstract.sdc
-	$(call run,$(TILE_ENV) CORNER=$* ABSTRACT_STAGE=4_place $(OPENROAD) flow/common/abstract.tcl,$(TILE_BUILD)/logs/6_abstract_$*.log)
+# CLOCK TREE
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_BACKEND) flow/sbc_tile/cts.tcl flow/sbc_tile/clock.tcl
+	$(call run,$(TILE_ENV) $(OPENROAD) flow/sbc_tile/cts.tcl,$(TILE_BUILD)/logs/5_cts.log)
+	cat $(TILE_BUILD)/reports/5_cts.summary
 
-$(TILE_LEF): $(TILE_LIB_SLOW)
+# ROUTING
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_BACKEND) flow/sbc_tile/route.tcl
+	$(call run,$(TILE_ENV) $(OPENROAD) flow/sbc_tile/route.tcl,$(TILE_BUILD)/logs/6_route.log)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def &: $(TILE_BUILD)/6_route.odb $(TILE_BACKEND) flow/sbc_tile/fill.tcl
+	$(call run,$(TILE_ENV) $(OPENROAD) flow/sbc_tile/fill.tcl,$(TILE_BUILD)/logs/6_final.log)
+	cat $(TILE_BUILD)/reports/6_final.summary
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written
+# beside the DEF. The check reads the DEF again and counts every via cut.
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/common/gds_check.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(TILE_BUILD)
+	$(call run,klayout -zz -rd design_name=sbc_tile -rd in_def=$< -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(TILE_BUILD)/logs/7_gds.log)
+	klayout -zz -rd gds_file=$@ -rd def_file=$< -rd tech_file=$(TILE_BUILD)/klayout.lyt \
+	  -rd lefs="$(KIT_LEFS)" -r flow/common/gds_check.py | tee $(TILE_BUILD)/reports/7_gds_vias.txt
+
+# VIEWS FOR THE TOP
+# One session a corner, because a session with several gives every view the
+# clock-to-output of the slowest. The slow one also writes the LEF, the
+# netlist and the constraints as read on the routed tile. Each model is then
+# held to the routed tile's own figures in that corner.
+$(TILE_BUILD)/sbc_tile_%.lib $(TILE_BUILD)/sbc_tile_%.spef: $(TILE_BUILD)/final.odb $(TILE_BACKEND) flow/sbc_tile/views.tcl flow/sbc_tile/abstract.sdc flow/common/view_check.py
+	$(call run,$(TILE_ENV) CORNER=$* $(OPENROAD) flow/sbc_tile/views.tcl,$(TILE_BUILD)/logs/8_views_$*.log)
+	flow/common/view_check.py $(TILE_BUILD)/sbc_tile_$*.lib $(TILE_BUILD)/reports/8_views_$*.figures | tee $(TILE_BUILD)/reports/8_views_$*.check
+
+$(TILE_LEF) $(TILE_BUILD)/final.v $(TILE_BUILD)/sbc_tile.sdc: $(TILE_LIB_SLOW)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
+
+# EARLY VIEWS
+# CI synthesizes the top on views of the placed tile, without routing it. Their clock is
+# ideal, so the clock-tree arcs on clk are not the tile's. They serve the top's synthesis
+# and its early check only.
+TILE_EARLY = $(TILE_BUILD)/early
+.PHONY: tile-early-views
+tile-early-views: $(TILE_EARLY)/sbc_tile.lef $(TILE_EARLY)/sbc_tile_SS.lib $(TILE_EARLY)/sbc_tile_TT.lib $(TILE_EARLY)/sbc_tile_FF.lib
+
+$(TILE_EARLY)/sbc_tile_%.lib: $(TILE_BUILD)/4_place.odb flow/common/abstract.tcl flow/sbc_tile/abstract.sdc
+	$(call run,$(TILE_ENV) CORNER=$* ABSTRACT_STAGE=4_place ABSTRACT_DIR=$(TILE_EARLY) $(OPENROAD) flow/common/abstract.tcl,$(TILE_BUILD)/logs/early_views_$*.log)
+
+$(TILE_EARLY)/sbc_tile.lef: $(TILE_EARLY)/sbc_tile_SS.lib

@@ -34,6 +34,30 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0
 
+# CLOCK TREE
+# Two levels below each gate: 20 registers a leaf keep the leaf load near
+# 15 fF, and a driver takes at most 22 leaves, so the largest branches get two.
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_drive_cell BUFx24_ASAP7_75t_L
+set clock_leaf_cell BUFx6f_ASAP7_75t_L
+set clock_leaf_size 20                        ;# registers per leaf buffer
+set clock_drive_fanout 22                     ;# leaf buffers per driver
+set clock_coarse_pad BUFx4_ASAP7_75t_L
+set clock_fine_pad BUFx2_ASAP7_75t_L
+set clock_coarse_step 30                      ;# ps of deficit above which a coarse pad goes in
+set clock_pad_tolerance 8                     ;# ps
+set clock_wire_layer M5
+set hold_margin 10                            ;# ps, for flat timing at the top
+set input_hold_margin 4                       ;# ps, since the top times the ports with its own margins
+
 # ROUTING
 set min_layer M2
 set max_layer M5
+set clock_min_layer M4
+set route_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15}    ;# moves demand from M2 and M3 to the nearly empty M4 and M5
+
+# Repair at global route aims above the targets, because the extracted
+# routing read 5 ps worse than the global-route estimate in both setup and
+# hold.
+set route_margin 6                            ;# ps
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,472 @@
+# CLOCK RING
+# No cell may stand over the tile array or in its channels, so clock buffers stand in the
+# strips around it. The strips' centre lines form a rectangle, the ring, and a point of the
+# ring is given by its distance along it, counted from the south-west corner through the
+# south, east, north and west sides.
+
+# Each side's centre line lies midway across the rows of its strip. Beside the macro
+# columns only the narrowest common span of the rows counts.
+proc ring_setup {} {
+  global ring
+  lassign [array_box] left bottom right top
+  set west {}
+  set east {}
+  set south {}
+  set north {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom} {
+      lappend south [$box yMin] [$box yMax]
+    } elseif {[$box yMin] >= $top} {
+      lappend north [$box yMin] [$box yMax]
+    } elseif {[$box xMax] <= $left} {
+      lappend west [list [$box xMin] [$box xMax]]
+    } elseif {[$box xMin] >= $right} {
+      lappend east [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach side {west east} {
+    set spans [set $side]
+    set low [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 0 }]]
+    set high [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 1 }]]
+    set ring($side) [expr {($low + $high) / 2}]
+  }
+  set ring(south) [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$south]) / 2}]
+  set ring(north) [expr {([tcl::mathfunc::min {*}$north] + [tcl::mathfunc::max {*}$north]) / 2}]
+  set ring(width) [expr {$ring(east) - $ring(west)}]
+  set ring(height) [expr {$ring(north) - $ring(south)}]
+  set ring(length) [expr {2 * ($ring(width) + $ring(height))}]
+  utl::info FLW 100 [format "clock ring x %.2f to %.2f, y %.2f to %.2f um, %.0f um long" \
+    [ord::dbu_to_microns $ring(west)] [ord::dbu_to_microns $ring(east)] \
+    [ord::dbu_to_microns $ring(south)] [ord::dbu_to_microns $ring(north)] \
+    [ord::dbu_to_microns $ring(length)]]
+}
+
+# Position along the ring of the nearest ring point
+proc ring_position {x y} {
+  global ring
+  set x [expr {min(max($x, $ring(west)), $ring(east))}]
+  set y [expr {min(max($y, $ring(south)), $ring(north))}]
+  set sides [list \
+    [list [expr {abs($y - $ring(south))}] [expr {$x - $ring(west)}]] \
+    [list [expr {abs($x - $ring(east))}] [expr {$ring(width) + $y - $ring(south)}]] \
+    [list [expr {abs($y - $ring(north))}] [expr {$ring(width) + $ring(height) + $ring(east) - $x}]] \
+    [list [expr {abs($x - $ring(west))}] [expr {2 * $ring(width) + $ring(height) + $ring(north) - $y}]]]
+  return [lindex [lsort -integer -index 0 $sides] 0 1]
+}
+
+proc ring_point {position} {
+  global ring
+  set s [expr {$position % $ring(length)}]
+  if {$s < $ring(width)} {
+    return [list [expr {$ring(west) + $s}] $ring(south)]
+  }
+  set s [expr {$s - $ring(width)}]
+  if {$s < $ring(height)} {
+    return [list $ring(east) [expr {$ring(south) + $s}]]
+  }
+  set s [expr {$s - $ring(height)}]
+  if {$s < $ring(width)} {
+    return [list [expr {$ring(east) - $s}] $ring(north)]
+  }
+  set s [expr {$s - $ring(width)}]
+  return [list $ring(west) [expr {$ring(north) - $s}]]
+}
+
+# Signed shortest distance along the ring
+proc ring_offset {from to} {
+  global ring
+  set offset [expr {($to - $from) % $ring(length)}]
+  return [expr {$offset > $ring(length) / 2 ? $offset - $ring(length) : $offset}]
+}
+
+# NETLIST EDITS
+proc new_buffer {name cell x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc move_iterm {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Cells that drive only the enable of a gate, walked back from its ENA pin through
+# single-load nets, stopping after a register and before a port or a macro
+proc follow_enable {gate} {
+  set target [$gate getLocation]
+  set moved 0
+  set frontier [list [$gate findITerm ENA]]
+  while {[llength $frontier]} {
+    set iterm [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [clock_loads $net]] != 1} continue
+    set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set outputs [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+    if {[llength $outputs] != 1} continue
+    $inst setLocation {*}$target
+    incr moved
+    if {![$master isSequential]} {
+      lappend frontier {*}[lmap other [$inst getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+    }
+  }
+  return $moved
+}
+
+# RING TREE
+# The source net drives repeaters every step along the ring in both directions, as far as
+# its farthest sink, and each sink hangs on the last repeater before it.
+proc ring_tree {name source_net source_position sinks step cell} {
+  set chains [dict create 1 {} -1 {}]
+  foreach iterm $sinks {
+    set offset [ring_offset $source_position [ring_position {*}[iterm_xy $iterm]]]
+    set direction [expr {$offset < 0 ? -1 : 1}]
+    dict lappend chains $direction [list [expr {abs($offset)}] $iterm]
+  }
+  set count 0
+  dict for {direction members} $chains {
+    set nets [list $source_net]
+    foreach member [lsort -integer -index 0 $members] {
+      lassign $member distance iterm
+      set node [expr {int($distance / $step)}]
+      while {[llength $nets] <= $node} {
+        set index [llength $nets]
+        set position [expr {$source_position + $direction * $index * $step}]
+        set suffix [expr {$direction > 0 ? "a" : "b"}]
+        set buffer [new_buffer ${name}_${suffix}$index $cell {*}[ring_point $position]]
+        [$buffer findITerm A] connect [lindex $nets end]
+        set net [new_clock_net ${name}_${suffix}$index]
+        [$buffer findITerm Y] connect $net
+        lappend nets $net
+        incr count
+      }
+      move_iterm $iterm [lindex $nets $node]
+    }
+  }
+  return $count
+}
+
+# SINKS
+proc sink_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "sbc_tile"} {
+    return tile
+  }
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[string match ICG* [$master getName]]} {
+    return gate
+  }
+  return register
+}
+
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc centroid {iterms} {
+  set xs [lmap iterm $iterms { lindex [iterm_xy $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [iterm_xy $iterm] 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Registers and macro pins below a net, through the buffers of a built tree
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Nets of a built tree that drive sinks, with the location of their driver
+proc tree_leaves {net} {
+  set found {}
+  set direct 0
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_leaves [[$inst findITerm Y] getNet]]
+    } else {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend found [list $net {*}[iterm_xy $iterm]]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of the clock at the slowest corner
+proc clock_arrival {iterm} {
+  return [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# TILE INSERTION DELAY
+# The tile's Liberty view gives the latency of its own tree as min and max clock tree path
+# arcs on its clock pin. The mean of the two rise values is the delay added to the pin.
+proc tile_insertion {library} {
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type\s*:\s*%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 101 "$library gives no $kind on the clock pin"
+    }
+    lappend values $value
+  }
+  return [list [mean $values] {*}$values]
+}
+
+# ENTRIES
+# The pins where the ring hands the clock to a leaf tree, a gate or a tile driver, each
+# with the sinks whose arrival it sets: {pin kind sinks}. A row gate is padded for the
+# earliest need of its tiles, and each tile's driver for the rest.
+proc clock_entries {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+      set registers [lmap iterm $sinks { expr {[sink_kind $iterm] eq "register" ? $iterm : [continue]} }]
+      set tiles [lmap iterm $sinks { expr {[sink_kind $iterm] eq "tile" ? $iterm : [continue]} }]
+      if {[llength $tiles]} {
+        lappend found [$inst findITerm CLK] row $tiles
+      } elseif {[llength $registers]} {
+        lappend found [$inst findITerm CLK] registers $registers
+      } elseif {[llength $sinks] == 1 && [sink_kind [lindex $sinks 0]] eq "macro"} {
+        lappend found [$inst findITerm CLK] macro $sinks
+      }
+    } elseif {[string match clock_cluster_* $name]} {
+      lappend found [$inst findITerm A] registers [tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match clock_tile_* $name]} {
+      lappend found [$inst findITerm A] tile [tree_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc entry_latency {kind sinks insertion} {
+  set arrivals [lmap iterm $sinks { clock_arrival $iterm }]
+  switch $kind {
+    row {
+      return [expr {[tcl::mathfunc::max {*}$arrivals] + $insertion}]
+    }
+    tile {
+      return [expr {[mean $arrivals] + $insertion}]
+    }
+    default {
+      return [mean $arrivals]
+    }
+  }
+}
+
+# DELAY PADDING
+# A chain of buffers in front of a tree's entry pin, placed beside it
+proc pad_base {iterm} {
+  return clock_pad_[string map {/ _ . _ [ _ ] _ \\ {}} [pin_name $iterm]]
+}
+
+proc pad_buffers {iterm} {
+  set base [pad_base $iterm]
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[regexp "^${base}_(\\d+)$" [$inst getName] -> index] ? [list $index [$inst getName]] : [continue]}
+  }]
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+proc pad_count {iterm} {
+  return [llength [pad_buffers $iterm]]
+}
+
+# The chain is cut from its end next to the entry, which keeps the names in sequence.
+proc unpad_entry {iterm count} {
+  remove_buffers {*}[lrange [pad_buffers $iterm] end-[expr {$count - 1}] end]
+}
+
+proc pad_entry {iterm count} {
+  global clock_pad_buffer
+  set cell $clock_pad_buffer
+  set net [$iterm getNet]
+  lassign [iterm_xy $iterm] x y
+  set base [pad_base $iterm]
+  set index [expr {[llength [pad_buffers $iterm]] ? [regsub {.*_} [lindex [pad_buffers $iterm] end] {}] + 1 : 0}]
+  for {set k 0} {$k < $count} {incr k} {
+    set name ${base}_[expr {$index + $k}]
+    set buffer [new_buffer $name $cell $x $y]
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net $name]
+    [$buffer findITerm Y] connect $net
+  }
+  move_iterm $iterm $net
+}
+
+# REPORT
+# Late arrivals at the slowest corner loaded, so a session with one corner reports that
+# corner. A tile's registers follow its pin by the insertion range of its view.
+proc clock_report {file library} {
+  lassign [tile_insertion $library] insertion tile_min tile_max
+  set handle [open $file w]
+  foreach clock {clk mem_clk ring_clk} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set kind [sink_kind $iterm]
+      if {$kind eq "register"} {
+        lappend registers [clock_arrival $iterm]
+      } elseif {$kind eq "macro"} {
+        lappend macros [pin_name $iterm] [clock_arrival $iterm]
+      }
+    }
+    set registers [lsort -real $registers]
+    set low [lindex $registers 0]
+    set high [lindex $registers end]
+    puts $handle [format "%-8s registers %5d  latency min %6.1f mean %6.1f max %6.1f  skew %5.1f ps" \
+      $clock [llength $registers] $low [mean $registers] $high [expr {$high - $low}]]
+    foreach {name arrival} $macros {
+      puts $handle [format "%-8s macro    %-44s %6.1f ps" $clock $name $arrival]
+    }
+    if {$clock ne "clk"} continue
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+        [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] getName] eq "sbc_tile" ? $inst : [continue]} }]] {
+      set arrival [clock_arrival [$inst findITerm clk]]
+      set low [expr {min($low, $arrival + $tile_min)}]
+      set high [expr {max($high, $arrival + $tile_max)}]
+      puts $handle [format "%-8s tile     %-12s pin %6.1f  registers %6.1f to %6.1f ps" \
+        $clock [$inst getName] $arrival [expr {$arrival + $tile_min}] [expr {$arrival + $tile_max}]]
+    }
+    puts $handle [format "%-8s with the tiles: latency %6.1f to %6.1f, skew %5.1f ps" $clock $low $high [expr {$high - $low}]]
+  }
+  close $handle
+}
+
+# BALANCE
+# Padding buffers are added in front of every entry that is early, and taken away where a
+# padded entry has become late, so that all entries meet the latest unpadded one. The
+# first pass counts on a slow padding buffer so that no entry overshoots, and the later
+# passes use the delay that each chain showed. The stage gives the procs that open and
+# close an edit of the placed or routed netlist.
+proc balance_clocks {file insertion} {
+  global clock_pad_delay clock_balance_margin
+  set entries [clock_entries]
+  set latencies {}
+  set counts {}
+  set units {}
+  foreach {entry kind sinks} $entries {
+    dict set latencies $entry [entry_latency $kind $sinks $insertion]
+    dict set counts $entry [pad_count $entry]
+    dict set units $entry $clock_pad_delay
+  }
+  set natural [lmap {entry kind sinks} $entries {
+    expr {[dict get $counts $entry] || $kind eq "row" ? [continue] : [dict get $latencies $entry]}
+  }]
+  set target [expr {[tcl::mathfunc::max {*}$natural] + $clock_balance_margin}]
+  set handle [open $file w]
+  foreach pass {1 2 3 4 5 6} {
+    set added 0
+    set removed 0
+    clock_edit_begin
+    set changes {}
+    foreach {entry kind sinks} $entries {
+      set latency [dict get $latencies $entry]
+      set unit [dict get $units $entry]
+      set count [dict get $counts $entry]
+      set change [expr {int(($target - $latency) / $unit)}]
+      if {$change < 0} {
+        set change [expr {$latency > $target + $unit / 2 ? max(-$count, -int(ceil(($latency - $target) / $unit))) : 0}]
+      }
+      dict set changes $entry $change
+      puts $handle [format "pass %d  %-56s %-9s %7.1f ps  %3d padding %+d" \
+        $pass [pin_name $entry] $kind $latency $count $change]
+    }
+
+    # A tile waits for the pass after its row gate has moved. Removal goes first, because
+    # it needs the parasitics of an unchanged netlist.
+    set moved_tiles {}
+    foreach {entry kind sinks} $entries {
+      if {$kind eq "row" && [dict get $changes $entry] != 0} {
+        lappend moved_tiles {*}$sinks
+      }
+    }
+    foreach {entry kind sinks} $entries {
+      if {$kind eq "tile" && [lindex $sinks 0] in $moved_tiles} {
+        dict set changes $entry 0
+      }
+    }
+    dict for {entry change} $changes {
+      if {$change < 0} {
+        unpad_entry $entry [expr {-$change}]
+        incr removed [expr {-$change}]
+      }
+    }
+    foreach {entry kind sinks} $entries {
+      set change [dict get $changes $entry]
+      if {$change > 0} {
+        pad_entry $entry $change
+        incr added $change
+      }
+    }
+    clock_edit_end
+    foreach {entry kind sinks} $entries {
+      set latency [entry_latency $kind $sinks $insertion]
+      set count [pad_count $entry]
+      set step [expr {$count - [dict get $counts $entry]}]
+      if {$step != 0} {
+        dict set units $entry [expr {max(5.0, ($latency - [dict get $latencies $entry]) / $step)}]
+      }
+      dict set latencies $entry $latency
+      dict set counts $entry $count
+    }
+    utl::info FLW 105 [format "balance pass %d: target %.1f ps, %d padding buffers added, %d removed" \
+      $pass $target $added $removed]
+    if {$added == 0 && $removed == 0} {
+      break
+    }
+  }
+  close $handle
+  return $target
+}

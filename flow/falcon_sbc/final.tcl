@@ -1,0 +1,30 @@
+source flow/common/flow.tcl
+source flow/common/checks.tcl
+source flow/common/backend.tcl
+source flow/falcon_sbc/views.tcl
+source flow/falcon_sbc/clock.tcl
+read_db $build/6_route.odb
+
+# FILL
+# Plain filler only: decap cells added after routing can break the spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# DATABASE, DEF AND NETLIST
+# The netlist leaves out taps and filler, which have no function.
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build/final.v
+
+# REPORT
+# Extracted wires, both corners in one session. The hand-off views give each corner alone.
+read_top_corners
+setup_parasitics
+extract_kit_parasitics
+set ::clock_tree_built 1
+read_constraints $sdc_func
+clock_report $build/reports/final_clock.rpt $tile_lib(slow)
+report_corners final SS FF
+write_stage_summary final SS FF

@@ -1,0 +1,198 @@
+source flow/common/kit.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Runs a command with its messages captured, prints them and returns them.
+proc captured {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error $message
+  }
+  return $log
+}
+
+proc warnings {log} {
+  return [regexp -all -inline -line {^Warning.*$} $log]
+}
+
+# LIBRARIES AND NETLISTS
+# The tile is read as its netlist, so its Liberty view is never loaded and every
+# register inside the tiles is timed.
+foreach library [kit_liberty $corner {L R SL}] {
+  read_liberty $library
+}
+foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+  read_liberty $kit_dir/lib/NLDM/$macro.lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design falcon_sbc
+set tiles [get_cells u_tile_*]
+if {[llength $tiles] != 16} {
+  error "[llength $tiles] tile instances, expected 16"
+}
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} {
+    error "[get_full_name $tile] is not read as a netlist"
+  }
+}
+
+# PARASITICS
+# A tile output that the top leaves open has no net outside the tile, and its SPEF
+# port then reads as not connected. Every other SPEF warning stops the run.
+set log [captured {read_spef $::env(TOP_SPEF)}]
+foreach tile $tiles {
+  append log [captured {read_spef -path [get_full_name $tile] $::env(TILE_SPEF)}]
+}
+set open_ports 0
+foreach warning [warnings $log] {
+  if {[regexp {, (\S+) not connected to net (u_tile_\d+)/(\S+)\.$} $warning -> port tile net] && $port eq $net} {
+    set pin [get_pins $tile/$port]
+    if {[get_property $pin direction] eq "output" && [$pin net] eq "NULL"} {
+      incr open_ports
+      continue
+    }
+  }
+  error "parasitics: $warning"
+}
+puts "PARASITICS tile outputs left open at the top: $open_ports"
+set annotation [captured {report_parasitic_annotation -report_unannotated}]
+if {![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> unannotated]} {
+  error "parasitic annotation report not understood"
+}
+puts "PARASITICS unannotated drivers: $unannotated"
+
+# CONSTRAINTS
+# The mode's constraints are read as after the clock tree, so that the port delays
+# count from the mean clock arrival. Here that mean covers the tiles' registers too.
+set ::clock_tree_built 1
+set log [captured {read_sdc constraints/falcon_sbc.$mode.sdc}]
+if {[llength [warnings $log]] > 0} {
+  error "constraints gave [llength [warnings $log]] warnings"
+}
+set_propagated_clock [all_clocks]
+
+# UNCLOCKED REGISTERS
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "UNCLOCKED [llength $unclocked] [lrange $unclocked 0 4]"
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "SLACK setup %.1f" $setup]
+puts [format "SLACK hold %.1f" $hold]
+sta::redirect_file_begin $reports/paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {input_pins slew cap} -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {input_pins slew cap} -digits 1
+sta::redirect_file_end
+
+if {$mode ne "func"} {
+  exit
+}
+
+# CLOCK ARRIVAL AT REGISTERS
+# Every register clocked by clk, with the rising edge at its clock pin, late and early.
+# The macros' clock pins are reported apart.
+set handle [open $reports/clock_arrival.txt w]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "no clock arrival at $name"
+  }
+  set group [expr {[string match u_tile_* $name] ? "tile" : "top"}]
+  puts $handle [format "%s %.2f %.2f %s" $group $late $early $name]
+}
+foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {![get_property [$pin liberty_port] is_clock]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    puts $handle [format "macro %.2f %.2f %s" $late $early [get_full_name $pin]]
+  }
+}
+close $handle
+puts "CLOCK ARRIVAL $reports/clock_arrival.txt"
+
+# CENTRAL NETWORK PATHS
+# The ten worst setup paths from the tiles' outputs into the sort and the stack, each
+# taken apart into cell and wire delay. An increment that ends on an input pin is wire,
+# one that ends on an output pin is cell.
+set report [captured {
+  report_checks -path_delay max -through [get_pins u_tile_*/out_*] -to [get_cells {u_sort/* u_stack/*}] \
+    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {input_pins} -digits 1
+}]
+set handle [open $reports/central_paths.rpt w]
+puts $handle $report
+close $handle
+
+set paths {}
+foreach line [split $report "\n"] {
+  if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+    lappend paths [dict create start $start end "" launch "" cell 0.0 wire 0.0 pins 0 arrival "" slack ""]
+    continue
+  }
+  if {![llength $paths]} continue
+  set path [lindex $paths end]
+  if {[regexp {^Endpoint: (\S+)} $line -> end]} {
+    dict set path end $end
+  } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\(\S+\)\s*$} $line -> delay time pin]} {
+    if {[dict get $path arrival] ne ""} continue
+    if {[dict get $path launch] eq ""} {
+      dict set path launch $time
+    } else {
+      set direction [get_property [get_pins $pin] direction]
+      if {$direction eq "input"} {
+        dict set path wire [expr {[dict get $path wire] + $delay}]
+      } elseif {$direction eq "output"} {
+        dict set path cell [expr {[dict get $path cell] + $delay}]
+      } else {
+        error "path pin $pin has direction $direction"
+      }
+      dict incr path pins
+    }
+  } elseif {[regexp {^\s*(-?[\d.]+)\s+data arrival time\s*$} $line -> time]} {
+    if {[dict get $path arrival] eq ""} {
+      dict set path arrival $time
+    }
+  } elseif {[regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)\s*$} $line -> time]} {
+    dict set path slack $time
+  }
+  lset paths end $path
+}
+if {[llength $paths] != 10} {
+  error "[llength $paths] paths through the tile outputs, expected 10"
+}
+
+set handle [open $reports/central_paths.txt w]
+set rank 0
+foreach path $paths {
+  incr rank
+  dict with path {
+    if {$end eq "" || $launch eq "" || $arrival eq "" || $slack eq "" || $pins < 2} {
+      error "path $rank from $start not understood"
+    }
+    set sum [expr {$launch + $cell + $wire}]
+    if {abs($sum - $arrival) > 0.05 * $pins + 0.1} {
+      error [format "path %d: launch %.1f + cell %.1f + wire %.1f = %.1f, report gives %.1f" $rank $launch $cell $wire $sum $arrival]
+    }
+    set line [format "%2d %7.1f %7.1f %7.1f %7.1f %7.1f %s %s" $rank $slack $arrival $launch $cell $wire $start $end]
+  }
+  puts $handle $line
+  puts "CENTRAL $line"
+}
+close $handle
