@@ -37,7 +37,7 @@
     "timescale": "1ns/1ps",
     "seconds": 30,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=sustained"]
+    "plusargs": ["+test=sustained", "+test=newslot", "+test=idle", "+test=fill_phase", "+test=stack", "+test=reset_core", "+test=reset_ring", "+test=reset_both +verilator+rand+reset+2", "+test=ring", "+test=fp", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sbc_model.py",

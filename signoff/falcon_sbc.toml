@@ -1,4 +1,4 @@
-include = "signoff/falcon_sbc.limits.toml"
+include = ["signoff/falcon_sbc.limits.toml", "signoff/falcon_sbc.sources.toml"]
 design = "designs/falcon_sbc.json"
 related_clocks = [["clk", "mem_clk"]]
 

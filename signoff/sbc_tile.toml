@@ -61,3 +61,8 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# POWER
+# The bench has twelve runs; power is taken over the sustained one.
+[power]
+workload = "test=sustained"

@@ -51,6 +51,19 @@ proc extract_kit_parasitics {corners spef} {
   } else {
     read_spef $spef
   }
+
+  # A net named like an instance, or a database without wires, leaves
+  # drivers unannotated with warnings only.
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+    utl::error FLW 120 "no annotation report for $spef"
+  }
+  if {$unannotated > 10 || $partial > 0} {
+    utl::error FLW 121 "$spef leaves $unannotated drivers unannotated and $partial in part"
+  }
 }
 
 # Setup slack at the slow corner and hold slack at the fast one, into the log

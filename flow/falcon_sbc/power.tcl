@@ -70,6 +70,7 @@ check_power_grid -net VSS
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set handle [open $build/power_sources.toml w]
+puts $handle "# Written by flow/falcon_sbc/power.tcl from the grid of the top. Do not edit."
 puts $handle "\[power\]"
 foreach {net first} {VDD 20.0 VSS 40.0} {
   set columns {}

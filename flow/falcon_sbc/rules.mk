@@ -102,3 +102,12 @@ $(TOP_HANDOFF)/falcon_sbc.shift.sdc: $(TOP_BUILD)/final.odb $(TOP_BACKEND) flow/
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# SUPPLY SOURCES
+# The drop analysis of signoff feeds the grid where the parent's M8 straps cross the top's
+# M7 straps. The grid stage writes those points, and the configuration includes a copy.
+.PHONY: top-sources
+top-sources: signoff/falcon_sbc.sources.toml
+
+signoff/falcon_sbc.sources.toml: $(TOP_BUILD)/power_sources.toml
+	cp $< $@

@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scale [$block getDbUnitsPerMicron]
 
 proc clock_buffer {name cell x y} {
   global block db

@@ -24,8 +24,8 @@ estimate_parasitics -global_routing
 report_corners 6_2_repair SS FF
 
 # ANTENNAS
-# The kit's technology LEF has no antenna rules, so this finds nothing to
-# repair; it stays to show that.
+# The kit's technology LEF has no antenna rules, so the check finds nothing
+# and no diode goes in.
 check_antennas -report_file $build/reports/6_antenna.rpt
 
 # DETAILED ROUTE

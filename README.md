@@ -9,40 +9,47 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![placed tile](runs/pictures/tile_placed.png)
+![placed top](runs/pictures/top_placed_2.png)
 
-The picture is the tile after detailed placement (run
-[tile placement](runs/2026-12-22-tile-placement.rst)).
+The picture is the top after placement, with the staging SRAMs on the west
+edge, the register files on the east edge and the 4 by 4 tile array (run
+[top placement 2](runs/2026-12-23-top-placement-2.rst)).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model,
-both levels' constraints and the flow through placement exist. The tile meets
-the placement goal; the top does not yet. Neither level
-has a clock tree, routing or GDS yet, so no whole `signoff` run has been made.
-What is open is listed below and in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 64b8c9c
+([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed, has its
+GDS and timing views, and passes every signoff check but coverage and mutants
+at its own level, which its first whole run judged on one bench run only. The
+top is placed and has a clock tree; its routing, GDS and whole signoff run are
+in progress. Open items are listed below and, once judged, in
+`signoff/pending`.
 
 ## Targets and results
 
-Each row names the run or commit that its figure comes from.
+Each row names the run that its figure comes from. Figures of the top before
+routing rest on estimated wires and the tile's abstract.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained run | at least 16 tests per cycle | 16.0 | signoff bench, `bench_tests_per_cycle` |
-| Latency, accept to readable record | at most 18 cycles | 15 | signoff bench, `bench_latency_cycles` |
-| Throughput, new slot on every job | one job in eight lost to fills (specified) | 14.0 | signoff bench, `bench_newslot_tests_per_cycle` |
-| Tile placed setup slack at SS, 27 ps, 5% OCV | WNS no worse than -44 ps (placement goal) | +31.4 ps, TNS 0 (ideal clock) | [tile placement](runs/2026-12-22-tile-placement.rst) |
-| Tile SLVT share | at most 25% | 0% | same run |
-| Tile utilization | 58% at the start | 57.3% at floorplan, 57.4% placed | same run |
-| Tile outline | near square | core 72.576 x 87.480 um (aspect 1.21) | same run |
-| Tile size | 48,000 cells (limit) | 29,069 at synthesis | same run |
-| Top placed setup slack at SS | WNS no worse than -44 ps (placement goal) | -202.1 ps placed, -561.1 ps at global route (missed) | [top placement](runs/2026-12-23-top-placement.rst) |
-| Top SLVT share | at most 25% | 3.6% | same run |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 29,336 at synthesis | same run |
-| Top outline | square | 434.16 um square, 12 um channels, no global-route overflow | same run |
-| Coverage | 90% lines and branches | passed | signoff coverage, commit 3fa597e |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | signoff mutants in the CI run of commit ec7bc2a |
-| Hold at FF, skew across levels (100 ps), IR drop (1% tile, 2% top), idle power (14%) | | not measured | needs clock trees and routing |
+| Throughput, sustained run | at least 16 tests per cycle | 16.0 | signoff bench, [function 2](runs/2026-12-23-function.rst) |
+| Latency, accept to readable record | at most 18 cycles | 16 | same run |
+| Throughput, new slot on every job | one job in eight lost to fills (specified) | 14.0 | same run |
+| Coverage, top bench | 90% lines and branches | passed | same run |
+| Mutants, top bench | 85% of 30, 70% of 20 | 28 of 30, 14 of 20 (15 expected after the JOBS test) | same run |
+| Tile setup at SS, routed, 27 ps, 5% OCV | WNS at least 0 | +16.4 ps, TNS 0 | [tile route](runs/2026-12-23-tile-route.rst) |
+| Tile hold at FF, routed | at least 0 | +5.0 ps | same run |
+| Tile DRC, LVS, IR drop | clean, clean, 1% (tile share) | 0 violations, pass, 0.38% | same run |
+| Tile SLVT share | at most 25% | 0.2% | same run |
+| Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
+| Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
+| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | placement of 64b8c9c in `build/falcon_sbc`, [top placement 2](runs/2026-12-23-top-placement-2.rst) |
+| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires) | clock tree stage of 64b8c9c |
+| Skew across the hierarchy | at most 100 ps | 77.5 ps (top registers and the tiles' registers, estimated wires) | same stage |
+| SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis | synthesis of 64b8c9c |
+| IR drop of the top, idle-to-load power | 2% (top share), 14% | not measured | needs the routed top |
 
 ## Using the repository
 
@@ -56,18 +63,24 @@ The test command, which CI runs from `.ci/run`, is:
     scripts/ci.sh
 
 It runs the reference model's tests, `signoff run signoff/falcon_sbc.toml --only
-lock,design,bench,mutants`, the tile flow through global placement with its
-checks, `signoff run --early` on the placed tile and on the synthesized top,
-and `scripts/check_floorplan.tcl` on the placed tile. It ends with a line
-`ci: N passed, M failed`.
+lock,design,bench,coverage,mutants`, the tile flow through global placement
+with its checks, `signoff run --early` on the placed tile and on the top
+synthesized on the placed tile's views, and `scripts/check_floorplan.tcl` on
+the placed tile. It ends with a line `ci: N passed, M failed`.
 
 Flow targets, each with its database under `build/` (a link to a cache folder
-is fine):
+is fine). `make help` lists them.
 
 | Level | Targets |
 |---|---|
-| tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-report`, `tile-abstract` |
-| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-report` |
+| tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS), `tile-views` |
+| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` (GDS), `top-handoff` |
+| own checks | `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
+| everything | `signoff`: both levels to GDS, the command at each level, then the own checks |
+
+Make compares file dates. After a fresh checkout over a kept build folder,
+`scripts/restamp.sh` dates every committed file by its last commit, so that
+only stages whose inputs changed are rebuilt.
 
 ## Layout of the repository
 
@@ -77,27 +90,27 @@ is fine):
 | `sim` | behavioural models of the two SRAM macros |
 | `model` | Python reference model, its tests and the vector generator |
 | `tb` | self-checking top-level testbench, twelve runs |
-| `tests/cases` | vectors written by `model/make_vectors.py` |
+| `tests` | vectors written by `model/make_vectors.py`, and the benches of the own checks |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
 | `flow` | Tcl flow: common procedures and one folder per level |
+| `scripts` | CI, the own checks, restamping |
 | `signoff` | sign-off configuration per level, locked limits, pending list |
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
 
 ## Open items
 
-- Clock trees, routing, GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF,
-  SDC) are not built at either level, and no whole signoff run exists.
-- The top misses the placement goal. The registered core reset needs a copy
-  per unit, the credit return a register near the west edge, the sort a
-  separate rank stage (latency 15 to 16), the broadcast one register per tile
-  row, and pop availability an earlier, registered record ray. See the top
-  placement record.
-- The tile's Liberty views carry a false clock-tree-path arc on the clock pin,
-  which hides the tile-to-sort paths at the top.
-- Of the project's own scripts, the four-state Icarus run (`make xcheck`) and
-  the scan shift of the tile's chain (`make scan-shift`) exist and pass
-  ([own checks](runs/2026-12-23-own-checks.rst)). The top's chains are not
-  simulated, and flat timing, skew across levels and idle-to-load power have
-  no script yet.
-- The RTL is not frozen.
+- The top's routing, GDS, hand-off views and whole signoff run are in
+  progress. After the clock tree its worst setup path is the valid bit into
+  tile 11 (-107.6 ps), whose enable of the tile's input stage gate arrives
+  late, and its worst hold path a pop port input (-64.7 ps at FF).
+- The tile's whole signoff run judged coverage and mutants on the sustained
+  run alone; it is being repeated with all twelve runs.
+- The top's core scan chains differ by up to two flops (374 to 376 of the top's
+  own flops), where the specification asks for one, so `make scan-chains`
+  fails.
+- Flat timing across the hierarchy and the idle-to-load power ratio have
+  scripts (`make flat-timing`, `make idle-power`) but no result on the routed
+  top yet.
+- The clock tree of the top has about 690 ps of insertion at SS, which costs
+  clock power in the idle state; the idle ratio is not measured.
