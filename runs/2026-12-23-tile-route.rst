@@ -90,11 +90,34 @@ without ``set_driving_cell``) now carry the built tree:
 Each model was compared with the routed tile's own arcs in that corner (32 of
 32 arcs per corner).
 
+Whole run
+---------
+
+The tile's configuration then ran all twelve bench runs with ``u_tile_0`` as
+its instance (a first whole run with the sustained run alone failed coverage,
+81% of branches, and mutants, 17 of 30, for that reason). The whole run
+``signoff run signoff/sbc_tile.toml --record -j 8`` on commit 9056dab's
+configuration and this layout ends:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 873 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   PASS  ir           2 of 2 items passed, 1540 s
+   PASS  coverage     3 of 3 items passed, 1545 s
+           lines 100 % (96 of 96), branches 100 % (53 of 53)
+   PASS  gatesim      24 of 24 items passed, 1586 s
+   PASS  mutants      2 of 2 items passed, 1766 s
+           all 29 of 30 caught, control 18 of 20 caught
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sbc_tile: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+
+runs/signoff.csv holds the figures of that run.
+
 What was not checked
 --------------------
 
-- The function group (bench, gate simulation, coverage, mutants) was not part
-  of this run; the whole run follows.
 - The kit's technology LEF has no antenna rules, so the antenna check has
   nothing to judge (N/A), and no diode was inserted.
 - Hold inside the tile has 5 ps of margin; flat timing across the hierarchy

@@ -98,3 +98,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 0
      - 3,822 (cells), die 6,699
      - `tile route <2026-12-23-tile-route.rst>`_
+   * - tile whole signoff run
+     - tile
+     - signed off (SIGNOFF PASS)
+     - +16.4 (SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 3,822 (cells), die 6,699
+     - `tile route <2026-12-23-tile-route.rst>`_

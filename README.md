@@ -17,11 +17,9 @@ edge, the register files on the east edge and the 4 by 4 tile array (run
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 64b8c9c
-([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed, has its
-GDS and timing views, and passes every signoff check but coverage and mutants
-at its own level, which its first whole run judged on one bench run only. The
-top is placed and has a clock tree; its routing, GDS and whole signoff run are
+The design is **not signed off**. The tile is: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
+([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed and has its
+GDS and timing views. The top is placed and has a clock tree; its routing, GDS and whole signoff run are
 in progress. Open items are listed below and, once judged, in
 `signoff/pending`.
 
@@ -41,6 +39,7 @@ routing rest on estimated wires and the tile's abstract.
 | Tile hold at FF, routed | at least 0 | +5.0 ps | same run |
 | Tile DRC, LVS, IR drop | clean, clean, 1% (tile share) | 0 violations, pass, 0.38% | same run |
 | Tile SLVT share | at most 25% | 0.2% | same run |
+| Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20) | same run |
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | placement of 64b8c9c in `build/falcon_sbc`, [top placement 2](runs/2026-12-23-top-placement-2.rst) |
@@ -104,8 +103,6 @@ only stages whose inputs changed are rebuilt.
   progress. After the clock tree its worst setup path is the valid bit into
   tile 11 (-107.6 ps), whose enable of the tile's input stage gate arrives
   late, and its worst hold path a pop port input (-64.7 ps at FF).
-- The tile's whole signoff run judged coverage and mutants on the sustained
-  run alone; it is being repeated with all twelve runs.
 - The top's core scan chains differ by up to two flops (374 to 376 of the top's
   own flops), where the specification asks for one, so `make scan-chains`
   fails.
