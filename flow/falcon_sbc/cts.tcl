@@ -151,16 +151,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# Every cluster, gate and tile is delayed to the latest of them, which is usually a tile
-# because its own tree adds its insertion delay behind the pin.
+# Every cluster, gate and tile is delayed to the latest of them at both corners. The
+# latest is usually a tile, because its own tree adds its insertion delay behind the pin.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {
   move_out_of_array
   detailed_placement
   estimate_parasitics -placement
 }
-lassign [tile_insertion $tile_lib(slow)] insertion
-balance_clocks $build/reports/5_balance.rpt $insertion
+set insertions [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
+balance_clocks $build/reports/5_balance.rpt $insertions
 
 # TIMING REPAIR
 # The constraints are read again now that the tree exists, so the port budgets count from
@@ -186,7 +186,7 @@ check_macros
 check_supplies
 
 estimate_parasitics -placement
-clock_report $build/reports/5_clock.rpt $tile_lib(slow)
+clock_report $build/reports/5_clock.rpt [list SS $tile_lib(slow) FF $tile_lib(fast)]
 report_corners 5_cts SS FF
 write_stage_summary 5_cts SS FF
 save_stage 5_cts

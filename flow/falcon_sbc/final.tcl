@@ -5,6 +5,19 @@ source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/clock.tcl
 read_db $build/6_route.odb
 
+# NET NAMES
+# A net named like an instance makes its SPEF nodes (net:node) read as pins of that
+# instance, and the netlist declares one name twice, so such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 130 "$renamed nets renamed apart from instances"
+
 # FILL
 # Plain filler only: decap cells added after routing can break the spacing to wires.
 filler_placement $fill_cells
@@ -25,6 +38,6 @@ setup_parasitics
 extract_kit_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
-clock_report $build/reports/final_clock.rpt $tile_lib(slow)
+clock_report $build/reports/final_clock.rpt [list SS $tile_lib(slow) FF $tile_lib(fast)]
 report_corners final SS FF
 write_stage_summary final SS FF

@@ -9,11 +9,13 @@ open_top_built 5_cts placement
 # GLOBAL ROUTE
 # Signals and clocks route on M2 to M7. Over the tiles only M6 and M7 are free, and the
 # nets that cross the array have no repeater there. The resistance-aware router takes
-# them up to M6 and M7: without it a tile output stayed on M4 across the channels and
-# its path to the sort missed by 304 ps, with it by 62 ps, for four times the run time.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# them up to M6 and M7 (a tile output to the sort read -62 ps with it and -304 ps
+# without, on the top of 29fce0b), but on this top it spent three minutes on each
+# iteration against overflow and did not end within 30 minutes, with or without a layer
+# adjustment. The plain router is used, and the long nets are left to the repair below.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
 pin_access
-global_route -congestion_iterations 30 -verbose -resistance_aware \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build/reports/6_1_congestion.rpt
 estimate_parasitics -global_routing
 report_corners 6_1_grt SS FF
@@ -25,14 +27,14 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 move_out_of_array
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/6_2_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 global_route -start_incremental
 move_out_of_array
 detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/6_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check has nothing to find and the
@@ -45,7 +47,7 @@ check_placement -verbose
 check_supplies
 
 estimate_parasitics -global_routing
-clock_report $build/reports/6_clock.rpt $tile_lib(slow)
+clock_report $build/reports/6_clock.rpt [list SS $tile_lib(slow) FF $tile_lib(fast)]
 report_corners 6_2_grt SS FF
 write_stage_summary 6_grt SS FF
 save_stage 6_1_grt

@@ -29,7 +29,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/$
 
 # CORNER REPORT
 read_constraints $sdc_func
-clock_report $build/reports/handoff_clock_$corner.rpt $tile_lib([dict get {SS slow FF fast} $corner])
+clock_report $build/reports/handoff_clock_$corner.rpt [list $corner $tile_lib([dict get {SS slow FF fast} $corner])]
 utl::redirectFileBegin $build/reports/handoff_$corner.rpt
 report_tns
 report_wns
