@@ -17,7 +17,7 @@ edge, the register files on the east edge and the 4 by 4 tile array (run
 
 ## Status
 
-The design is **not signed off**. The tile is: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
+The design is **not signed off**, because the top is not. The tile level is signed off: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
 ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed and has its
 GDS and timing views. The top is placed and has a clock tree; its routing, GDS and whole signoff run are
 in progress. Open items are listed below and, once judged, in
@@ -42,12 +42,12 @@ routing rest on estimated wires and the tile's abstract.
 | Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20) | same run |
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
-| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | placement of 64b8c9c in `build/falcon_sbc`, [top placement 2](runs/2026-12-23-top-placement-2.rst) |
-| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires) | clock tree stage of 64b8c9c |
-| Skew across the hierarchy | at most 100 ps | 77.5 ps (top registers and the tiles' registers, estimated wires) | same stage |
+| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | [top route](runs/2026-12-23-top-route.rst), [top placement 2](runs/2026-12-23-top-placement-2.rst) |
+| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires); -605.4 ps and -185.4 ps on global-route wires before repair | [top route](runs/2026-12-23-top-route.rst) |
+| Skew across the hierarchy | at most 100 ps | 77.5 ps at SS (top registers and the tiles' registers, estimated wires) | same run |
 | SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis | synthesis of 64b8c9c |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis | [top route](runs/2026-12-23-top-route.rst) |
 | IR drop of the top, idle-to-load power | 2% (top share), 14% | not measured | needs the routed top |
 
 ## Using the repository
