@@ -19,8 +19,9 @@ edge, the register files on the east edge and the 4 by 4 tile array (run
 
 The design is **not signed off**, because the top is not. The tile level is signed off: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
 ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed and has its
-GDS and timing views. The top is placed and has a clock tree; its routing, GDS and whole signoff run are
-in progress. Open items are listed below and, once judged, in
+GDS and timing views. The top is placed, has a clock tree and is globally routed with no
+overflow; its detailed routing, GDS and whole signoff run are in progress
+([top route](runs/2026-12-23-top-route.rst)). Open items are listed below and, once judged, in
 `signoff/pending`.
 
 ## Targets and results
