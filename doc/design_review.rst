@@ -31,7 +31,7 @@ First review
      - high
      - Packed 4 by 4 array with 12 um channels. Sort, stack control and pop
        port in an east strip, tile pins on the west and east edges.
-     - CI floorplan check (channel widths, no cells in channels)
+     - own check `make outline` (channel widths 11.664 and 11.880 um on the placed top); cells in channels are not checked
    * - 2
      - After the last job the root gate of the sort and stack closes, so a pop
        many cycles later gets no clock edge and no response is ever produced.
