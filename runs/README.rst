@@ -108,3 +108,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 0
      - 3,822 (cells), die 6,699
      - `tile route <2026-12-23-tile-route.rst>`_
+   * - own checks on the placed top and the routed tile
+     - both
+     - placement (top), GDS (tile)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `own checks 2 <2026-12-23-own-checks-2.rst>`_
