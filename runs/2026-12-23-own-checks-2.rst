@@ -44,6 +44,20 @@ Flat timing and idle power
 yet, so they have run only on development inputs (the top after its clock
 tree with wires estimated from placement, and the routed tile). Their figures
 are not results of the design and are not entered in the README's table.
+They show that the scripts run from end to end:
+
+.. code-block:: text
+
+   idle power   idle 3.204 mW, sustained 356.177 mW at TT, ratio 0.90%
+                (gate-level Verilator runs of the bench, both BENCH PASS)
+   flat timing  func SS setup -382.2 ps hold -154.0 ps, func FF hold -179.9 ps,
+                shift SS hold -623.7 ps (ring-to-core synchronizer first stages)
+   skew         250.4 ps at SS over 6,013 top and 44,064 tile registers, from a
+                trial tree whose tile arrivals range from 723.7 to 905.9 ps
+
+Each script fails on a missing netlist or SPEF, and flat timing also on a
+top without a clock tree (skew 9,837 ps) and on a netlist whose clock nets are
+named like their drivers.
 
 What was not checked
 --------------------

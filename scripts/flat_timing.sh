@@ -28,6 +28,8 @@ echo "tile netlist $tile_netlist"
 
 # SESSIONS
 # One session for each mode and corner, with that corner's Liberty and parasitics alone.
+# The sessions run a copy of the script, since sta reads a script as it goes.
+cp scripts/flat_timing.tcl "$out/flat_timing.tcl"
 for corner in "${corners[@]}"; do
     top_spef=$(level_spef falcon_sbc "$corner")
     tile_spef=$(level_spef sbc_tile "$corner")
@@ -43,12 +45,12 @@ for corner in "${corners[@]}"; do
         mkdir -p "$reports"
         TOP_NETLIST=$top_netlist TILE_NETLIST=$tile_netlist TOP_SPEF=$top_spef TILE_SPEF=$tile_spef \
             MODE=$mode CORNER=$corner REPORTS=$reports \
-            sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$reports/sta.log" 2>&1 || {
+            sta -no_init -no_splash -threads "$threads" -exit "$out/flat_timing.tcl" > "$reports/sta.log" 2>&1 || {
             grep -v "Warning 1212" "$reports/sta.log" | tail -10
             fail "$mode $corner session, see $reports/sta.log"
         }
-        grep -q "^SLACK hold" "$reports/sta.log" || fail "$mode $corner session ended early, see $reports/sta.log"
-        echo "$mode $corner: $(grep -E '^(SLACK|UNCLOCKED)' "$reports/sta.log" | tr '\n' ' ')($((SECONDS - session_start)) s)"
+        grep -q "^NO RISING EDGE" "$reports/sta.log" || fail "$mode $corner session ended early, see $reports/sta.log"
+        echo "$mode $corner: $(grep -E '^(SLACK|UNCLOCKED|NO RISING)' "$reports/sta.log" | tr '\n' ' ')($((SECONDS - session_start)) s)"
     done
 done
 
@@ -76,10 +78,14 @@ for mode in modes:
                 figures[fields[1]] = float(fields[2])
             elif fields[:1] == ["UNCLOCKED"]:
                 figures["unclocked"] = int(fields[1])
-        if set(figures) != {"setup", "hold", "unclocked"}:
-            fail(f"{mode} {corner}: slack or unclocked count missing")
+            elif fields[:3] == ["NO", "RISING", "EDGE"]:
+                figures["no_edge"] = int(fields[3])
+        if set(figures) != {"setup", "hold", "unclocked", "no_edge"}:
+            fail(f"{mode} {corner}: slack or clock counts missing")
         if figures["unclocked"]:
             failed.append(f"{figures['unclocked']} unclocked registers in {mode} at {corner}")
+        if figures["no_edge"]:
+            failed.append(f"{figures['no_edge']} register clock pins without a rising edge in {mode} at {corner}")
         for check in ("setup", "hold"):
             if worst[check] is None or figures[check] < worst[check][0]:
                 worst[check] = (figures[check], mode, corner)
@@ -96,6 +102,7 @@ if "func" in modes:
     skew_failed = []
     for corner in corners:
         arrivals = {"top": [], "tile": [], "macro": []}
+        tiles = {}
         path = f"{out}/func_{corner}/clock_arrival.txt"
         if not os.path.exists(path):
             fail(f"no clock arrivals at {corner}")
@@ -104,6 +111,8 @@ if "func" in modes:
             if len(fields) != 4 or fields[0] not in arrivals:
                 fail(f"line not understood in {path}: {line.strip()}")
             arrivals[fields[0]].append((float(fields[1]), float(fields[2])))
+            if fields[0] == "tile":
+                tiles.setdefault(fields[3].split("/")[0], []).append(float(fields[1]))
         if not arrivals["top"] or not arrivals["tile"]:
             fail(f"no top or no tile registers at {corner}")
 
@@ -124,6 +133,12 @@ if "func" in modes:
             print(line)
             if skew > skew_limit:
                 skew_failed.append(f"{skew:.1f} ps {name} at {corner}")
+
+        # Where the spread comes from: inside each tile, or between the tiles' clock pins
+        inside = max((max(times) - min(times), name) for name, times in tiles.items())
+        means = sorted((sum(times) / len(times), name) for name, times in tiles.items())
+        print(f"{corner} late: {len(tiles)} tiles, widest inside {inside[1]} {inside[0]:.1f} ps,"
+              f" tile means {means[0][0]:.1f} ({means[0][1]}) to {means[-1][0]:.1f} ps ({means[-1][1]})")
     verdict = "FAIL" if skew_failed else "PASS"
     print(f"CLOCK SKEW {verdict} across the hierarchy, limit {skew_limit:g} ps" +
           (f": {', '.join(skew_failed)}" if skew_failed else ""))

@@ -49,23 +49,54 @@ set log [captured {read_spef $::env(TOP_SPEF)}]
 foreach tile $tiles {
   append log [captured {read_spef -path [get_full_name $tile] $::env(TILE_SPEF)}]
 }
-set open_ports 0
+set open_ports {}
 foreach warning [warnings $log] {
   if {[regexp {, (\S+) not connected to net (u_tile_\d+)/(\S+)\.$} $warning -> port tile net] && $port eq $net} {
     set pin [get_pins $tile/$port]
     if {[get_property $pin direction] eq "output" && [$pin net] eq "NULL"} {
-      incr open_ports
+      dict set open_ports $tile/$port 1
       continue
     }
   }
   error "parasitics: $warning"
 }
-puts "PARASITICS tile outputs left open at the top: $open_ports"
+puts "PARASITICS tile outputs left open at the top: [dict size $open_ports]"
+
+# A driver without parasitics is a miss unless nothing loads it, such as an unused
+# macro output or a spare tie cell.
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
-if {![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> unannotated]} {
+if {![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> count] ||
+    ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> partial]} {
   error "parasitic annotation report not understood"
 }
-puts "PARASITICS unannotated drivers: $unannotated"
+if {$partial > 0} {
+  error "$partial drivers with partial parasitics"
+}
+set unloaded 0
+set missed {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    set pin [sta::find_pin [string map {\\ {}} $name]]
+  }
+  if {$pin eq "NULL"} {
+    error "unannotated driver $name not found"
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr unloaded
+  } else {
+    lappend missed $name
+  }
+}
+if {$unloaded + [llength $missed] != $count} {
+  error "unannotated driver list not understood"
+}
+puts "PARASITICS unannotated drivers: $count, $unloaded without loads"
+if {[llength $missed]} {
+  error "no parasitics on the nets of [llength $missed] drivers: [lrange $missed 0 9]"
+}
 
 # CONSTRAINTS
 # The mode's constraints are read as after the clock tree, so that the port delays
@@ -76,6 +107,18 @@ if {[llength [warnings $log]] > 0} {
   error "constraints gave [llength [warnings $log]] warnings"
 }
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1, so in
+# shift every register behind a gate would go untimed. The case on scan_en is moved
+# from the port to the scan flops' SE pins, which selects the scan input as before and
+# leaves the gates' SE pins free, so their registers are timed and the gates' own
+# enable checks are added.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "SCAN ENABLE case moved to [llength $scan_enables] scan flop pins"
+}
 
 # UNCLOCKED REGISTERS
 set unclocked {}
@@ -96,37 +139,56 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {input_pins slew cap} -digits 1
 sta::redirect_file_end
 
-if {$mode ne "func"} {
-  exit
-}
-
 # CLOCK ARRIVAL AT REGISTERS
-# Every register clocked by clk, with the rising edge at its clock pin, late and early.
-# The macros' clock pins are reported apart.
-set handle [open $reports/clock_arrival.txt w]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set name [get_full_name $pin]
+# The rising edge at every register's clock pin, late and early, with the macros'
+# clock pins apart. OpenSTA passes no rising edge through a clock gate whose enable
+# is held high, so a register without one is counted, in every mode.
+proc rising_arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]} {
-    error "no clock arrival at $name"
+  if {![string is double -strict $late] || ![string is double -strict $early] ||
+      abs($late) > 1e6 || abs($early) > 1e6} {
+    return {}
   }
-  set group [expr {[string match u_tile_* $name] ? "tile" : "top"}]
-  puts $handle [format "%s %.2f %.2f %s" $group $late $early $name]
+  return [list $late $early]
 }
-foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+
+set macros [get_cells -filter "ref_name =~ fake*" *]
+set handle [open $reports/clock_arrival.txt w]
+set no_edge {}
+foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact $macros [$pin instance]] >= 0} continue
+  set arrival [rising_arrival $pin]
+  if {![llength $arrival]} {
+    lappend no_edge [get_full_name $pin]
+    continue
+  }
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if {"clk" ni $clocks} continue
+  set name [get_full_name $pin]
+  set group [expr {[string match u_tile_* $name] ? "tile" : "top"}]
+  puts $handle [format "%s %.2f %.2f %s" $group {*}$arrival $name]
+}
+foreach cell $macros {
   foreach pin [get_pins -of_objects $cell] {
     if {![get_property [$pin liberty_port] is_clock]} continue
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-      error "no clock arrival at [get_full_name $pin]"
+    set arrival [rising_arrival $pin]
+    if {![llength $arrival]} {
+      lappend no_edge [get_full_name $pin]
+      continue
     }
-    puts $handle [format "macro %.2f %.2f %s" $late $early [get_full_name $pin]]
+    puts $handle [format "macro %.2f %.2f %s" {*}$arrival [get_full_name $pin]]
   }
 }
 close $handle
-puts "CLOCK ARRIVAL $reports/clock_arrival.txt"
+puts "NO RISING EDGE [llength $no_edge] [lrange $no_edge 0 4]"
+
+if {$mode ne "func"} {
+  exit
+}
 
 # CENTRAL NETWORK PATHS
 # The ten worst setup paths from the tiles' outputs into the sort and the stack, each

@@ -20,8 +20,18 @@ fail() {
 # NETLISTS AND PARASITICS
 top_netlist=${TOP_NETLIST:-$(level_netlist falcon_sbc)}
 tile_netlist=${TILE_NETLIST:-$(level_netlist sbc_tile)}
+# The kit has one set of extraction rules, so a level whose flow wrote no parasitics
+# for the power corner is read with its slow corner's, and says so.
 top_spef=${TOP_SPEF:-$(level_spef falcon_sbc "$corner")}
 tile_spef=${TILE_SPEF:-$(level_spef sbc_tile "$corner")}
+if [[ ! -s $top_spef && -z ${TOP_SPEF:-} && -s $(level_spef falcon_sbc SS) ]]; then
+    echo "no $corner parasitics for falcon_sbc, reading $(level_spef falcon_sbc SS)"
+    top_spef=$(level_spef falcon_sbc SS)
+fi
+if [[ ! -s $tile_spef && -z ${TILE_SPEF:-} && -s $(level_spef sbc_tile SS) ]]; then
+    echo "no $corner parasitics for sbc_tile, reading $(level_spef sbc_tile SS)"
+    tile_spef=$(level_spef sbc_tile SS)
+fi
 for file in "$top_netlist" "$tile_netlist" "$top_spef" "$tile_spef"; do
     [[ -s $file ]] || fail "missing $file"
 done
@@ -104,8 +114,9 @@ done
 # COMPILE
 # The tile stays one module, so its code is compiled once for the 16 instances. Only
 # the netlists' own nets are traced, with names that begin with an underscore, since
-# synthesis gives most nets such names. The image is kept until a source or this
-# script changes.
+# synthesis gives most nets such names. The C++ is compiled at -O1, which took three
+# quarters of the time of the default -Os on a sample of the files and still runs the
+# sustained test in minutes. The image is kept until a source or this script changes.
 printf '`verilator_config\nno_inline -module "sbc_tile"\ntracing_off -file "%s/*"\n' "$PWD/$out/models" > "$out/bench.vlt"
 sources=("$out/bench.vlt" "${bench_files[@]/#/$bench/}" "$top_netlist" "$tile_netlist" "${macro_models[@]/#/$bench/}" "${models[@]}")
 image=$out/obj/Vbench
@@ -119,7 +130,7 @@ else
         --prefix Vbench --top-module "$bench_top" --timescale "$timescale" \
         --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         -Wwarn-PINMISSING -Wwarn-WIDTHEXPAND -Wwarn-WIDTHTRUNC -Wwarn-PINCONNECTEMPTY \
-        -j "$threads" --build-jobs "$threads" -Mdir "$out/obj" \
+        -j "$threads" --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Mdir "$out/obj" \
         "${sources[@]}" "$PWD/tests/power/saif_window.cpp" > "$out/compile.log" 2>&1 || {
         grep -E "%Error" "$out/compile.log" | head -20
         fail "compile, see $out/compile.log"
@@ -160,10 +171,14 @@ for test in idle sustained; do
     start_ns=$(window_figure "$log" window_start_ns)
     end_ns=$(window_figure "$log" window_end_ns)
 
+    # The bench prints the window's edges to 0.1 ns, so the window opens and closes
+    # at the first time step at most 50 ps before each printed time.
     saif=$(absolute "$out/$test.saif")
     log=$(absolute "$out/$test.saif.log")
     rm -f "$saif"
-    (cd "$bench" && timeout 7200 "$image" +test=$test +saif_file="$saif" +saif_start_ns="$start_ns" +saif_end_ns="$end_ns" > "$log" 2>&1) ||
+    open_ns=$(awk -v time="$start_ns" 'BEGIN { printf "%.3f", time - 0.05 }')
+    close_ns=$(awk -v time="$end_ns" 'BEGIN { printf "%.3f", time - 0.05 }')
+    (cd "$bench" && timeout 7200 "$image" +test=$test +saif_file="$saif" +saif_start_ns="$open_ns" +saif_end_ns="$close_ns" > "$log" 2>&1) ||
         { tail -5 "$log"; fail "$test traced run exit"; }
     grep -q "^BENCH PASS" "$log" || fail "$test traced run did not pass"
     [[ $(window_figure "$log" window_start_ns) == "$start_ns" && $(window_figure "$log" window_end_ns) == "$end_ns" ]] ||
@@ -173,20 +188,22 @@ for test in idle sustained; do
 done
 
 # POWER
+# The sessions run a copy of the script, since sta reads a script as it goes.
+cp scripts/idle_power.tcl "$out/idle_power.tcl"
 for test in idle sustained; do
     python3 scripts/pin_activity.py --netlist "$top_netlist" --netlist "$tile_netlist" --top falcon_sbc \
-        --scope "$bench_top/dut" "$out/$test.saif" "$out/$test.activity" > "$out/$test.activity.log" 2>&1 || {
+        --scope "TOP/$bench_top/dut" "$out/$test.saif" "$out/$test.activity" > "$out/$test.activity.log" 2>&1 || {
         tail -5 "$out/$test.activity.log"
         fail "$test activity not expanded to the cell pins"
     }
     head -1 "$out/$test.activity.log" | sed "s/^/$test /"
     TOP_NETLIST=$top_netlist TILE_NETLIST=$tile_netlist TOP_SPEF=$top_spef TILE_SPEF=$tile_spef \
         ACTIVITY=$out/$test.activity CORNER=$corner \
-        sta -no_init -no_splash -threads "$threads" -exit scripts/idle_power.tcl > "$out/$test.power.log" 2>&1 || {
+        sta -no_init -no_splash -threads "$threads" -exit "$out/idle_power.tcl" > "$out/$test.power.log" 2>&1 || {
         grep -v "Warning 1212" "$out/$test.power.log" | tail -10
         fail "$test power session"
     }
-    grep -E "^(ANNOTATED|CLOCK|POWER) " "$out/$test.power.log" | sed "s/^/$test /"
+    grep -E "^(ANNOTATED|CLOCK|POWER|TILES) " "$out/$test.power.log" | sed "s/^/$test /"
 done
 
 python3 - "$out" "$limit_pct" "$corner" "$((SECONDS - start_time))" <<'PYTHON'
@@ -202,13 +219,19 @@ for test in ("idle", "sustained"):
                 print(f"IDLE POWER FAIL line not understood in {test}.power.log: {line.strip()}")
                 sys.exit(1)
             groups[fields[1]] = [float(value) for value in fields[2:]]
-    missing = {"total", "macro", "pad"} - set(groups)
+        elif fields[:1] == ["TILES"]:
+            if len(fields) != 2:
+                print(f"IDLE POWER FAIL line not understood in {test}.power.log: {line.strip()}")
+                sys.exit(1)
+            groups["tiles"] = float(fields[1])
+    missing = {"total", "macro", "pad", "tiles"} - set(groups)
     if missing:
         print(f"IDLE POWER FAIL {test}: no power of {', '.join(sorted(missing))}")
         sys.exit(1)
     cells[test] = [t - m - p for t, m, p in zip(groups["total"], groups["macro"], groups["pad"])]
     internal, switching, leakage, total = (value * 1e3 for value in cells[test])
-    print(f"{test}: standard cells {total:.3f} mW (internal {internal:.3f}, switching {switching:.3f}, leakage {leakage:.4f})")
+    print(f"{test}: standard cells {total:.3f} mW (internal {internal:.3f}, switching {switching:.3f},"
+          f" leakage {leakage:.4f}), of which the 16 tiles {groups['tiles'] * 1e3:.3f} mW")
 if cells["sustained"][3] <= 0:
     print("IDLE POWER FAIL sustained power is not positive")
     sys.exit(1)

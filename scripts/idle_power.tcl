@@ -94,3 +94,11 @@ foreach group $groups {
   puts "POWER $group [lrange $values 0 3]"
   set values [lrange $values 4 end]
 }
+
+# TILES AND TOP
+# The standard-cell power inside the 16 tiles, for the share of each level.
+set tiles 0.0
+foreach cell [get_cells u_tile_*/*] {
+  set tiles [expr {$tiles + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+}
+puts "TILES $tiles"

@@ -31,5 +31,5 @@ level_netlist() {
 }
 
 level_spef() {
-    first_file "$(level_out "$1")/parasitics/$2.spef" "$BUILD_ROOT/$1/$1_$2.spef" "$BUILD_ROOT/$1/final_$2.spef"
+    first_file "$(level_out "$1")/parasitics/$2.spef" "$BUILD_ROOT/$1/$1_$2.spef" "$BUILD_ROOT/$1/handoff/$1_$2.spef"
 }
