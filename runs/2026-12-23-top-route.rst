@@ -61,6 +61,24 @@ again with none, and was stopped both times. The plain router ended in
    M2  15.07%  M3 18.17%  M4 14.17%  M5 15.90%  M6 18.17%  M7 5.35%   overflow 0
    6_1_grt: setup SS WNS -605.4 TNS -17289.6 ps, hold FF WNS -185.4 TNS -29856.9 ps
 
+Setup repair on the global-route wires took the top from -507.9 ps to
+-305.8 ps (TNS -543.0 ps), with three endpoints left, all at the sort root
+gate's enable (``u_sort_gate.u_icg/ENA``). Hold repair at FF then found 1,889
+endpoints (worst -187.1 ps at ``u_sort/key_q10[1][80]``, a tile output into
+the sort) and had not finished its first pass after 45 minutes:
+
+.. code-block:: text
+
+   final |  148 |  500 |  20 | 0 | 8 | -0.0% | -305.823 | -543.0 | -543.0 | 3 | u_sort_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 1889 endpoints with hold violations.
+       0 |    0 |    0 |   0 | +0.0% | -187.092 | -38412.012 | u_sort/key_q10[1][80]$_DFF_P_/D
+
+This tree was balanced at SS only. At FF the top's registers and the
+tiles' registers spread over 125 ps (placement estimate), and the hold misses
+from the tiles into the sort are of that size. The clock tree scripts
+committed after this run balance both corners. Detailed routing, GDS and the top's signoff run
+were not reached in this session.
+
 What was not checked
 --------------------
 

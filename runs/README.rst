@@ -118,3 +118,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      -
      - `own checks 2 <2026-12-23-own-checks-2.rst>`_
+   * - top on the routed tile
+     - top
+     - global route with repair (detailed route not reached)
+     - +17.0 placed, -107.6 after the tree, -305.8 at global route after repair
+     - 0 placed, -213.0 after the tree, -543.0 at global route
+     - -64.7 (FF, after the tree), -187.1 at global route, not repaired
+     - 0
+     -
+     - die 188,495
+     - `top route <2026-12-23-top-route.rst>`_
