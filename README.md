@@ -20,7 +20,8 @@ edge, the register files on the east edge and the 4 by 4 tile array (run
 The design is **not signed off**, because the top is not. The tile level is signed off: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
 ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed and has its
 GDS and timing views. The top is placed, has a clock tree and is globally routed with no
-overflow; its detailed routing, GDS and whole signoff run are in progress
+overflow, but misses setup by 305.8 ps and hold at FF by 187.1 ps there; its
+detailed routing, GDS, hand-off views and signoff run have not been reached
 ([top route](runs/2026-12-23-top-route.rst)). Open items are listed below and, once judged, in
 `signoff/pending`.
 
@@ -49,7 +50,7 @@ routing rest on estimated wires and the tile's abstract.
 | SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis | [top route](runs/2026-12-23-top-route.rst) |
-| IR drop of the top, idle-to-load power | 2% (top share), 14% | not measured | needs the routed top |
+| IR drop of the top, idle-to-load power, flat timing | 2% (top share), 14%, slack at least 0 | not measured on the design | needs the routed top; development figures in [own checks 2](runs/2026-12-23-own-checks-2.rst) |
 
 ## Using the repository
 
@@ -100,15 +101,19 @@ only stages whose inputs changed are rebuilt.
 
 ## Open items
 
-- The top's routing, GDS, hand-off views and whole signoff run are in
-  progress. After the clock tree its worst setup path is the valid bit into
-  tile 11 (-107.6 ps), whose enable of the tile's input stage gate arrives
-  late, and its worst hold path a pop port input (-64.7 ps at FF).
+- The top has no detailed routing, GDS, hand-off views or signoff run. At
+  global route, after setup repair, three endpoints at the sort root gate's
+  enable miss by up to 305.8 ps, and 1,889 hold endpoints at FF (tiles into
+  the sort, worst -187.1 ps) were not repaired. The clock tree was balanced at
+  SS only; the committed clock scripts balance both corners but have not been
+  routed.
+- After the tree, the job valid bit into `u_tile_11/in_valid` missed by
+  107.6 ps: the enable of the tile's input stage gate comes from `in_valid`
+  late in the cycle (see the RTL freeze record).
 - The top's core scan chains differ by up to two flops (374 to 376 of the top's
-  own flops), where the specification asks for one, so `make scan-chains`
-  fails.
-- Flat timing across the hierarchy and the idle-to-load power ratio have
-  scripts (`make flat-timing`, `make idle-power`) but no result on the routed
-  top yet.
-- The clock tree of the top has about 690 ps of insertion at SS, which costs
-  clock power in the idle state; the idle ratio is not measured.
+  own flops), where the specification asks for one (`signoff/pending`).
+- Flat timing across the hierarchy, skew across levels and the idle-to-load
+  power ratio have scripts (`make flat-timing`, `make idle-power`) that ran
+  only on development inputs ([own checks 2](runs/2026-12-23-own-checks-2.rst)).
+- The top's clock tree has about 690 ps of insertion at SS.
+- The top's IR drop and its idle power are not measured.
