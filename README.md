@@ -45,7 +45,7 @@ routing rest on estimated wires and the tile's abstract.
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | [top route](runs/2026-12-23-top-route.rst), [top placement 2](runs/2026-12-23-top-placement-2.rst) |
-| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires); -605.4 ps and -185.4 ps on global-route wires before repair | [top route](runs/2026-12-23-top-route.rst) |
+| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires); -605.4 ps and -185.4 ps on global-route wires before repair, setup -305.8 ps after it | [top route](runs/2026-12-23-top-route.rst) |
 | Skew across the hierarchy | at most 100 ps | 77.5 ps at SS (top registers and the tiles' registers, estimated wires) | same run |
 | SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
