@@ -73,11 +73,17 @@ the sort) and had not finished its first pass after 45 minutes:
    [INFO RSZ-0046] Found 1889 endpoints with hold violations.
        0 |    0 |    0 |   0 | +0.0% | -187.092 | -38412.012 | u_sort/key_q10[1][80]$_DFF_P_/D
 
+To reach a first detailed route, the clock-tree database was also routed
+globally without repair (7 minutes, no overflow, 14.1% of the tracks) and
+given to the detailed router at six threads. After 15 minutes its first pass
+stood at 10% with 8,117 open violations, a pace of over two hours for that
+pass alone, and both runs were stopped at the end of the session.
+
 This tree was balanced at SS only. At FF the top's registers and the
 tiles' registers spread over 125 ps (placement estimate), and the hold misses
 from the tiles into the sort are of that size. The clock tree scripts
 committed after this run balance both corners. Detailed routing, GDS and the top's signoff run
-were not reached in this session.
+were not reached.
 
 What was not checked
 --------------------
