@@ -4,7 +4,11 @@ import klayout.db as db
 # The streamed GDS must hold every via cut of the DEF. The DEF is read again
 # here with the LEFs named by absolute path, so that a GDS streamed with LEF
 # paths that missed (vias dropped with only a warning) shows as a shortfall.
-via_layers = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0)}
+# Cells named in skip_cells (hardened blocks, whose stream brings vias that the DEF
+# of the parent does not hold) are left out on both sides, like the kit's cells.
+via_layers = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0),
+              "V6": (65, 0), "V7": (75, 0)}
+skipped = ["*_ASAP7_75t_*"] + (skip_cells.split() if "skip_cells" in globals() else [])
 
 
 def via_counts(layout):
@@ -15,7 +19,8 @@ def via_counts(layout):
         count = 0
         if index is not None:
             shapes = top.begin_shapes_rec(index)
-            shapes.unselect_cells("*_ASAP7_75t_*")
+            for pattern in skipped:
+                shapes.unselect_cells(pattern)
             while not shapes.at_end():
                 count += 1
                 shapes.next()

@@ -78,14 +78,24 @@ set core [lsort -integer -index 1 [dict get $domains clk]]
 set tiles [lsort -integer -index 1 [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "sbc_tile" && [regexp {u_tile_(\d+)$} [$inst getName] -> index] ? [list $inst $index] : [continue]}
 }]]
-set band_size [expr {([llength $core] + 3) / 4}]
-set share_size [expr {($band_size + 3) / 4}]
+# Chain i takes base or base + 1 of the top's flops, so that all 16 differ by one flop at
+# most, and band r holds the flops of chains 4r to 4r + 3.
+set chain_count 16
+set base [expr {[llength $core] / $chain_count}]
+set extra [expr {[llength $core] % $chain_count}]
+set sizes [lmap index [lsearch -all [lrepeat $chain_count x] x] { expr {$base + ($index < $extra ? 1 : 0)} }]
+set start 0
 for {set row 0} {$row < 4} {incr row} {
-  set band [lsort -integer -index 0 [lrange $core [expr {$row * $band_size}] [expr {($row + 1) * $band_size - 1}]]]
+  set band_size [tcl::mathop::+ {*}[lrange $sizes [expr {4 * $row}] [expr {4 * $row + 3}]]]
+  set band [lsort -integer -index 0 [lrange $core $start [expr {$start + $band_size - 1}]]]
+  incr start $band_size
+  set offset 0
   for {set column 0} {$column < 4} {incr column} {
     set index [expr {4 * $row + $column}]
+    set size [lindex $sizes $index]
     set tile [lindex [lsearch -index 1 -inline -integer $tiles $index] 0]
-    set share [lmap flop [lrange $band [expr {$column * $share_size}] [expr {($column + 1) * $share_size - 1}]] { lindex $flop 2 }]
+    set share [lmap flop [lrange $band $offset [expr {$offset + $size - 1}]] { lindex $flop 2 }]
+    incr offset $size
     set input [scan_net scan_in\[$index\]]
     set tile_input [$tile findITerm scan_in]
     if {$tile_input eq "NULL"} {

@@ -120,7 +120,7 @@ proc follow_enable {gate} {
     set iterm [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [clock_loads $net]] != 1} continue
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [lmap l [clock_loads $net] { expr {[[$l getMTerm] getName] eq "SI" ? [continue] : $l} }]] != 1} continue
     set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
     if {$driver eq ""} continue
     set inst [$driver getInst]
@@ -235,34 +235,9 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The path iterator sees only arrivals that a timing update has found.
-proc update_clock_arrivals {} {
-  sta::worst_slack_cmd max
-}
-
-# Arrival of the clock's rising edge at each corner, midway between its early and late
-# arrival as sign-off counts it: {corner ps ...}
-proc clock_arrivals {iterm} {
-  set vertex [lindex [[sta::find_pin [pin_name $iterm]] vertices] 0]
-  set bounds {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
-        dict lappend bounds $corner [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  return [dict map {corner values} $bounds {
-    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
-  }]
-}
-
-# Arrival at the slowest corner loaded
+# Late arrival of the clock at the slowest corner
 proc clock_arrival {iterm} {
-  return [tcl::mathfunc::max {*}[dict values [clock_arrivals $iterm]]]
+  return [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
 }
 
 proc mean {values} {
@@ -316,73 +291,84 @@ proc clock_entries {} {
   return $found
 }
 
-# Latency of an entry at each corner, {corner ps}. A row is as late as its latest tile,
-# and a tile's registers follow its pin by the insertion delay of that corner's view.
-proc entry_latency {kind sinks insertions} {
-  set arrivals {}
-  foreach iterm $sinks {
-    dict for {corner arrival} [clock_arrivals $iterm] {
-      dict lappend arrivals $corner $arrival
+proc entry_latency {kind sinks insertion} {
+  set arrivals [lmap iterm $sinks { clock_arrival $iterm }]
+  switch $kind {
+    row {
+      return [expr {[tcl::mathfunc::max {*}$arrivals] + $insertion}]
+    }
+    tile {
+      return [expr {[mean $arrivals] + $insertion}]
+    }
+    default {
+      return [mean $arrivals]
     }
   }
-  return [dict map {corner values} $arrivals {
-    set value [expr {$kind eq "row" ? [tcl::mathfunc::max {*}$values] : [mean $values]}]
-    expr {$kind in {row tile} ? $value + [dict get $insertions $corner] : $value}
-  }]
 }
 
 # DELAY PADDING
-# Two kinds of padding stand in front of an entry. A pad is a small buffer beside the
-# entry, mostly cell delay, which the fast corner halves. A detour is a pair of ring
-# buffers, one a ring step away and one back beside the entry, mostly wire delay, which
-# the fast corner shortens little. The ring itself is mostly wire, so an entry near the
-# clock entry that was padded with cells alone would come out early at the fast corner.
-# A mix of both kinds meets the target at both corners.
-proc pad_base {kind iterm} {
-  return clock_${kind}_[string map {/ _ . _ [ _ ] _ \\ {}} [pin_name $iterm]]
+# A chain of buffers in front of a tree's entry pin, placed beside it
+proc pad_base {iterm} {
+  return clock_pad_[string map {/ _ . _ [ _ ] _ \\ {}} [pin_name $iterm]]
 }
 
-proc pad_buffers {kind iterm} {
-  set base [pad_base $kind $iterm]
+proc pad_buffers {iterm} {
+  set base [pad_base $iterm]
   set found [lmap inst [[ord::get_db_block] getInsts] {
     expr {[regexp "^${base}_(\\d+)$" [$inst getName] -> index] ? [list $index [$inst getName]] : [continue]}
   }]
   return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
 }
 
-proc pad_size {kind} {
-  return [expr {$kind eq "detour" ? 2 : 1}]
+proc pad_count {iterm} {
+  return [llength [pad_buffers $iterm]]
 }
 
-proc pad_count {kind iterm} {
-  return [expr {[llength [pad_buffers $kind $iterm]] / [pad_size $kind]}]
+# The chain is cut from its end next to the entry, which keeps the names in sequence.
+proc unpad_entry {iterm count} {
+  remove_buffers {*}[lrange [pad_buffers $iterm] end-[expr {$count - 1}] end]
 }
 
-# The newest buffers of a kind go first, which keeps the names in sequence.
-proc unpad_entry {kind iterm count} {
-  remove_buffers {*}[lrange [pad_buffers $kind $iterm] end-[expr {$count * [pad_size $kind] - 1}] end]
-}
-
-proc pad_entry {kind iterm count} {
-  global clock_pad_buffer clock_ring_buffer ring_step
+proc pad_entry {iterm count} {
+  global clock_pad_buffer
+  set cell $clock_pad_buffer
   set net [$iterm getNet]
-  set near [iterm_xy $iterm]
-  set far [ring_point [expr {[ring_position {*}$near] + $ring_step}]]
-  set base [pad_base $kind $iterm]
-  set existing [pad_buffers $kind $iterm]
-  set index [expr {[llength $existing] ? [regsub {.*_} [lindex $existing end] {}] + 1 : 0}]
-  set places [expr {$kind eq "detour" ? [list $far $near] : [list $near]}]
+  lassign [iterm_xy $iterm] x y
+  set base [pad_base $iterm]
+  set index [expr {[llength [pad_buffers $iterm]] ? [regsub {.*_} [lindex [pad_buffers $iterm] end] {}] + 1 : 0}]
   for {set k 0} {$k < $count} {incr k} {
-    foreach place $places {
-      set name ${base}_$index
-      set buffer [new_buffer $name [expr {$kind eq "detour" ? $clock_ring_buffer : $clock_pad_buffer}] {*}$place]
-      [$buffer findITerm A] connect $net
-      set net [new_clock_net $name]
-      [$buffer findITerm Y] connect $net
-      incr index
-    }
+    set name ${base}_[expr {$index + $k}]
+    set buffer [new_buffer $name $cell $x $y]
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net $name]
+    [$buffer findITerm Y] connect $net
   }
   move_iterm $iterm $net
+}
+
+# The path iterator sees only arrivals that a timing update has found.
+proc update_clock_arrivals {} {
+  sta::worst_slack_cmd max
+}
+
+# Arrival of the clock's rising edge at each corner, midway between its early and late
+# arrival as sign-off counts it: {corner ps ...}
+proc clock_arrivals {iterm} {
+  set vertex [lindex [[sta::find_pin [pin_name $iterm]] vertices] 0]
+  set bounds {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} {
+        dict lappend bounds $corner [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $bounds {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
 }
 
 # REPORT
@@ -432,242 +418,88 @@ proc clock_report {file libraries} {
 }
 
 # BALANCE
-# The entries are brought to one target at both corners. The target at the slow corner is
-# the latest unpadded entry; at the fast corner it is the lowest one that every entry can
-# reach with some mix of pads and detours. Each pass solves every entry's counts from the
-# delays of the two kinds, fitted to the first two passes, whose changes are large; fits to
-# the small corrections after them wandered. An entry within the tolerance is left alone.
-# The stage gives the
-# procs that open and close an edit of the placed or routed netlist.
-proc balance_clocks {file insertions} {
-  global clock_pad_delay clock_detour_delay clock_balance_margin clock_row_reserve
-  lassign [dict keys $insertions] slow fast
-  set units [dict create pad $clock_pad_delay detour $clock_detour_delay]
+# Padding buffers are added in front of every entry that is early, and taken away where a
+# padded entry has become late, so that all entries meet the latest unpadded one. The
+# first pass counts on a slow padding buffer so that no entry overshoots, and the later
+# passes use the delay that each chain showed. The stage gives the procs that open and
+# close an edit of the placed or routed netlist.
+proc balance_clocks {file insertion} {
+  global clock_pad_delay clock_balance_margin
   set entries [clock_entries]
-  set row_of {}
+  set latencies {}
+  set counts {}
+  set units {}
   foreach {entry kind sinks} $entries {
-    if {$kind eq "row"} {
-      foreach pin $sinks {
-        dict set row_of $pin $entry
-      }
-    }
+    dict set latencies $entry [entry_latency $kind $sinks $insertion]
+    dict set counts $entry [pad_count $entry]
+    dict set units $entry $clock_pad_delay
   }
-
-  # Natural latencies, without the padding already in place
-  set latencies [entry_latencies $entries $insertions]
-  set natural {}
-  foreach {entry kind sinks} $entries {
-    set owners [list $entry]
-    if {$kind eq "tile"} {
-      lappend owners [dict get $row_of [lindex $sinks 0]]
-    }
-    set value [dict get $latencies $entry]
-    foreach owner $owners {
-      foreach type {pad detour} {
-        set count [pad_count $type $owner]
-        dict for {corner unit} [dict get $units $type] {
-          dict set value $corner [expr {[dict get $value $corner] - $count * $unit}]
-        }
-      }
-    }
-    if {$kind ne "row"} {
-      dict set natural $entry $value
-    }
-  }
-  set ratio_pad [expr {[dict get $units pad $fast] / [dict get $units pad $slow]}]
-  set ratio_detour [expr {[dict get $units detour $fast] / [dict get $units detour $slow]}]
-  set slow_values [lmap value [dict values $natural] { dict get $value $slow }]
-  set low_terms [lmap value [dict values $natural] { expr {[dict get $value $fast] - $ratio_pad * [dict get $value $slow]} }]
-  set high_terms [lmap value [dict values $natural] { expr {[dict get $value $fast] - $ratio_detour * [dict get $value $slow]} }]
-  set slow_target [expr {max([tcl::mathfunc::max {*}$slow_values] + $clock_balance_margin,
-    ([tcl::mathfunc::max {*}$low_terms] - [tcl::mathfunc::min {*}$high_terms]) / ($ratio_detour - $ratio_pad))}]
-  set lower [tcl::mathfunc::max {*}[lmap term $low_terms { expr {$term + $ratio_pad * $slow_target} }]]
-  set upper [tcl::mathfunc::min {*}[lmap term $high_terms { expr {$term + $ratio_detour * $slow_target} }]]
-  set fast_target [expr {$lower + 0.25 * ($upper - $lower)}]
-  set target [dict create $slow $slow_target $fast $fast_target]
-
+  set natural [lmap {entry kind sinks} $entries {
+    expr {[dict get $counts $entry] || $kind eq "row" ? [continue] : [dict get $latencies $entry]}
+  }]
+  set target [expr {[tcl::mathfunc::max {*}$natural] + $clock_balance_margin}]
   set handle [open $file w]
-  puts $handle [format "target %s %.1f ps, %s %.1f ps" $slow $slow_target $fast $fast_target]
-  foreach pass {1 2 3 4 5 6 7 8} {
-    # A row gate moves in the first two passes only: half way in the first, for its latest
-    # tile and a little short of the target, and the rest in the second at the delay that
-    # its own padding showed. Its tiles follow from the third pass. A later change of the
-    # gate would move the tiles that have met the target already.
-    set changes {}
-    foreach {entry kind sinks} $entries {
-      if {$kind eq "row"} {
-        set short [dict map {corner value} $target { expr {$value - $clock_row_reserve} }]
-        if {$pass == 1} {
-          set change [pad_change $entry [dict get $latencies $entry] $short $units]
-          dict set changes $entry [lmap count $change { expr {$count / 2} }]
-        } elseif {$pass == 2} {
-          dict set changes $entry [pad_change $entry [dict get $latencies $entry] $short [dict get $row_units $entry]]
-        } else {
-          dict set changes $entry {0 0}
-        }
-      } elseif {$kind eq "tile"} {
-        dict set changes $entry [expr {$pass > 2 ? [pad_change $entry [dict get $latencies $entry] $target $units] : {0 0}}]
-      } else {
-        dict set changes $entry [pad_change $entry [dict get $latencies $entry] $target $units]
-      }
-    }
+  foreach pass {1 2 3 4 5 6} {
     set added 0
     set removed 0
     clock_edit_begin
+    set changes {}
+    foreach {entry kind sinks} $entries {
+      set latency [dict get $latencies $entry]
+      set unit [dict get $units $entry]
+      set count [dict get $counts $entry]
+      set change [expr {int(($target - $latency) / $unit)}]
+      if {$change < 0} {
+        set change [expr {$latency > $target + $unit / 2 ? max(-$count, -int(ceil(($latency - $target) / $unit))) : 0}]
+      }
+      dict set changes $entry $change
+      puts $handle [format "pass %d  %-56s %-9s %7.1f ps  %3d padding %+d" \
+        $pass [pin_name $entry] $kind $latency $count $change]
+    }
 
-    # Removal goes first, because it needs the parasitics of an unchanged netlist.
-    # Each insertion goes next to the entry, so detours come first and stand nearest the
-    # ring, which drives their long hop, and the pads follow next to the entry.
-    foreach order {remove add} {
-      dict for {entry change} $changes {
-        foreach type {detour pad} step [lreverse $change] {
-          if {$order eq "remove" && $step < 0} {
-            unpad_entry $type $entry [expr {-$step}]
-            incr removed [expr {-$step}]
-          } elseif {$order eq "add" && $step > 0} {
-            pad_entry $type $entry $step
-            incr added $step
-          }
-        }
+    # A tile waits for the pass after its row gate has moved. Removal goes first, because
+    # it needs the parasitics of an unchanged netlist.
+    set moved_tiles {}
+    foreach {entry kind sinks} $entries {
+      if {$kind eq "row" && [dict get $changes $entry] != 0} {
+        lappend moved_tiles {*}$sinks
+      }
+    }
+    foreach {entry kind sinks} $entries {
+      if {$kind eq "tile" && [lindex $sinks 0] in $moved_tiles} {
+        dict set changes $entry 0
+      }
+    }
+    dict for {entry change} $changes {
+      if {$change < 0} {
+        unpad_entry $entry [expr {-$change}]
+        incr removed [expr {-$change}]
+      }
+    }
+    foreach {entry kind sinks} $entries {
+      set change [dict get $changes $entry]
+      if {$change > 0} {
+        pad_entry $entry $change
+        incr added $change
       }
     }
     clock_edit_end
-    hold_clock_cells FIRM
-    set before $latencies
-    set latencies [entry_latencies $entries $insertions]
     foreach {entry kind sinks} $entries {
-      lassign [dict get $changes $entry] pads detours
-      puts $handle [format "pass %d  %-56s %-9s %s %7.1f -> %7.1f  %s %7.1f -> %7.1f ps  pads %+d detours %+d" \
-        $pass [pin_name $entry] $kind $slow [dict get $before $entry $slow] [dict get $latencies $entry $slow] \
-        $fast [dict get $before $entry $fast] [dict get $latencies $entry $fast] $pads $detours]
+      set latency [entry_latency $kind $sinks $insertion]
+      set count [pad_count $entry]
+      set step [expr {$count - [dict get $counts $entry]}]
+      if {$step != 0} {
+        dict set units $entry [expr {max(5.0, ($latency - [dict get $latencies $entry]) / $step)}]
+      }
+      dict set latencies $entry $latency
+      dict set counts $entry $count
     }
-    if {$pass == 1} {
-      set row_units [row_units $entries $changes $before $latencies $units]
-    }
-    if {$pass <= 2} {
-      set units [fit_units $entries $changes $before $latencies $units $row_of]
-    }
-    puts $handle "units after pass $pass: $units"
-    utl::info FLW 105 [format "balance pass %d: target %.1f / %.1f ps, %d padding buffers added, %d removed" \
-      $pass $slow_target $fast_target $added $removed]
+    utl::info FLW 105 [format "balance pass %d: target %.1f ps, %d padding buffers added, %d removed" \
+      $pass $target $added $removed]
     if {$added == 0 && $removed == 0} {
       break
     }
   }
   close $handle
-  hold_clock_cells PLACED
   return $target
-}
-
-# The clock cells built here stay where they are while the balance runs, so that a
-# later pass does not move the chains that an earlier one measured.
-proc hold_clock_cells {status} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clock_|clkbuf_)} [$inst getName]]} {
-      $inst setPlacementStatus $status
-    }
-  }
-}
-
-proc entry_latencies {entries insertions} {
-  update_clock_arrivals
-  set found {}
-  foreach {entry kind sinks} $entries {
-    dict set found $entry [entry_latency $kind $sinks $insertions]
-  }
-  return $found
-}
-
-# Counts of pads and detours to add (or take away) that bring one entry nearest to the
-# target at both corners, searched up to a little beyond the exact solution
-proc pad_change {entry latency target units} {
-  global clock_balance_tolerance
-  lassign [dict keys $target] slow fast
-  set need_slow [expr {[dict get $target $slow] - [dict get $latency $slow]}]
-  set need_fast [expr {[dict get $target $fast] - [dict get $latency $fast]}]
-  set pad_slow [dict get $units pad $slow]
-  set pad_fast [dict get $units pad $fast]
-  set detour_slow [dict get $units detour $slow]
-  set detour_fast [dict get $units detour $fast]
-  set determinant [expr {$pad_slow * $detour_fast - $detour_slow * $pad_fast}]
-  set pads [expr {round(($need_slow * $detour_fast - $detour_slow * $need_fast) / $determinant)}]
-  set detours [expr {round(($pad_slow * $need_fast - $pad_fast * $need_slow) / $determinant)}]
-  set pad_floor [expr {-[pad_count pad $entry]}]
-  set detour_floor [expr {-[pad_count detour $entry]}]
-  set best {0 0}
-  set best_error [expr {max(abs($need_slow), abs($need_fast))}]
-  if {$best_error <= $clock_balance_tolerance} {
-    return $best
-  }
-  for {set a $pad_floor} {$a <= max($pad_floor, $pads) + 3} {incr a} {
-    for {set b $detour_floor} {$b <= max($detour_floor, $detours) + 2} {incr b} {
-      set error [expr {max(abs($need_slow - $a * $pad_slow - $b * $detour_slow),
-        abs($need_fast - $a * $pad_fast - $b * $detour_fast))}]
-      if {$error < $best_error - 0.5} {
-        set best [list $a $b]
-        set best_error $error
-      }
-    }
-  }
-  return $best
-}
-
-# Units of a row gate's own padding: the common ones, scaled at each corner by what its
-# first change gave against what they predicted
-proc row_units {entries changes before after units} {
-  set found {}
-  foreach {entry kind sinks} $entries {
-    if {$kind ne "row"} continue
-    lassign [dict get $changes $entry] pads detours
-    set own $units
-    dict for {corner unit} [dict get $units pad] {
-      set predicted [expr {$pads * $unit + $detours * [dict get $units detour $corner]}]
-      set actual [expr {[dict get $after $entry $corner] - [dict get $before $entry $corner]}]
-      if {$predicted > 5.0 && $actual > 5.0} {
-        set scale [expr {$actual / $predicted}]
-        dict set own pad $corner [expr {$unit * $scale}]
-        dict set own detour $corner [expr {[dict get $units detour $corner] * $scale}]
-      }
-    }
-    dict set found $entry $own
-  }
-  return $found
-}
-
-# Delay of one pad and one detour at each corner, fitted by least squares to the changes
-# of the last pass. Row gates, which have units of their own, are left out.
-proc fit_units {entries changes before after units row_of} {
-  foreach corner [dict keys [dict get $units pad]] {
-    set aa 0.0
-    set ab 0.0
-    set bb 0.0
-    set ay 0.0
-    set by 0.0
-    foreach {entry kind sinks} $entries {
-      lassign [dict get $changes $entry] a b
-      if {$a == 0 && $b == 0} continue
-      if {$kind eq "row"} continue
-      set y [expr {[dict get $after $entry $corner] - [dict get $before $entry $corner]}]
-      set aa [expr {$aa + $a * $a}]
-      set ab [expr {$ab + $a * $b}]
-      set bb [expr {$bb + $b * $b}]
-      set ay [expr {$ay + $a * $y}]
-      set by [expr {$by + $b * $y}]
-    }
-    set determinant [expr {$aa * $bb - $ab * $ab}]
-    if {$bb == 0 && $aa > 0} {
-      set pad [expr {$ay / $aa}]
-      if {$pad > 2.0} {
-        dict set units pad $corner $pad
-      }
-    } elseif {abs($determinant) > 1.0} {
-      set pad [expr {($ay * $bb - $by * $ab) / $determinant}]
-      set detour [expr {($aa * $by - $ab * $ay) / $determinant}]
-      if {$pad > 2.0 && $detour > 2.0} {
-        dict set units pad $corner $pad
-        dict set units detour $corner $detour
-      }
-    }
-  }
-  return $units
 }

@@ -151,16 +151,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# Every cluster, gate and tile is delayed to the latest of them at both corners. The
-# latest is usually a tile, because its own tree adds its insertion delay behind the pin.
+# Every cluster, gate and tile is delayed to the latest of them, which is usually a tile
+# because its own tree adds its insertion delay behind the pin. The balance is made at the
+# slow corner only: a balance of both corners together, tried on the placement of this
+# flow, raised the mean latency from 704 to 890 ps and took 7,795 hold buffers.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {
   move_out_of_array
   detailed_placement
   estimate_parasitics -placement
 }
-set insertions [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
-balance_clocks $build/reports/5_balance.rpt $insertions
+lassign [tile_insertion $tile_lib(slow)] insertion
+balance_clocks $build/reports/5_balance.rpt $insertion
 
 # TIMING REPAIR
 # The constraints are read again now that the tree exists, so the port budgets count from
@@ -174,7 +176,11 @@ report_corners 5_1_tree SS FF
 save_stage 5_1_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+# Hold repair stops with an error when it reaches its buffer limit. The stage then goes on
+# with what was repaired, and the log and the stage report show the misses left.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70} message]} {
+  utl::warn FLW 108 "hold repair stopped: $message"
+}
 move_out_of_array
 detailed_placement
 optimize_mirroring

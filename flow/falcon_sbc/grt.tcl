@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 report_corners 6_1_grt SS FF
 
 # REPAIR ON ROUTED WIRES
-# Routed wires are longer and higher than the placement estimate, so slew and timing are
-# repaired once more and the moved cells are routed again.
+# Routed wires are longer and higher than the placement estimate, so slew and setup are
+# repaired once more and the moved cells are routed again. Hold is repaired after the
+# tree, on placement wires: a hold repair here, on the global-route wires of a top of
+# this flow, had not ended its first pass over 1,889 endpoints after 45 minutes.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 move_out_of_array
@@ -30,7 +32,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 global_route -start_incremental
 move_out_of_array
 detailed_placement

@@ -6,9 +6,11 @@ read_db $build/6_1_grt.odb
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers; its own layer options are gone.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+# The pass count is bounded, so that a route that stops converging still ends with a
+# database and a report of what it left, which the sign-off run then counts.
 detailed_route -output_drc $build/reports/6_route_drc.rpt \
   -output_maze $build/reports/6_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 
 # The router's own count of what it left, from its report
 set handle [open $build/reports/6_route_drc.rpt]

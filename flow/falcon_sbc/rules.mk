@@ -88,7 +88,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/falcon_sbc/strea
 	  -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd allow_empty="$(TOP_GDS_ALLOW_EMPTY)" -rd out_file=$@ \
 	  -r flow/falcon_sbc/stream.py,$(TOP_BUILD)/logs/7_gds.log)
 	klayout -zz -rd gds_file=$@ -rd def_file=$< -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-	  -rd lefs="$(TOP_LEFS)" -r flow/common/gds_check.py | tee $(TOP_BUILD)/reports/7_gds_vias.txt
+	  -rd lefs="$(TOP_LEFS)" -rd skip_cells=sbc_tile -r flow/common/gds_check.py | tee $(TOP_BUILD)/reports/7_gds_vias.txt
 
 # HAND-OFF VIEWS
 # One session a corner, and one for the shift constraints.

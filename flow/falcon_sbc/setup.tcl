@@ -34,25 +34,23 @@ set core_margin 1.08
 set macro_halo 2.0
 
 # CLOCK TREE
-# Repeaters stand every 100 um along the ring, about the span that a BUFx16f drives on M5
-# without a slow edge. The padding delays are first guesses at the slow and the fast
-# corner, which the balance then fits to what the padding shows.
+# Repeaters stand every 100 um along the ring, about the span that a BUFx12f drives on M5
+# without a slow edge. Padding buffers give about 16 ps each at the slow corner, and a
+# second pass corrects the count.
 set clock_ring_step 100.0                     ;# um
 set clock_cluster_span 120.0                  ;# um of ring for one cluster of port registers
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_ring_buffer BUFx16f_ASAP7_75t_L
 set clock_entry_buffer BUFx16f_ASAP7_75t_L
 set tile_clock_buffer BUFx16f_ASAP7_75t_L
-set clock_feed_buffer BUFx12f_ASAP7_75t_L
+set clock_feed_buffer BUFx4_ASAP7_75t_L
 set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_pad_buffer BUFx2_ASAP7_75t_L
-set clock_pad_delay {SS 19.5 FF 9.0}          ;# ps
-set clock_detour_delay {SS 110.0 FF 80.0}     ;# ps
+set clock_pad_delay 20.0                      ;# ps, on the slow side
 set clock_balance_margin 2.0                  ;# ps
-set clock_balance_tolerance 5.0               ;# ps
-set clock_row_reserve 30.0                    ;# ps a row gate stays short of the target
 
 # ROUTING AND FILL
+set route_passes 24                            ;# detailed-route passes at most
 set min_layer M2
 set max_layer M7
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
