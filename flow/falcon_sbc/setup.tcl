@@ -50,7 +50,9 @@ set clock_pad_delay 20.0                      ;# ps, on the slow side
 set clock_balance_margin 2.0                  ;# ps
 
 # ROUTING AND FILL
-set route_passes 24                            ;# detailed-route passes at most
+# Detailed-route passes at most. ROUTE_PASSES=1 gives the first pass alone, which on this
+# top leaves about 140,000 violations (runs/2026-12-23-top-route-2.rst).
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
 set min_layer M2
 set max_layer M7
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
