@@ -35,7 +35,12 @@ write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build/final.v
 # Extracted wires, both corners in one session. The hand-off views give each corner alone.
 read_top_corners
 setup_parasitics
-extract_kit_parasitics
+# A route with opens leaves drivers unannotated, which the extraction refuses. The
+# database, DEF and netlist are written by then, so the stage goes on and reports
+# with what was read, and the warning says so.
+if {[catch {extract_kit_parasitics {SS FF} $build/final.spef} message]} {
+  utl::warn FLW 131 "final report on incomplete parasitics: $message"
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 clock_report $build/reports/final_clock.rpt [list SS $tile_lib(slow) FF $tile_lib(fast)]

@@ -13,7 +13,7 @@ read_db $build/final.odb
 read_kit_liberty $corner
 read_top_liberty $corner
 setup_parasitics
-extract_kit_parasitics
+extract_kit_parasitics $corner $handoff/${design}_$corner.spef
 set ::clock_tree_built 1
 
 if {$mode eq "shift"} {
@@ -22,8 +22,7 @@ if {$mode eq "shift"} {
   exit
 }
 
-# PARASITICS AND TIMING VIEW
-write_spef $handoff/${design}_$corner.spef
+# TIMING VIEW
 read_constraints $sdc_abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
 

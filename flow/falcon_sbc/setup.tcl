@@ -55,7 +55,7 @@ set clock_balance_margin 2.0                  ;# ps
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
 set min_layer M2
 set max_layer M7
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # CONSTRAINTS
 set sdc_func constraints/falcon_sbc.func.sdc
