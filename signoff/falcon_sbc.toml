@@ -21,6 +21,15 @@ sdc = ["constraints/falcon_sbc.func.sdc"]
 name = "shift"
 sdc = ["constraints/falcon_sbc.shift.sdc"]
 
+# SCAN
+# The top's flops become scan flops after the floorplan and are stitched after global
+# placement, with each tile's chain at the end of a core chain.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_mem_*", "scan_ring_*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement, through the tiles' scan pins"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

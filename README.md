@@ -9,21 +9,24 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![placed top](runs/pictures/top_placed_2.png)
+![routed top](runs/pictures/top_routed.png)
 
-The picture is the top after placement, with the staging SRAMs on the west
-edge, the register files on the east edge and the 4 by 4 tile array (run
-[top placement 2](runs/2026-12-23-top-placement-2.rst)).
+The picture is the routed top, with the staging SRAMs on the west edge, the
+register files on the east edge and the 4 by 4 tile array (run
+[top route 2](runs/2026-12-23-top-route-2.rst)).
 
 ## Status
 
-The design is **not signed off**, because the top is not. The tile level is signed off: its whole `signoff run` gives SIGNOFF PASS ([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit 64b8c9c
-([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The tile is routed and has its
-GDS and timing views. The top is placed, has a clock tree and is globally routed with no
-overflow, but misses setup by 305.8 ps and hold at FF by 187.1 ps there; its
-detailed routing, GDS, hand-off views and signoff run have not been reached
-([top route](runs/2026-12-23-top-route.rst)). Open items are listed below and, once judged, in
-`signoff/pending`.
+The design is **not signed off**, because the top is not. The tile level is
+signed off: its whole `signoff run` gives SIGNOFF PASS
+([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit
+64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The top has reached
+GDS, but its detailed route is far from clean: 133,217 router violations,
+mostly shorts on M2 and M3, after a global route with no layer adjustment.
+Its setup misses by 238.2 ps at SS and its hold by 99.8 ps at FF (flow report
+on the extracted routed top, commit 9131b4c,
+[top route 2](runs/2026-12-23-top-route-2.rst)). The top's whole signoff run
+is recorded there and its failing checks stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,12 +48,14 @@ routing rest on estimated wires and the tile's abstract.
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | [top route](runs/2026-12-23-top-route.rst), [top placement 2](runs/2026-12-23-top-placement-2.rst) |
-| Top after the clock tree | setup and hold at least 0 | setup -107.6 ps, hold at FF -64.7 ps (estimated wires); -605.4 ps and -185.4 ps on global-route wires before repair, setup -305.8 ps after it | [top route](runs/2026-12-23-top-route.rst) |
-| Skew across the hierarchy | at most 100 ps | 77.5 ps at SS (top registers and the tiles' registers, estimated wires) | same run |
+| Top routed, setup at SS and hold at FF | at least 0 | setup -238.2 ps (TNS -8,852 ps), hold -99.8 ps (TNS -14,186 ps), flow report on extracted wires with 47 drivers unannotated; after the tree -127.6 / -42.0 ps, at global route -312.6 / -174.0 ps | [top route 2](runs/2026-12-23-top-route-2.rst) |
+| Top detailed route | clean | 133,217 router violations after two passes | same run |
+| Skew across the hierarchy | at most 100 ps | 406.4 ps at SS on global-route wires (the flow's clock report: top registers and the tiles' registers); flat figure on the routed top not measured | same run |
 | SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis | [top route](runs/2026-12-23-top-route.rst) |
-| IR drop of the top, idle-to-load power, flat timing | 2% (top share), 14%, slack at least 0 | not measured on the design | needs the routed top; development figures in [own checks 2](runs/2026-12-23-own-checks-2.rst) |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,494 routed (with taps, tree and repair buffers) | same run |
+| Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the routed top) | same run |
+| IR drop of the top, idle-to-load power, flat timing | 2% (top share), 14%, slack at least 0 | IR: see the top signoff run in the record; idle power and flat timing not run on the routed top | [top route 2](runs/2026-12-23-top-route-2.rst) |
 
 ## Using the repository
 
@@ -101,19 +106,24 @@ only stages whose inputs changed are rebuilt.
 
 ## Open items
 
-- The top has no detailed routing, GDS, hand-off views or signoff run. At
-  global route, after setup repair, three endpoints at the sort root gate's
-  enable miss by up to 305.8 ps, and 1,889 hold endpoints at FF (tiles into
-  the sort, worst -187.1 ps) were not repaired. The clock tree was balanced at
-  SS only; the committed clock scripts balance both corners but have not been
-  routed.
-- After the tree, the job valid bit into `u_tile_11/in_valid` missed by
-  107.6 ps: the enable of the tile's input stage gate comes from `in_valid`
-  late in the cycle (see the RTL freeze record).
-- The top's core scan chains differ by up to two flops (374 to 376 of the top's
-  own flops), where the specification asks for one (`signoff/pending`).
-- Flat timing across the hierarchy, skew across levels and the idle-to-load
-  power ratio have scripts (`make flat-timing`, `make idle-power`) that ran
-  only on development inputs ([own checks 2](runs/2026-12-23-own-checks-2.rst)).
-- The top's clock tree has about 690 ps of insertion at SS.
-- The top's IR drop and its idle power are not measured.
+- The top's detailed route left 133,217 violations (shorts and end-of-line
+  spacing, M2 and M3 above all). The global route has to leave room (layer
+  adjustments judged by the detailed router's first pass) before a clean route
+  can be had; DRC and LVS of the top fail until then.
+- The top misses setup (-238.2 ps; the valid broadcast into `u_tile_11` and
+  the credit ray across the array, where no repeater can stand) and hold at FF
+  (-99.8 ps; tile outputs into the sort), and its clock skew across the
+  hierarchy is about 400 ps on routed wires. The tree is balanced on placement
+  wires only; a second balance on global-route wires and a hold repair after
+  it are the next steps.
+- The enable register of the sort gate stands beside the gate, away from the
+  cluster that clocks it, and arrives about 250 ps early.
+- After the tree, the job valid bit into a tile's `in_valid` misses: the enable
+  of the tile's input stage gate comes from `in_valid` late in the cycle (see
+  the RTL freeze record).
+- Flat timing across the hierarchy and the idle-to-load power ratio have
+  scripts (`make flat-timing`, `make idle-power`) that ran only on development
+  inputs ([own checks 2](runs/2026-12-23-own-checks-2.rst)), not on the routed
+  top.
+- The top's hand-off views (`make top-views`) were not written from the routed
+  top.
