@@ -128,3 +128,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      -
      - die 188,495
      - `top route <2026-12-23-top-route.rst>`_
+   * - top, second pass (balanced chains, slow-corner tree, two detailed-route passes)
+     - top
+     - GDS, whole signoff run (SIGNOFF FAIL)
+     - -127.6 after the tree, -312.6 at global route, -238.2 routed (signoff)
+     - -547.6 after the tree, -1,084.5 at global route, -8,727 routed (signoff)
+     - -42.0 (FF, after the tree), -174.0 at global route, -99.8 routed (FF, signoff)
+     - 0
+     - 133,217 (router)
+     - die 188,495; 39,494 cells
+     - `top route 2 <2026-12-23-top-route-2.rst>`_

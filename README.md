@@ -25,8 +25,11 @@ GDS, but its detailed route is far from clean: 133,217 router violations,
 mostly shorts on M2 and M3, after a global route with no layer adjustment.
 Its setup misses by 238.2 ps at SS and its hold by 99.8 ps at FF (flow report
 on the extracted routed top, commit 9131b4c,
-[top route 2](runs/2026-12-23-top-route-2.rst)). The top's whole signoff run
-is recorded there and its failing checks stand in `signoff/pending`.
+[top route 2](runs/2026-12-23-top-route-2.rst)). The top's whole signoff run ends SIGNOFF FAIL (20 checks pass, among them
+bench, gatesim, coverage, mutants, crossings, power and levels; equiv, rtl,
+routing, ir and electrical fail; drc, lvs, slack and clocks are open), and each
+failing check now stands in `signoff/pending`. The figures of the top in this
+README come from the files of commit 9131b4c.
 
 ## Targets and results
 
@@ -50,12 +53,14 @@ routing rest on estimated wires and the tile's abstract.
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | [top route](runs/2026-12-23-top-route.rst), [top placement 2](runs/2026-12-23-top-placement-2.rst) |
 | Top routed, setup at SS and hold at FF | at least 0 | setup -238.2 ps (TNS -8,852 ps), hold -99.8 ps (TNS -14,186 ps), flow report on extracted wires with 47 drivers unannotated; after the tree -127.6 / -42.0 ps, at global route -312.6 / -174.0 ps | [top route 2](runs/2026-12-23-top-route-2.rst) |
 | Top detailed route | clean | 133,217 router violations after two passes | same run |
-| Skew across the hierarchy | at most 100 ps | 406.4 ps at SS on global-route wires (the flow's clock report: top registers and the tiles' registers); flat figure on the routed top not measured | same run |
-| SLVT share, all levels | at most 25% | 0.18% (placed top, routed tile) | own check `make slvt-share` |
+| Skew across the hierarchy | at most 100 ps | 340.7 ps at SS on the routed top (flat timing, below); 406.4 ps at SS in the flow's report on global-route wires | same run |
+| SLVT share, all levels | at most 25% | 0.22% (routed top and tile; top's own cells 0.76%) | own check `make slvt-share`, [top route 2](runs/2026-12-23-top-route-2.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,494 routed (with taps, tree and repair buffers) | same run |
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the routed top) | same run |
-| IR drop of the top, idle-to-load power, flat timing | 2% (top share), 14%, slack at least 0 | IR: see the top signoff run in the record; idle power and flat timing not run on the routed top | [top route 2](runs/2026-12-23-top-route-2.rst) |
+| IR drop of the top | 2% (top share) | 2.495% (signoff ir, routed top with shorts) | [top route 2](runs/2026-12-23-top-route-2.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -344.2 ps at SS, hold -594.7 ps in shift at SS; skew 340.7 ps at SS over 50,077 registers (`make flat-timing`) | same run |
+| Idle-to-load power | at most 14% | not run on the routed top | - |
 
 ## Using the repository
 
@@ -121,9 +126,11 @@ only stages whose inputs changed are rebuilt.
 - After the tree, the job valid bit into a tile's `in_valid` misses: the enable
   of the tile's input stage gate comes from `in_valid` late in the cycle (see
   the RTL freeze record).
-- Flat timing across the hierarchy and the idle-to-load power ratio have
-  scripts (`make flat-timing`, `make idle-power`) that ran only on development
+- The idle-to-load power ratio (`make idle-power`) ran only on development
   inputs ([own checks 2](runs/2026-12-23-own-checks-2.rst)), not on the routed
-  top.
+  top. Flat timing ran on the routed top with the flow's extracted wires, of
+  which 47 drivers are unannotated.
+- The signoff run's rtl check leaves 302 sort registers unproved against the
+  RTL (130 RTL registers without partner); not traced further.
 - The top's hand-off views (`make top-views`) were not written from the routed
   top.
