@@ -18,7 +18,7 @@ run = mkdir -p $(dir $(2)) && $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 .PHONY: help
 help:
 	@echo "tile: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-views tile-clean"
-	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-route top-final top-handoff top-clean"
+	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-hold top-route top-final top-handoff top-clean"
 	@echo "own checks: xcheck scan-shift scan-area-checks flat-timing idle-power; all of it: signoff"
 
 # LEVELS

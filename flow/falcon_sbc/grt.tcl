@@ -8,23 +8,27 @@ open_top_built 5_cts placement
 
 # GLOBAL ROUTE
 # Signals and clocks route on M2 to M7. Over the tiles only M6 and M7 are free, and the
-# nets that cross the array have no repeater there. The resistance-aware router takes
-# them up to M6 and M7 (a tile output to the sort read -62 ps with it and -304 ps
-# without, on the top of 29fce0b), but on this top it spent three minutes on each
-# iteration against overflow and did not end within 30 minutes, with or without a layer
-# adjustment. The plain router is used, and the long nets are left to the repair below.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+# nets that cross the array have no repeater there. The plain router is used, since the
+# resistance-aware one spent three minutes an iteration against overflow on this top.
+# A share of M2 to M5 is held back for the detailed router's pin access and via spacing:
+# a global route that used those layers to their last track left 142,000 violations
+# after the first detailed-route pass, mostly shorts on M2 and M3. A quarter held back
+# did not converge in 30 iterations (over an hour, the clock nets' spacing rule given up at
+# the end); 0.15 ended without overflow in 10. M6 and M7 carry no pins and are the only
+# layers over the tiles, so they keep every track.
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $build/reports/6_1_congestion.rpt
 estimate_parasitics -global_routing
 report_corners 6_1_grt SS FF
 
 # REPAIR ON ROUTED WIRES
 # Routed wires are longer and higher than the placement estimate, so slew and setup are
-# repaired once more and the moved cells are routed again. Hold is repaired after the
-# tree, on placement wires: a hold repair here, on the global-route wires of a top of
-# this flow, had not ended its first pass over 1,889 endpoints after 45 minutes.
+# repaired once more and the moved cells are routed again. Hold follows in a stage of
+# its own.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 move_out_of_array

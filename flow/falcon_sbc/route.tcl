@@ -1,7 +1,7 @@
 source flow/common/flow.tcl
 source flow/common/checks.tcl
 source flow/falcon_sbc/views.tcl
-read_db $build/6_1_grt.odb
+read_db $build/6_2_hold.odb
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers; its own layer options are gone.

@@ -13,7 +13,7 @@ TOP_HANDOFF = $(TOP_BUILD)/handoff
 TOP_VIEWS = $(addprefix $(TOP_HANDOFF)/falcon_sbc,_SS.lib _FF.lib _SS.spef _FF.spef .lef .v .func.sdc .shift.sdc)
 
 .PHONY: top-synth top-floorplan top-power top-gpl top-place top-report top-clean
-.PHONY: top-cts top-grt top-route top-final top-views top-handoff
+.PHONY: top-cts top-grt top-hold top-route top-final top-views top-handoff
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -23,6 +23,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-report: $(TOP_BUILD)/reports/summary.txt $(TOP_BUILD)/falcon_sbc.png
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_1_grt.odb
+top-hold: $(TOP_BUILD)/6_2_hold.odb
 top-route: $(TOP_BUILD)/6_route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 top-views: $(TOP_VIEWS)
@@ -70,7 +71,11 @@ $(TOP_BUILD)/6_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BACKEND) flow/falcon_sbc/
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/grt.tcl,$(TOP_BUILD)/logs/6_1_grt.log)
 	cat $(TOP_BUILD)/reports/6_grt.summary
 
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BACKEND) flow/falcon_sbc/route.tcl
+$(TOP_BUILD)/6_2_hold.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BACKEND) flow/falcon_sbc/hold.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/hold.tcl,$(TOP_BUILD)/logs/6_2_hold.log)
+	cat $(TOP_BUILD)/reports/6_2_hold.summary
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_2_hold.odb $(TOP_BACKEND) flow/falcon_sbc/route.tcl
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/route.tcl,$(TOP_BUILD)/logs/6_route.log)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_route.odb $(TOP_BACKEND) flow/falcon_sbc/final.tcl

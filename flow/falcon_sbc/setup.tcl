@@ -20,7 +20,10 @@ set clock_period 888.8
 # PLACEMENT AND REPAIR
 set flavours {L R SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
-set place_density 0.55
+# At 0.55 the placer packed the sort into 60 um of the east strip's height at 59% of
+# the rows, and a global route with a quarter of M2 to M5 held back overflowed there by
+# 7,100 of its 13,900 gcell tracks. The strips are used to a quarter on average.
+set place_density 0.35
 set tap_cell TAPCELL_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
 set case_ports {scan_en 0 test_mode 0}        ;# held in the functional constraints
