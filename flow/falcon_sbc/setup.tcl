@@ -53,8 +53,9 @@ set clock_pad_delay 20.0                      ;# ps, on the slow side
 set clock_balance_margin 2.0                  ;# ps
 
 # ROUTING AND FILL
-# Detailed-route passes at most. ROUTE_PASSES=1 gives the first pass alone, which on this
-# top leaves about 140,000 violations (runs/2026-12-23-top-route-2.rst).
+# Hold repair on global-route wires, on unless GRT_HOLD_REPAIR is 0
+set grt_hold_repair [expr {[info exists ::env(GRT_HOLD_REPAIR)] ? $::env(GRT_HOLD_REPAIR) : 1}]
+# The detailed router's last pass, counted from zero, so ROUTE_PASSES=1 gives two passes
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
 set min_layer M2
 set max_layer M7
