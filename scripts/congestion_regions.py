@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Sums a global route's overflow by floorplan region of the top."""
+"""Sums a global route's overflow, or counts a detailed route's violations, by floorplan region of the top."""
 import argparse
 import collections
 import re
 import sys
 
+VIOLATION = re.compile(
+    r"violation type: ([^\n]+)\n(?:\s*srcs:.*\n)?\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)")
 ENTRY = re.compile(
     r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\s*\n"
     r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
@@ -43,14 +45,21 @@ def main():
         sys.exit(f"--box needs {len(keys)} values")
     box = dict(zip(keys, values))
     text = open(args.report).read()
-    entries = ENTRY.findall(text)
+    totals = collections.Counter()
+    if "congestion" in text.split("\n", 1)[0]:
+        entries = ENTRY.findall(text)
+        for direction, _, _, overflow, x0, y0, x1, y1 in entries:
+            x = (float(x0) + float(x1)) / 2
+            y = (float(y0) + float(y1)) / 2
+            totals[(region(x, y, box), direction.lower())] += int(overflow)
+    else:
+        entries = VIOLATION.findall(text)
+        for _, x0, y0, x1, y1, layer in entries:
+            x = (float(x0) + float(x1)) / 2
+            y = (float(y0) + float(y1)) / 2
+            totals[(region(x, y, box), layer)] += 1
     if text.count("violation type:") != len(entries):
         sys.exit(f"read {len(entries)} of {text.count('violation type:')} entries")
-    totals = collections.Counter()
-    for direction, _, _, overflow, x0, y0, x1, y1 in entries:
-        x = (float(x0) + float(x1)) / 2
-        y = (float(y0) + float(y1)) / 2
-        totals[(region(x, y, box), direction.lower())] += int(overflow)
     for (name, direction), overflow in totals.most_common():
         print(f"{name:22s} {direction:10s} {overflow:6d}")
     print(f"{'total':33s} {sum(totals.values()):6d}")
