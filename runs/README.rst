@@ -138,3 +138,23 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 133,217 (router)
      - die 188,495; 39,494 cells
      - `top route 2 <2026-12-23-top-route-2.rst>`_
+   * - top rebuilt with the second pass's flow, hold repaired on global-route wires, two detailed-route passes (fallback)
+     - top
+     - detailed route
+     - +18.0 placed, -127.6 after the tree, -264.6 at global route, -247.0 after hold repair
+     - -547.6 after the tree, -757.1 at global route
+     - -42.0 (FF, after the tree), -171.4 at global route, -57.5 after hold repair
+     - 0
+     - 165,152 (router)
+     - die 188,495
+     - `top route 3 <2026-12-23-top-route-3.rst>`_
+   * - top, third pass (placement density 0.35, global route at 0.15 on M2 to M5, five detailed-route passes)
+     - top
+     - GDS, whole signoff run
+     - +2.5 placed, -131.6 after the tree, -305.2 at global route, -307.8 routed (flow report)
+     - -288.9 after the tree, -7,754.9 at global route, -6,646.7 routed (flow report)
+     - -61.5 (FF, after the tree), -231.5 at global route (not repaired), -169.9 routed (FF, flow report)
+     - 0
+     - 33,049 (router)
+     - die 188,495; 39,757 cells
+     - `top route 3 <2026-12-23-top-route-3.rst>`_
