@@ -51,18 +51,31 @@ proc extract_kit_parasitics {corners spef} {
   } else {
     read_spef $spef
   }
+  check_annotation $spef
+}
 
+proc check_annotation {spef} {
   # A net named like an instance, or a database without wires, leaves
-  # drivers unannotated with warnings only.
+  # drivers unannotated with warnings only. A driver whose net has no load
+  # (an unread macro or tile output) has no wire to annotate and is not counted.
   utl::teeStringBegin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set log [utl::teeStringEnd]
   if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
     utl::error FLW 120 "no annotation report for $spef"
   }
-  if {$unannotated > 10 || $partial > 0} {
-    utl::error FLW 121 "$spef leaves $unannotated drivers unannotated and $partial in part"
+  set loaded 0
+  foreach {line name} [regexp -all -inline -line {^ (\S+)$} $log] {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0} {
+      incr loaded
+    }
+  }
+  utl::info FLW 122 "$spef: $unannotated drivers unannotated, $loaded of them with loads"
+  if {$loaded > 0 || $partial > 0} {
+    utl::error FLW 121 "$spef leaves $loaded loaded drivers unannotated and $partial in part"
   }
 }
 
