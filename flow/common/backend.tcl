@@ -68,7 +68,7 @@ proc check_annotation {spef} {
   set loaded 0
   foreach {line name} [regexp -all -inline -line {^ (\S+)$} $log] {
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
         + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0} {
       incr loaded
     }

@@ -4,14 +4,15 @@ source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/clock.tcl
 
 # One corner a session, because a session with several gives every view the slowest
-# clock-to-output. The shift session writes that mode's constraints alone.
+# clock-to-output. The corner is named, so that the clock report finds it. The shift
+# session writes that mode's constraints alone.
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set handoff $build/handoff
 file mkdir $handoff
 read_db $build/final.odb
-read_kit_liberty $corner
-read_top_liberty $corner
+read_corner_liberty [list $corner]
+read_top_liberty $corner $corner
 setup_parasitics
 extract_kit_parasitics $corner $handoff/${design}_$corner.spef
 set ::clock_tree_built 1
