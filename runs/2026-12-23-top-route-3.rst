@@ -80,6 +80,8 @@ and four threads) and then ``make top-route`` with ``GRT_HOLD_REPAIR=0
 ROUTE_PASSES=4`` at 14 threads. Its hold stage on the global route found 3,535
 endpoints (worst -231.5 ps, the stitched scan input of ``u_tile_7``) and had not
 ended after 35 minutes, so the route was taken from the global route without it.
+The repair was left running beside the route and was stopped after 2 hours 45
+minutes, still in its first pass.
 
 .. list-table::
    :header-rows: 1
