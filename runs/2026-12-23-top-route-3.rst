@@ -141,3 +141,85 @@ clock reaches the tiles' registers from 634.9 to 1,112.7 ps. Why the clock net o
 ``u_tile_7`` is slow on this global route was not traced.
 
 .. image:: pictures/top_routed_3.png
+
+Whole signoff run of the top
+----------------------------
+
+``signoff run signoff/falcon_sbc.toml -j 10 --record`` on ``final.odb`` and
+``final.gds`` of the spread placement took 39 minutes and ended SIGNOFF OPEN,
+every failing check standing in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, crossings, bench (17 of 17),
+         gatesim (24 of 24), coverage, parasitics, corners, grid, power (251.7 mW),
+         mutants, exceptions, constrained, sdc, macros, levels, goals
+   N/A   frozen, rebuilt, antenna, faults, record
+   OPEN  equiv        5 of 6: the tiles' 16 scan_in pins
+   OPEN  rtl          4 of 6: 302 of 6325 sort registers not proved
+   OPEN  lvs          6 of 7: 156 shorts (699 before)
+   OPEN  electrical   0 of 13: 897 pins over the slew limit at SS, worst 1.853 ns
+   OPEN  slack        28 of 39: setup/func/SS -307.8 ps (169), hold/func/FF -169.9 ps
+                      (1379), hold/func/SS -60.4 ps, hold/shift/SS -620.9 ps
+   OPEN  clocks       17 of 22: port register skew 58.2 / 78.7 / 93.2 ps at SS / TT / FF
+                      (limit 44.4), clock slew 333.4 ps at TT
+   OPEN  ir           1 of 2: 3.874% on VDD at the west edge (limit 2)
+   OPEN  routing      4 of 40: 28,387 router violations in the database
+   OPEN  drc          3 of 16: 3,393 deck violations (M4 spacing beside the register files)
+
+The rtl check's unproved registers come from synthesis: each unpacked key array
+of the sort (``key_q10[0:15]`` of 12 bits) becomes two 96-bit words
+(``key_q10[0][95:0]``, ``key_q10[1][95:0]``), so 130 RTL registers and 40
+netlist registers find no partner by name.
+
+Own checks on the routed top
+----------------------------
+
+.. code-block:: text
+
+   SCAN CHAINS PASS chains=18 scan_flops=6440 on_chains=6440 excluded=4, clk shares 375 to 376
+   SCAN PASS chains=18 shifted=3258 compared=8140
+   SLVT PASS falcon_sbc_own=1.95% sbc_tile=0.18% all=0.31% limit=25.0%
+   OUTLINE PASS 5 targets met
+   func SS: SLACK setup -403.3 SLACK hold -134.9      func FF: setup -82.3 hold -200.5
+   shift SS: SLACK hold -620.9                         shift FF: hold -447.6
+   CLOCK SKEW FAIL across the hierarchy, limit 100 ps: 626.8 ps late at SS, 535.5 ps
+   early at SS, 437.1 ps late at FF, 376.6 ps early at FF
+
+Flat timing read the flow's extraction of the top (one set of extraction rules
+serves both corners) and the tile's SPEF of each corner. The ten worst setup paths
+from the tiles into the sort are in ``reports/central_paths.rpt`` of the flat
+timing folder. At SS (cell and wire delay of each path, ps):
+
+.. code-block:: text
+
+   central network, ten worst setup paths at SS (ps): rank slack arrival launch cell wire start end
+    1   -91.2  1577.6   721.1   529.9   326.8 u_tile_12/out_hit$_SDFF_PP0_ u_sort/hit_q10[12]$_DFF_P_
+    2   -63.8  1549.2   807.0   461.7   280.4 u_tile_4/out_key[2]$_DFF_P_ u_sort/key_q10[0][50]$_DFF_P_
+    3   -49.0  1541.0   813.0   475.9   252.1 u_tile_0/out_key[8]$_DFF_P_ u_sort/key_q10[0][8]$_DFF_P_
+    4   -35.0  1526.9   812.8   394.4   319.8 u_tile_0/out_key[9]$_DFF_P_ u_sort/key_q10[0][9]$_DFF_P_
+    5   -16.9  1501.5   808.0   436.4   257.1 u_tile_4/out_key[7]$_DFF_P_ u_sort/key_q10[0][55]$_DFF_P_
+    6   -16.2  1475.9   763.4   452.8   260.0 u_tile_8/out_key[10]$_DFF_P_ u_sort/key_q10[1][10]$_DFF_P_
+    7    -8.8  1498.0   808.5   459.8   229.7 u_tile_4/out_hit$_SDFF_PP0_ u_sort/hit_q10[4]$_DFF_P_
+    8     0.7  1484.2   807.4   432.4   244.4 u_tile_4/out_key[1]$_DFF_P_ u_sort/key_q10[0][49]$_DFF_P_
+    9     3.6  1472.5   807.4   439.0   226.1 u_tile_4/out_key[10]$_DFF_P_ u_sort/key_q10[0][58]$_DFF_P_
+   10    21.3  1464.2   720.5   465.0   278.9 u_tile_12/out_key[6]$_DFF_P_ u_sort/key_q10[1][54]$_DFF_P_
+
+The hand-off views of the routed top (``make top-views``) were written after two
+fixes: the extraction check now counts only unannotated drivers whose nets have
+loads (the top's 47 are 30 unread register-file outputs, the tiles' unread
+``out_valid`` and one tie; one loaded net taken out of the SPEF makes it fail),
+and each corner session names its corner. The views' own report gives setup
+-307.8 ps at SS and hold -169.9 ps at FF.
+
+The idle-to-load power run (``make idle-power``) was started beside the signoff
+run, and its gate-level Verilator build was killed by the kernel for memory
+(11.8 GB resident). It was started again after the signoff run.
+
+What was not done
+-----------------
+
+- No keep-out in front of the register files' pins; the route is not clean.
+- No hold repair before the detailed route on this placement, and no second clock
+  balance on global-route wires.
+- Slew was not repaired after the detailed route.

@@ -9,27 +9,29 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed.png)
+![routed top](runs/pictures/top_routed_3.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
 register files on the east edge and the 4 by 4 tile array (run
-[top route 2](runs/2026-12-23-top-route-2.rst)).
+[top route 3](runs/2026-12-23-top-route-3.rst)).
 
 ## Status
 
 The design is **not signed off**, because the top is not. The tile level is
-signed off: its whole `signoff run` gives SIGNOFF PASS
-([tile route](runs/2026-12-23-tile-route.rst)). The RTL is frozen at commit
-64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The top has reached
-GDS, but its detailed route is far from clean: 133,217 router violations,
-mostly shorts on M2 and M3, after a global route with no layer adjustment.
-Its setup misses by 238.2 ps at SS and its hold by 99.8 ps at FF (flow report
-on the extracted routed top, commit 9131b4c,
-[top route 2](runs/2026-12-23-top-route-2.rst)). The top's whole signoff run ends SIGNOFF FAIL (20 checks pass, among them
-bench, gatesim, coverage, mutants, crossings, power and levels; equiv, rtl,
-routing, ir and electrical fail; drc, lvs, slack and clocks are open), and each
-failing check now stands in `signoff/pending`. The figures of the top in this
-README come from the files of commit 9131b4c.
+signed off: its whole `signoff run` gives SIGNOFF PASS, rebuilt from a clean
+build folder with the same figures ([tile route](runs/2026-12-23-tile-route.rst),
+[top route 3](runs/2026-12-23-top-route-3.rst)). The RTL is frozen at commit
+64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The top has reached GDS
+with a placement that spreads the sort over the east strip and a global route
+that leaves room on M2 to M5. Its detailed route still has 33,049 router
+violations (165,152 with the previous flow), nearly all beside the register
+files' pins. Its setup misses by 307.8 ps at SS and its hold by 169.9 ps at FF
+(signoff run on the routed top). The top's whole signoff run ends SIGNOFF
+OPEN: 20 checks pass, among them bench, gatesim, coverage, mutants, crossings,
+power and levels; equiv, rtl, routing, ir, drc (3,393 deck violations), lvs,
+slack, clocks and electrical are open, each with its row in `signoff/pending`. The figures of
+the top in this README come from the flow files of commit ff08e22 (routed with
+`GRT_HOLD_REPAIR=0 ROUTE_PASSES=4`).
 
 ## Targets and results
 
@@ -50,16 +52,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20) | same run |
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
-| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +17.0 ps on the routed tile's views (+17.4 ps on the placed tile's) | [top route](runs/2026-12-23-top-route.rst), [top placement 2](runs/2026-12-23-top-placement-2.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | setup -238.2 ps (TNS -8,852 ps), hold -99.8 ps (TNS -14,186 ps), flow report on extracted wires with 47 drivers unannotated; after the tree -127.6 / -42.0 ps, at global route -312.6 / -174.0 ps | [top route 2](runs/2026-12-23-top-route-2.rst) |
-| Top detailed route | clean | 133,217 router violations after two passes | same run |
-| Skew across the hierarchy | at most 100 ps | 340.7 ps at SS on the routed top (flat timing, below); 406.4 ps at SS in the flow's report on global-route wires | same run |
-| SLVT share, all levels | at most 25% | 0.22% (routed top and tile; top's own cells 0.76%) | own check `make slvt-share`, [top route 2](runs/2026-12-23-top-route-2.rst) |
+| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +2.5 ps at placement density 0.35 (+18.0 ps at 0.55), on the routed tile's views | [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | setup -307.8 ps (169 endpoints), hold -169.9 ps at FF (1,379 endpoints) and -60.4 ps at SS (signoff slack); after the tree -131.6 / -61.5 ps, at global route -305.2 / -231.5 ps (flow reports) | [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Top detailed route | clean | 33,049 router violations after five passes, nearly all beside the register files' pins; 156 shorts in signoff's lvs | same run |
+| Skew across the hierarchy | at most 100 ps | 626.8 ps at SS, 437.1 ps at FF on the routed top (flat timing, below) | same run |
+| SLVT share, all levels | at most 25% | 0.31% (routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,494 routed (with taps, tree and repair buffers) | same run |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (with taps, tree and repair buffers) | same run |
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the routed top) | same run |
-| IR drop of the top | 2% (top share) | 2.495% (signoff ir, routed top with shorts) | [top route 2](runs/2026-12-23-top-route-2.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -344.2 ps at SS, hold -594.7 ps in shift at SS; skew 340.7 ps at SS over 50,077 registers (`make flat-timing`) | same run |
+| IR drop of the top | 2% (top share) | 3.874% (signoff ir, routed top with shorts) | [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -403.3 ps at SS, func hold -200.5 ps at FF, shift hold -620.9 ps at SS; skew 626.8 ps at SS over 50,077 registers (`make flat-timing`) | same run |
 | Idle-to-load power | at most 14% | not run on the routed top | - |
 
 ## Using the repository
@@ -111,26 +113,29 @@ only stages whose inputs changed are rebuilt.
 
 ## Open items
 
-- The top's detailed route left 133,217 violations (shorts and end-of-line
-  spacing, M2 and M3 above all). The global route has to leave room (layer
-  adjustments judged by the detailed router's first pass) before a clean route
-  can be had; DRC and LVS of the top fail until then.
-- The top misses setup (-238.2 ps; the valid broadcast into `u_tile_11` and
-  the credit ray across the array, where no repeater can stand) and hold at FF
-  (-99.8 ps; tile outputs into the sort), and its clock skew across the
-  hierarchy is about 400 ps on routed wires. The tree is balanced on placement
-  wires only; a second balance on global-route wires and a hold repair after
-  it are the next steps.
+- The top's detailed route left 33,049 violations, nearly all in the 8 um of
+  the east strip beside the register files, whose 212 pins a file stand on every
+  third M4 track with only a 2 um halo before the rows. A keep-out of standard
+  cells in front of those pins, judged by the router's first pass, is the next
+  step. DRC and LVS of the top fail until the route is clean.
+- The top misses setup (-307.8 ps; the job input's sort enables and tags into
+  the sort, and broadcasts across the array, where no repeater can stand) and
+  hold at FF (-169.9 ps; the sort keys into the tiles' stitched scan inputs and
+  tile outputs into the sort). Hold repair on global-route wires exists as a
+  stage (`make top-hold`) but did not end on this placement (stopped after 2
+  hours 45 minutes), so the route was taken without it.
+- Clock skew across the hierarchy is 626.8 ps at SS. The tree is balanced on
+  placement wires only; a second balance on global-route wires stopped with
+  EST-0104 in its fifth pass. The clock net of `u_tile_7` is slow on this route
+  and was not traced.
 - The enable register of the sort gate stands beside the gate, away from the
-  cluster that clocks it, and arrives about 250 ps early.
-- After the tree, the job valid bit into a tile's `in_valid` misses: the enable
-  of the tile's input stage gate comes from `in_valid` late in the cycle (see
-  the RTL freeze record).
-- The idle-to-load power ratio (`make idle-power`) ran only on development
-  inputs ([own checks 2](runs/2026-12-23-own-checks-2.rst)), not on the routed
-  top. Flat timing ran on the routed top with the flow's extracted wires, of
-  which 47 drivers are unannotated.
-- The signoff run's rtl check leaves 302 sort registers unproved against the
-  RTL (130 RTL registers without partner); not traced further.
-- The top's hand-off views (`make top-views`) were not written from the routed
-  top.
+  cluster that clocks it, and arrives early.
+- Static IR drop of the top is 3.874% against its 2% share, at the west port
+  buffers, on a layout with shorts.
+- The signoff run's rtl check leaves 302 sort registers unproved: synthesis
+  turns each unpacked key array of the sort into two 96-bit words, so their
+  names do not match the RTL's.
+- The idle-to-load power ratio has not been measured on a routed top. On the
+  third pass's top the gate-level Verilator build was killed for memory while
+  the signoff run went on beside it
+  ([top route 3](runs/2026-12-23-top-route-3.rst)).
