@@ -214,7 +214,8 @@ and each corner session names its corner. The views' own report gives setup
 
 The idle-to-load power run (``make idle-power``) was started beside the signoff
 run, and its gate-level Verilator build was killed by the kernel for memory
-(11.8 GB resident). It was started again after the signoff run.
+(11.8 GB resident). It was started again once the signoff run's DRC alone
+remained.
 
 What was not done
 -----------------
