@@ -215,7 +215,17 @@ and each corner session names its corner. The views' own report gives setup
 The idle-to-load power run (``make idle-power``) was started beside the signoff
 run, and its gate-level Verilator build was killed by the kernel for memory
 (11.8 GB resident). It was started again once the signoff run's DRC alone
-remained.
+remained, with the flow's extraction of the top and the tile's TT SPEF, and took
+43 minutes, most of it in the build:
+
+.. code-block:: text
+
+   idle: standard cells 3.308 mW (internal 1.760, switching 0.765, leakage 0.7829), of which the 16 tiles 0.766 mW
+   sustained: standard cells 367.053 mW (internal 203.281, switching 163.237, leakage 0.5352), of which the 16 tiles 310.374 mW
+   IDLE POWER PASS idle 3.308 mW / sustained 367.053 mW = 0.90% (limit 14%, TT, gate-level activity) in 2576 s
+
+The idle run's leakage reads higher than the sustained run's, which was not
+traced.
 
 What was not done
 -----------------

@@ -62,7 +62,7 @@ routing rest on estimated wires and the tile's abstract.
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the routed top) | same run |
 | IR drop of the top | 2% (top share) | 3.874% (signoff ir, routed top with shorts) | [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -403.3 ps at SS, func hold -200.5 ps at FF, shift hold -620.9 ps at SS; skew 626.8 ps at SS over 50,077 registers (`make flat-timing`) | same run |
-| Idle-to-load power | at most 14% | not run on the routed top | - |
+| Idle-to-load power | at most 14% | 0.90% (idle 3.308 mW, sustained 367.053 mW of standard cells at TT, gate-level activity of the routed netlists, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst) |
 
 ## Using the repository
 
@@ -135,7 +135,5 @@ only stages whose inputs changed are rebuilt.
 - The signoff run's rtl check leaves 302 sort registers unproved: synthesis
   turns each unpacked key array of the sort into two 96-bit words, so their
   names do not match the RTL's.
-- The idle-to-load power ratio has not been measured on a routed top. On the
-  third pass's top the gate-level Verilator build was killed for memory while
-  the signoff run went on beside it
-  ([top route 3](runs/2026-12-23-top-route-3.rst)).
+- In the idle-power runs the idle leakage (0.783 mW) reads higher than the
+  sustained run's (0.535 mW); this was not traced.
