@@ -75,3 +75,9 @@ min = 16.0
 [[goal]]                       # job accept to readable record, without contention
 figure = "bench_latency_cycles"
 max = 18
+
+# OUTLINE (at RTL freeze)
+
+[[goal]]                       # square top around the 4 x 4 array of 58% tiles with 12 um channels, 434.16 um
+figure = "die_area_um2"
+max = 188500.0

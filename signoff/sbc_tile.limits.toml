@@ -22,3 +22,9 @@ period_ns = 0.8888             # 1.125 GHz
 name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
+
+# OUTLINE (at RTL freeze)
+
+[[goal]]                       # near-square tile at 58% starting utilization, 74.736 x 89.64 um
+figure = "die_area_um2"
+max = 6700.0
