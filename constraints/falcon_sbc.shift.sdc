@@ -4,7 +4,7 @@ set shift_period 10000.0
 
 # SHIFT CLOCKS
 # The tester drives the same 100 MHz clock into every clock port, so the three clocks
-# share period and phase and are timed together.
+# share period and phase and are timed together, apart from the crossings at the end.
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name mem_clk -period $shift_period [get_ports mem_clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
@@ -82,3 +82,20 @@ set_input_delay {*}$outside -max 2000 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 2000 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
+
+# RING AND CORE CROSSINGS
+# A capture cycle pulses clk and mem_clk together or ring_clk alone, never both, and the
+# flops that take a value across the two groups are masked in every pattern. A crossing is
+# therefore never launched and captured at one edge, so the crossing paths into these
+# endpoints have no hold check here. They keep a bound of one shift period, the least time
+# from the other group's last shift edge to the capture edge.
+set ring_to_core [get_pins {u_job_in/u_request_sync?first_stage*/D u_counters/u_request_sync?first_stage*/D}]
+lappend ring_to_core {*}[get_pins {u_job_in/job_enable*/D u_job_in/fill_enable*/D u_job_in/tile_enable*/D u_job_in/survivor_limit*/D}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+set core_to_ring [get_pins {u_ring/u_settings_ack_sync?first_stage*/D u_ring/u_snapshot_ack_sync?first_stage*/D u_ring/u_core_reset_sync?first_stage*/D}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring
+set held_counters [get_cells {u_counters/held_*}]
+set_max_delay $shift_period -ignore_clock_latency -from $held_counters -to [get_clocks ring_clk]
+set_false_path -hold -from $held_counters -to [get_clocks ring_clk]

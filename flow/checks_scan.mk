@@ -6,9 +6,11 @@ CHECK_TILE_FLOORPLAN ?= $(TILE_BUILD)/2_floorplan.odb
 CHECK_TILE_DB ?= $(TILE_BUILD)/4_place.odb
 CHECK_TOP_DB ?= $(TOP_BUILD)/4_place.odb
 SCAN_BUILD ?= $(BUILD_ROOT)/scan
+# clk and mem_clk are pulsed together in capture, and ring_clk, which is asynchronous, alone.
+SCAN_CAPTURE_GROUPS = clk mem_clk;ring_clk
 CHECK_OPENROAD = openroad -no_init -exit -threads 2
 
-.PHONY: scan-shift-top scan-chains slvt-share outline scan-area-checks
+.PHONY: scan-shift-top scan-chains slvt-share outline scan-area-checks scan-description
 
 scan-area-checks: scan-chains scan-shift-top slvt-share outline
 
@@ -21,6 +23,21 @@ scan-chains: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	mkdir -p $(SCAN_BUILD)
 	DATABASE=$(CHECK_TILE_DB) OUTPUT=$(SCAN_BUILD)/sbc_tile.chains $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	DATABASE=$(CHECK_TOP_DB) BLOCK_CHAINS=$(SCAN_BUILD)/sbc_tile.chains OUTPUT=$(SCAN_BUILD)/falcon_sbc.chains \
+	  CAPTURE_GROUPS="$(SCAN_CAPTURE_GROUPS)" $(CHECK_OPENROAD) scripts/scan_chains.tcl
+
+# Scan chain description for hand-off, from the databases given as CHECK_TILE_DB and
+# CHECK_TOP_DB. The tile's own description goes beside the tile's views, and the top's
+# lists every chain with the tiles' cells in place.
+HANDOFF_DIR ?= $(TOP_BUILD)/handoff
+
+scan-description: $(HANDOFF_DIR)/falcon_sbc.scan
+
+$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan: $(CHECK_TILE_DB) scripts/scan_chains.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< OUTPUT=$@ CAPTURE_GROUPS=clk $(CHECK_OPENROAD) scripts/scan_chains.tcl
+
+$(HANDOFF_DIR)/falcon_sbc.scan: $(CHECK_TOP_DB) $(HANDOFF_DIR)/sbc_tile/sbc_tile.scan scripts/scan_chains.tcl
+	DATABASE=$< BLOCK_CHAINS=$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan OUTPUT=$@ CAPTURE_GROUPS="$(SCAN_CAPTURE_GROUPS)" \
 	  $(CHECK_OPENROAD) scripts/scan_chains.tcl
 
 slvt-share: $(CHECK_TILE_DB) $(CHECK_TOP_DB)

@@ -1,5 +1,6 @@
 # openroad -no_init -exit scripts/scan_chains.tcl with DATABASE and OUTPUT in the environment,
-# and BLOCK_CHAINS (the listing of the hardened block) where the database instantiates one.
+# BLOCK_CHAINS (the listing of the hardened block) where the database instantiates one, and
+# CAPTURE_GROUPS (clocks pulsed together in capture, groups separated by semicolons).
 
 proc fail {message} {
   puts "SCAN CHAINS FAIL $message"
@@ -31,6 +32,8 @@ if {[info exists ::env(BLOCK_CHAINS)]} {
   }
   set stream [open $::env(BLOCK_CHAINS)]
   set module ""
+  set section ""
+  set block_cells [dict create]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {^Scan chains of (\S+)$} $line -> name]} {
       set module $name
@@ -41,10 +44,28 @@ if {[info exists ::env(BLOCK_CHAINS)]} {
       }
       dict set block_chains $module $input [list $output $length $inversion]
     }
+    # Cells of each chain in shift order, for the chains through the block's instances
+    if {[regexp {^CHAIN (\S+) TO } $line -> input]} {
+      set section $input
+      dict set block_cells $input {}
+    } elseif {$line eq ""} {
+      set section ""
+    } elseif {$section ne "" && [regexp {^\s*(\d+)\s+([01])\s+(\S+)\s+(\S+)$} $line -> position parity name master]} {
+      dict lappend block_cells $section [list $name $master $parity]
+    }
   }
   close $stream
   if {[dict size $block_chains] == 0} {
     fail "$::env(BLOCK_CHAINS) lists no chain"
+  }
+  dict for {module chains} $block_chains {
+    dict for {input chain} $chains {
+      set listed [expr {[dict exists $block_cells $input] ? [llength [dict get $block_cells $input]] : 0}]
+      if {$listed != [lindex $chain 1]} {
+        fail "$::env(BLOCK_CHAINS) lists $listed cells for the $module chain from $input of [lindex $chain 1] flops"
+      }
+      dict set block_chains $module $input [concat $chain [list [dict get $block_cells $input]]]
+    }
   }
 }
 
@@ -178,18 +199,20 @@ foreach bterm [$block getBTerms] {
         if {![dict exists $block_chains $module $pin]} {
           fail "[$target getName] ($module) pin $pin has no chain in the block listing (set BLOCK_CHAINS)"
         }
-        lassign [dict get $block_chains $module $pin] block_output block_length block_inversion
+        lassign [dict get $block_chains $module $pin] block_output block_length block_inversion block_list
         if {[dict exists $blocks_on_chain [$target getName] $pin]} {
           lappend problems "chain from $input: [$target getName] pin $pin is reached twice"
           break
         }
         dict set blocks_on_chain [$target getName] $pin $input
-        set first [expr {$length + 1}]
-        incr length $block_length
-        set inversion [expr {$inversion ^ $block_inversion}]
         set clock [clock_port [$target findITerm clk]]
         lappend clocks $clock
-        lappend cells [list [$target getName] "$module chain $pin to $block_output, $block_length flops" $clock $first-$length $inversion]
+        foreach cell $block_list {
+          lassign $cell name master parity
+          incr length
+          lappend cells [list [$target getName]/$name $master $clock $length [expr {$inversion ^ $parity}]]
+        }
+        set inversion [expr {$inversion ^ $block_inversion}]
         set sinks [scan_sinks [[$target findITerm $block_output] getNet] $inversion]
       }
     }
@@ -257,6 +280,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CAPTURE GROUPS
+# The clocks of one group are pulsed together in a capture cycle, and every other clock is
+# held. A clock that no group names is captured alone.
+set capture_group [dict create]
+if {[info exists ::env(CAPTURE_GROUPS)]} {
+  foreach group [split $::env(CAPTURE_GROUPS) ";"] {
+    foreach clock $group {
+      dict set capture_group $clock [join $group " "]
+    }
+  }
+}
+proc group_of {clock} {
+  expr {[dict exists $::capture_group $clock] ? [dict get $::capture_group $clock] : $clock}
+}
+
+# SOURCE CLOCKS
+# Returns the clocks of the flops, blocks and macros that reach a net through combinational
+# cells. Input ports add none.
+set net_clocks [dict create]
+proc source_clocks {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set id [$net getId]
+  if {[dict exists $::net_clocks $id]} {
+    return [dict get $::net_clocks $id]
+  }
+  dict set ::net_clocks $id {}
+  set clocks {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_storage $master]} {
+      set clocks [list [clock_port [$inst findITerm CLK]]]
+    } elseif {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" || [string match -nocase *clk* [$mterm getName]]} {
+          lappend clocks [clock_port $iterm]
+        }
+      }
+    } elseif {![is_clock_gate $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend clocks {*}[source_clocks [$iterm getNet]]
+        }
+      }
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  dict set ::net_clocks $id $clocks
+  return $clocks
+}
+
+# MASKED FLOPS
+# A scan flop whose data input comes from a clock of another capture group captures a
+# crossing, whose hold is not timed, so it is masked in every pattern.
+set masked {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [$inst getMaster]]} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  set foreign [lmap source [source_clocks [[$inst findITerm D] getNet]] {
+    expr {[group_of $source] eq [group_of $clock] ? [continue] : $source}
+  }]
+  if {[llength $foreign] > 0} {
+    lappend masked [list [$inst getName] $clock [join $foreign ,]]
+  }
+}
+set masked [lsort -dictionary -index 0 $masked]
+
 # BALANCE
 # Chains of one clock that pass through hardened blocks carry equal shares of the own flops.
 set shares [dict create]
@@ -301,6 +395,23 @@ foreach chain $chains {
   }
 }
 puts $stream ""
+puts $stream "CAPTURE"
+puts $stream "Capture with scan_en at 0, test_mode at 1 and the resets held inactive. A capture cycle"
+puts $stream "pulses the clocks of exactly one group below and holds the others. The flops under MASKED"
+puts $stream "take their data from a clock of another group, so their captured values are masked in"
+puts $stream "every pattern."
+set groups [lsort -unique [lmap clock [lsort -unique [lmap chain $chains { lindex $chain 2 }]] { group_of $clock }]]
+foreach group $groups {
+  puts $stream "group $group"
+}
+puts $stream ""
+puts $stream "MASKED"
+puts $stream [format "%-60s %-9s %s" flop clock from]
+foreach flop $masked {
+  lassign $flop name clock sources
+  puts $stream [format "%-60s %-9s %s" $name $clock $sources]
+}
+puts $stream ""
 puts $stream "OFF THE CHAINS"
 foreach flop $excluded {
   lassign $flop name master reason
@@ -317,7 +428,7 @@ foreach problem [lrange $problems 0 19] {
   puts "PROBLEM $problem"
 }
 set flops_on_chains [dict size $on_chain]
-set summary "chains=[llength $chains] scan_flops=$scan_flops on_chains=$flops_on_chains excluded=[llength $excluded]"
+set summary "chains=[llength $chains] scan_flops=$scan_flops on_chains=$flops_on_chains excluded=[llength $excluded] masked=[llength $masked]"
 foreach line $balance {
   append summary ", $line"
 }

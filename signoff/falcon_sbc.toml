@@ -23,12 +23,12 @@ sdc = ["constraints/falcon_sbc.shift.sdc"]
 
 # SCAN
 # The top's flops become scan flops after the floorplan and are stitched after global
-# placement, with each tile's chain at the end of a core chain.
+# placement. Each tile heads a core chain, so its scan_in pin stays on its port.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_mem_*", "scan_ring_*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched after global placement, through the tiles' scan pins"
+reason = "flops become scan flops after the floorplan and are stitched after global placement, each core chain from a tile's scan_out pin to its scan_out port"
 
 # MACROS
 [[macro]]

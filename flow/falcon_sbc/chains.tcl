@@ -1,10 +1,10 @@
 # SCAN CHAINS
-# Chains never mix clock domains. Core chain i runs from scan_in[i] through a share of the
-# top's own core flops into tile i, whose own chain ends at scan_out[i]. The top's core
-# flops are cut into four bands from south to north, one for each row of tiles, and each
-# band into four shares from west to east, one for each tile of the row. The memory
-# interface flops and the ring flops form one chain each. SDFH has only QN, so every link
-# inverts the data.
+# Chains never mix clock domains. Core chain i starts with tile i, whose scan_in pin stays
+# on the scan_in[i] port as synthesis left it, and goes on from the tile's scan_out pin
+# through a share of the top's own core flops to scan_out[i]. The top's core flops are cut
+# into four bands from south to north, one for each row of tiles, and each band into four
+# shares from west to east, one for each tile of the row. The memory interface flops and
+# the ring flops form one chain each. SDFH has only QN, so every link inverts the data.
 set block [ord::get_db_block]
 
 proc scan_net {port} {
@@ -40,7 +40,8 @@ proc link_chain {net flops} {
   return $net
 }
 
-# The RTL ties the memory and ring scan outputs low, and those tie cells go.
+# A scan output port moves to the net of its chain's last flop. The RTL ties the memory and
+# ring scan outputs low, and those tie cells go.
 proc drive_output {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -96,15 +97,19 @@ for {set row 0} {$row < 4} {incr row} {
     set tile [lindex [lsearch -index 1 -inline -integer $tiles $index] 0]
     set share [lmap flop [lrange $band $offset [expr {$offset + $size - 1}]] { lindex $flop 2 }]
     incr offset $size
-    set input [scan_net scan_in\[$index\]]
     set tile_input [$tile findITerm scan_in]
-    if {$tile_input eq "NULL"} {
-      utl::error FLW 74 "[$tile getName] has no scan_in pin"
+    set tile_output [$tile findITerm scan_out]
+    if {$tile_input eq "NULL" || $tile_output eq "NULL"} {
+      utl::error FLW 74 "[$tile getName] has no scan_in or scan_out pin"
     }
-    $tile_input disconnect
-    set last [link_chain $input $share]
-    $tile_input connect $last
-    utl::info FLW 72 "scan chain $index: [llength $share] top flops, then [$tile getName]"
+    if {[$tile_input getNet] ne [scan_net scan_in\[$index\]]} {
+      utl::error FLW 75 "[$tile getName]/scan_in is not on the scan_in\[$index\] port"
+    }
+    $tile_output disconnect
+    set tile_net [odb::dbNet_create $block [$tile getName]_scan_out]
+    $tile_output connect $tile_net
+    drive_output scan_out\[$index\] [link_chain $tile_net $share]
+    utl::info FLW 72 "scan chain $index: [$tile getName], then [llength $share] top flops"
   }
 }
 
