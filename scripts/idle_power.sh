@@ -184,19 +184,33 @@ for test in idle sustained; do
     [[ $(window_figure "$log" window_start_ns) == "$start_ns" && $(window_figure "$log" window_end_ns) == "$end_ns" ]] ||
         fail "$test window moved between the two runs"
     [[ -s $saif ]] || fail "no activity file $saif"
+    echo "$start_ns $end_ns" > "$out/$test.window"
     echo "$test window $start_ns to $end_ns ns, simulated in $((SECONDS - run_start)) s"
 done
 
 # POWER
+# The standard cells' leakage is taken from the Liberty state tables with the pins' duties
+# (scripts/pin_activity.py), and OpenSTA's own leakage is printed beside it. OpenSTA gives
+# a toggling cell only part of its leakage, so its figure falls as activity rises. Fillers
+# and tap cells have no table, and the macros are not counted.
+liberty=$(echo "source flow/common/kit.tcl; puts [kit_liberty $corner {L R SL}]" | tclsh) ||
+    fail "no $corner Liberty of the kit"
+leakage_options=()
+for file in $liberty; do
+    leakage_options+=(--liberty "$file")
+done
+leakage_options+=(--no-leakage "FILLER*" --no-leakage "TAPCELL*" --no-leakage "fake*")
+
 # The sessions run a copy of the script, since sta reads a script as it goes.
 cp scripts/idle_power.tcl "$out/idle_power.tcl"
 for test in idle sustained; do
     python3 scripts/pin_activity.py --netlist "$top_netlist" --netlist "$tile_netlist" --top falcon_sbc \
-        --scope "TOP/$bench_top/dut" "$out/$test.saif" "$out/$test.activity" > "$out/$test.activity.log" 2>&1 || {
+        --scope "TOP/$bench_top/dut" "${leakage_options[@]}" "$out/$test.saif" "$out/$test.activity" \
+        > "$out/$test.activity.log" 2>&1 || {
         tail -5 "$out/$test.activity.log"
         fail "$test activity not expanded to the cell pins"
     }
-    head -1 "$out/$test.activity.log" | sed "s/^/$test /"
+    grep -E "^(pin_activity: [0-9]+ of|LEAKAGE )" "$out/$test.activity.log" | sed "s/^/$test /"
     TOP_NETLIST=$top_netlist TILE_NETLIST=$tile_netlist TOP_SPEF=$top_spef TILE_SPEF=$tile_spef \
         ACTIVITY=$out/$test.activity CORNER=$corner \
         sta -no_init -no_splash -threads "$threads" -exit "$out/idle_power.tcl" > "$out/$test.power.log" 2>&1 || {
@@ -206,9 +220,16 @@ for test in idle sustained; do
     grep -E "^(ANNOTATED|CLOCK|POWER|TILES) " "$out/$test.power.log" | sed "s/^/$test /"
 done
 
-python3 - "$out" "$limit_pct" "$corner" "$((SECONDS - start_time))" <<'PYTHON'
+python3 - "$out" "$limit_pct" "$corner" "$((SECONDS - start_time))" "$top_spef" "$tile_spef" <<'PYTHON'
 import sys
-out, limit, corner, seconds = sys.argv[1], float(sys.argv[2]), sys.argv[3], sys.argv[4]
+out, limit, corner, seconds, top_spef, tile_spef = sys.argv[1], float(sys.argv[2]), sys.argv[3], sys.argv[4], sys.argv[5], sys.argv[6]
+
+
+def fail(text):
+    print(f"IDLE POWER FAIL {text}")
+    sys.exit(1)
+
+
 cells = {}
 for test in ("idle", "sustained"):
     groups = {}
@@ -216,28 +237,48 @@ for test in ("idle", "sustained"):
         fields = line.split()
         if fields[:1] == ["POWER"]:
             if len(fields) != 6:
-                print(f"IDLE POWER FAIL line not understood in {test}.power.log: {line.strip()}")
-                sys.exit(1)
+                fail(f"line not understood in {test}.power.log: {line.strip()}")
             groups[fields[1]] = [float(value) for value in fields[2:]]
         elif fields[:1] == ["TILES"]:
-            if len(fields) != 2:
-                print(f"IDLE POWER FAIL line not understood in {test}.power.log: {line.strip()}")
-                sys.exit(1)
-            groups["tiles"] = float(fields[1])
-    missing = {"total", "macro", "pad", "tiles"} - set(groups)
+            if len(fields) != 5:
+                fail(f"line not understood in {test}.power.log: {line.strip()}")
+            groups["tiles"] = [float(value) for value in fields[1:]]
+        elif fields[:2] == ["CLOCK", "clk"]:
+            groups["toggles"] = float(fields[7])
+    for line in open(f"{out}/{test}.activity.log"):
+        fields = line.split()
+        if fields[:1] == ["LEAKAGE"]:
+            if len(fields) != 5:
+                fail(f"line not understood in {test}.activity.log: {line.strip()}")
+            groups["leakage"] = [float(value) for value in fields[1:4]]
+    missing = {"total", "clock", "macro", "pad", "tiles", "toggles", "leakage"} - set(groups)
     if missing:
-        print(f"IDLE POWER FAIL {test}: no power of {', '.join(sorted(missing))}")
-        sys.exit(1)
-    cells[test] = [t - m - p for t, m, p in zip(groups["total"], groups["macro"], groups["pad"])]
-    internal, switching, leakage, total = (value * 1e3 for value in cells[test])
-    print(f"{test}: standard cells {total:.3f} mW (internal {internal:.3f}, switching {switching:.3f},"
-          f" leakage {leakage:.4f}), of which the 16 tiles {groups['tiles'] * 1e3:.3f} mW")
-if cells["sustained"][3] <= 0:
-    print("IDLE POWER FAIL sustained power is not positive")
-    sys.exit(1)
-ratio = 100 * cells["idle"][3] / cells["sustained"][3]
+        fail(f"{test}: no power of {', '.join(sorted(missing))}")
+    window = open(f"{out}/{test}.window").read().split()
+    start_ns, end_ns = float(window[0]), float(window[1])
+    cycles = (end_ns - start_ns) * 1e-9 * groups["toggles"] / 2
+
+    # Internal and switching power are OpenSTA's, and the leakage is the state tables'.
+    internal, switching, sta_leakage = (t - m - p for t, m, p in zip(groups["total"][:3], groups["macro"][:3], groups["pad"][:3]))
+    leakage, tile_leakage, weighed = groups["leakage"]
+    if sta_leakage <= 0 or abs(weighed / sta_leakage - 1) > 0.02:
+        fail(f"{test}: leakage weighed as OpenSTA does is {weighed * 1e3:.4f} mW, OpenSTA gives {sta_leakage * 1e3:.4f} mW")
+    total = internal + switching + leakage
+    tiles = groups["tiles"][0] + groups["tiles"][1] + tile_leakage
+    cells[test] = total
+    print(f"{test}: test={test} window {start_ns:.1f} to {end_ns:.1f} ns ({cycles:.0f} clk cycles)")
+    print(f"{test}: standard cells {total * 1e3:.3f} mW (internal {internal * 1e3:.3f}, switching {switching * 1e3:.3f},"
+          f" leakage {leakage * 1e3:.4f}, OpenSTA's leakage {sta_leakage * 1e3:.4f}),"
+          f" of which the clock tree {groups['clock'][3] * 1e3:.3f} mW and the 16 tiles {tiles * 1e3:.3f} mW;"
+          f" macros {groups['macro'][3] * 1e3:.3f} mW not counted")
+if cells["sustained"] <= 0:
+    fail("sustained power is not positive")
+print(f"corner {corner}, parasitics {top_spef} and {tile_spef} (each tile)")
+print("counted: standard cells of the top and of the 16 tiles, with the clock tree and its clock gates;"
+      " not counted: the ten SRAM macros, pads and fillers")
+ratio = 100 * cells["idle"] / cells["sustained"]
 verdict = "PASS" if ratio <= limit else "FAIL"
-print(f"IDLE POWER {verdict} idle {cells['idle'][3] * 1e3:.3f} mW / sustained {cells['sustained'][3] * 1e3:.3f} mW"
+print(f"IDLE POWER {verdict} idle {cells['idle'] * 1e3:.3f} mW / sustained {cells['sustained'] * 1e3:.3f} mW"
       f" = {ratio:.2f}% (limit {limit:g}%, {corner}, gate-level activity) in {seconds} s")
 sys.exit(0 if verdict == "PASS" else 1)
 PYTHON

@@ -96,9 +96,10 @@ foreach group $groups {
 }
 
 # TILES AND TOP
-# The standard-cell power inside the 16 tiles, for the share of each level.
-set tiles 0.0
+# The standard-cell power inside the 16 tiles (internal, switching, leakage, total), for
+# the share of each level.
+set tiles {0.0 0.0 0.0 0.0}
 foreach cell [get_cells u_tile_*/*] {
-  set tiles [expr {$tiles + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  set tiles [lmap sum $tiles value [sta::instance_power $cell [sta::cmd_scene]] { expr {$sum + $value} }]
 }
 puts "TILES $tiles"
