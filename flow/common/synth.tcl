@@ -25,6 +25,11 @@ hierarchy -check -top $design
 # that ABC maps each on its own. The front end makes a module for every
 # instance, named after the original with a suffix.
 yosys proc
+# Register arrays, one register per element
+if {[info exists synth_map_arrays] && $synth_map_arrays} {
+  yosys memory_collect
+  yosys memory_map
+}
 set kept {}
 foreach module $synth_keep {
   select -assert-any $module $module\$*
