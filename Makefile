@@ -18,7 +18,8 @@ run = mkdir -p $(dir $(2)) && $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 .PHONY: help
 help:
 	@echo "tile: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-views tile-clean"
-	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-hold top-route top-final top-handoff top-clean"
+	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-hold top-route top-eco top-final top-clean"
+	@echo "hand-off: handoff (views of the routed top into HANDOFF_DIR, read back)"
 	@echo "own checks: xcheck scan-shift scan-area-checks flat-timing idle-power; all of it: signoff"
 
 # LEVELS
@@ -44,7 +45,7 @@ scan-shift: $(BUILD_ROOT)/sbc_tile/3_gpl.odb
 signoff:
 	$(MAKE) tile-final tile-views
 	signoff run signoff/sbc_tile.toml -j $(NUM_CORES)
-	$(MAKE) top-handoff
+	$(MAKE) top-final handoff
 	signoff run signoff/falcon_sbc.toml -j $(NUM_CORES)
 	$(MAKE) xcheck scan-shift scan-area-checks flat-timing idle-power \
 	  CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb

@@ -8,8 +8,10 @@ covered the pipeline change made after the first placement of the top: the
 separate rank stage of the sort, the second register of the credit return,
 the unit copies of the core reset, the row copies of the coefficient register,
 the registered counter events and the incoming record register at the stack.
-It found six faults, all in the documents, and the RTL needed no change.
-Every finding below has a failing case, and every fix is now part of the
+It found six faults, all in the documents, and the RTL needed no change. A
+fourth review, by one reviewer new to the design, covered the change of
+floorplan and clock after the first full pass of the top. It found no serious
+fault and two thin margins. Every finding below has a failing case, and every fix is now part of the
 specification and the interface document. No target was relaxed.
 
 First review
@@ -282,3 +284,54 @@ has passed on the synthesized top only. Placed timing at the top has been run
 once, on the RTL before the pipeline change. The gate-level bench, the signoff
 ir check and the scan shift simulation of the top's chains have not been run
 yet, because neither level has a clock tree or routing.
+
+Fourth review
+-------------
+
+The change under review: standard-cell rows in the channels for the top's
+repeaters and clock buffers, an H-tree from the row gates to one final buffer
+beside each tile's ``clk`` pin, a keep-out in front of the register files'
+pins, each tile at the head of its core chain, and the ring crossings
+constrained in shift as they are in functional mode. The reviewer worked
+through the channel area and tracks, the broadcast and tile-to-sort timing
+with repeaters, the latency of the H-tree (about 340 ps at SS), skew across
+the levels (about 77 ps at FF) and the enables of the row gates, and found
+them sound at first order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Both edges of a vertical channel carry pins. A 5 um keep-out on each
+       side leaves 1.66 um of the 11.664 um channel for the repeaters of the
+       widest channel, about 500 a tile row west of column 1.
+     - medium
+     - 6 um in front of the tile's inputs over its full height, and 3 um in
+       front of its outputs over the middle third only, where the 15 output
+       pins are. A channel keeps 5.66 um of row over two thirds of the
+       height and 2.66 um beside the outputs.
+     - floorplan stage of the top (rows carved around each tile), placement
+       of the channel repeaters in the fourth top pass
+   * - 26
+     - A tree balanced at SS alone drifts at FF, because padding buffers and
+       wires scale differently between the corners. About 320 offset
+       endpoints of tile column 0 are then short of hold at FF.
+     - medium
+     - Padding is counted at SS and FF together, each corner's latency scaled
+       to SS by the ratio of the tile's insertion delays.
+     - clock report and hold at FF after the tree in the fourth top pass
+   * - 27
+     - "Plain channels" can be read as channels without cells, which would
+       forbid the repeaters. The requirements ask for straight channels of at
+       most 12 um between tiles, without abutment or feedthrough.
+     - low
+     - The specification says that the channels are plain straight channels
+       and that they carry cell rows for repeaters and clock buffers.
+     - document only
+

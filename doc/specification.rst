@@ -289,7 +289,9 @@ they sit on the row grid and their pins on the top's tracks.
 
 * Tile pitch: the tile plus a 12 um channel, rounded down to the grid. That is
   86.400 um across (channel 11.664 um) and 101.520 um up (channel 11.880 um).
-  The channels carry no cells.
+  The channels are plain straight channels between the tiles, with no
+  abutment and no feedthrough, and they carry standard-cell rows for the
+  top's repeaters and clock buffers (see Channels below).
 * Array: 3 x 86.400 + 74.736 = 333.936 um wide and
   3 x 101.520 + 89.640 = 394.200 um tall. Tile i is in row i/4 from the south
   and column i mod 4 from the west.
@@ -355,12 +357,65 @@ the row's 320 coefficient and limit bits). The row pitch of 101.52 um gives
 0.288 um every 5.4 um) take about 12 tracks per pair, about 225 in all, which
 leaves about 1,360 and puts the distribution at 47%.
 
+Channels
+~~~~~~~~
+
+Every wire that crosses the array needs repeaters, because a run of 250 to
+420 um without one is several hundred picoseconds at SS. The channels
+therefore keep their cell rows, cut flush with the tiles, and lose rows only
+where a pin edge needs room for its escape.
+
+* West edge of every tile (405 input pins on every fourth M4 track): no rows
+  within 6 um, over the tile's full height.
+* East edge (15 outputs in the middle third): no rows within 3 um, over the
+  middle third only.
+* A vertical channel thus keeps 5.66 um of row over two thirds of a tile's
+  height and 2.66 um beside the outputs, about 418 um2 a tile row. The
+  repeaters of the widest channel, west of column 1 (about 500 a row as
+  ``BUFx12f``, 130 um2), take about a third of it. The horizontal channels
+  keep their full 11.88 um.
+* Register files: no rows within 12 um of the west edge, where the 212 pins
+  of each file stand on every third M4 track. That is one M5 track for each
+  pin to turn up on before the standard cells begin.
+* SRAMs: a 2 um halo on every side.
+
+Every channel row is at least 2 um long and gets a tap cell at each end.
+Repair puts its buffers along the route of
+each net, and a buffer that lands over a tile is moved to the channel beside
+that tile that is nearest to the pins it drives.
+
+Clock tree
+~~~~~~~~~~
+
+The tiles are clocked by an H-tree that has the same wire and the same cells to
+every tile. Its root buffer stands in the channel between tile rows 1 and 2,
+at the middle of the columns, and drives the four row gates, which stand in
+pairs in the channels between rows 0 and 1 and between rows 2 and 3, 101.5 um
+above and below it. Each row gate and a driver beside it feed a west and an
+east branch buffer 86.4 um apart, and each branch feeds two final buffers,
+one beside each tile's ``clk`` pin, just west of its keep-out. Every stage is
+a ``BUFx16f``. The root hangs on the clock spine, a chain of repeaters every
+100 um along the strips around the array, which also carries the roots of the
+top's own register clusters and gate trees.
+
+The top's registers are balanced to the tiles' registers, whose clock arrives
+at the pin plus the tile's own insertion delay (146 ps at SS). The port
+registers of each die edge form one cluster with a tree of their own, so
+that their skew is that of one tree. Padding buffers in front of each entry
+are counted at SS and FF together: the latency of an entry is the mean of the
+two corners, each scaled to SS by the ratio of the tile's insertion delays.
+A balance at SS alone drifts at FF, because padding buffers and wires scale
+differently between the corners. After the tree of the fourth top pass the
+tile pins were at 483.3 to 486.1 ps at SS and 326.1 to 328.8 ps at FF, and the
+clock skew over the top's and the tiles' registers was 101.9 ps at SS and
+78.6 ps at FF on placement wires (runs/2026-12-24-top-pass-4.rst).
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 The tile's input and output delays are both set to 600 ps of the 888.8 ps
-period. The top's share is set by its longest wires, which cannot be repeated
-over the array or in the plain channels. The figures are at SS (0.63 V,
+period. The top's share is set by its longest wires, repeated in the
+channels. The figures are at SS (0.63 V,
 100 C) from the kit's Liberty and the layer RC of the PDK's extraction
 settings.
 
@@ -455,17 +510,45 @@ Chains never mix clock domains.
 ================ ====== =========================================================
 Chain            Count  Contents
 ================ ====== =========================================================
-core (``clk``)   16     tile i's own chain (M = 1) and a share of the top's core
-                        flops, balanced to within one flop
+core (``clk``)   16     from ``scan_in[i]`` through tile i's own chain (M = 1),
+                        then a share of the top's core flops to ``scan_out[i]``,
+                        balanced to within one flop
 ``mem_clk``      1      fill port register and ``mem_clk`` control
 ring             1      ring node, registers and ring-side synchronizers
 ================ ====== =========================================================
 
-With 2,754 flops per tile and about 6,000 core flops in the top, a core chain
-is about 3,130 flops long and takes 31.3 us to load at 100 MHz. No chain
-ends on the first stage of a synchronizer. The scan chain description delivered
-with the block gives the cells of every chain in shift order and names the
-excluded flops.
+Each tile heads its core chain, so its ``scan_in`` pin stays on the
+``scan_in[i]`` port as in the synthesized netlist, and only the top's own flops
+are stitched after placement. With 2,754 flops per tile and about 6,000 core
+flops in the top, a core chain is about 3,130 flops long and takes 31.3 us to
+load at 100 MHz. No chain ends on the first stage of a synchronizer.
+
+We shift with ``scan_en`` and ``test_mode`` at 1 and both resets held
+inactive, and the tester pulses every clock port together at 100 MHz. Since no
+chain crosses a domain, the shift is safe with all clocks running.
+
+Capture has ``scan_en`` at 0, with ``test_mode`` and the resets as in shift.
+The clocks form two capture groups, which are never pulsed in the same capture
+cycle:
+
+* ``clk`` and ``mem_clk``, which are related and pulsed together.
+* ``ring_clk``, which is asynchronous to both and pulsed alone.
+
+The 60 flops that take their data from the other group are masked in every
+pattern. In the core these are the first stages of the settings and snapshot
+request synchronizers and the settings registers (``job_enable``,
+``fill_enable``, ``tile_enable`` and ``survivor_limit``), 25 flops. In the ring
+they are the first stages of the two acknowledge synchronizers and of the core
+reset synchronizer, and the ring registers that load the held counters, 35
+flops. A crossing is therefore never launched and captured at one edge, so the
+shift constraints give the crossing paths into exactly these flops no hold check
+and bound them to one shift period, the least time from the other group's last
+shift edge to a capture edge. All other paths of the shift mode are timed with
+the three clocks together.
+
+The scan chain description delivered with the block (``make
+scan-description``) gives the ports, clock, length and cells in shift order of
+every chain, the capture groups, the masked flops and the excluded flops.
 
 Verification
 ------------

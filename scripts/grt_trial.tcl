@@ -8,6 +8,6 @@ read_db $::env(TRIAL_DB)
 foreach layer {M2 M3 M4 M5 M6 M7} adjustment $::env(TRIAL_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 global_route -congestion_iterations $::env(TRIAL_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(TRIAL_REPORT)

@@ -37,9 +37,10 @@ proc read_constraints {file} {
 }
 
 proc setup_parasitics {} {
-  global kit_dir min_layer max_layer
+  global kit_dir min_layer max_layer clock_layers
   source $kit_dir/setRC.tcl
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+  set clock [expr {[info exists clock_layers] ? $clock_layers : "$min_layer-$max_layer"}]
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock
 }
 
 # Database of an earlier stage, with its libraries and the functional constraints

@@ -31,42 +31,66 @@ proc connected_points {inst} {
   return $points
 }
 
-# The array has no rows, so a repeater that repair drops over a tile cannot be legalized
-# nearby. Such cells are moved out to the edge of the array, where the west, east, north
-# or south strip takes them. The edge is the one nearest to the pins that the cell
-# connects, not to the cell itself: a repeater at the outputs of a west-column tile that
-# went to the nearest edge, the west strip, sent its net 80 um back west before it crossed
-# the die to the sort.
-proc move_out_of_array {} {
-  lassign [array_box] left bottom right top
-  set margin [ord::microns_to_dbu 2.5]
+# Tile boxes in database units, each with the x where its west keep-out begins and the
+# y span of its east keep-out
+proc tile_boxes {} {
+  global tile_keepout_west tile_keepout_east
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sbc_tile"} continue
+    set box [$inst getBBox]
+    set third [expr {[$box getDY] / 3}]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [expr {[$box xMin] - [ord::microns_to_dbu $tile_keepout_west]}] \
+      [expr {[$box xMax] + [ord::microns_to_dbu $tile_keepout_east]}] \
+      [expr {[$box yMin] + $third}] [expr {[$box yMax] - $third}]]
+  }
+  return $boxes
+}
+
+# Repair drops buffers along a net's route, also over the tiles, which have no rows. Such
+# a cell goes to the channel beside its tile that is nearest to the pins it connects, not
+# nearest to the cell: a repeater on a row broadcast belongs in the channel that the wire
+# turns down in. The west and east exits clear the pin keep-outs.
+proc move_off_tiles {} {
+  set margin [ord::microns_to_dbu 0.6]
+  set boxes [tile_boxes]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     lassign [$inst getLocation] x y
-    if {$x < $left || $x >= $right || $y < $bottom || $y >= $top} continue
-    set points [connected_points $inst]
-    if {[llength $points] == 0} {
-      set points [list [list $x $y]]
-    }
-    set exits [list \
-      [list [expr {$left - $margin}] $y] \
-      [list [expr {$right + $margin}] $y] \
-      [list $x [expr {$bottom - $margin}]] \
-      [list $x [expr {$top + $margin}]]]
-    set best {}
-    foreach exit $exits {
-      lassign $exit exit_x exit_y
-      set length 0
-      foreach point $points {
-        lassign $point point_x point_y
-        incr length [expr {abs($point_x - $exit_x) + abs($point_y - $exit_y)}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set centre_x [expr {$x + $width / 2}]
+    set centre_y [expr {$y + $height / 2}]
+    foreach box $boxes {
+      lassign $box left bottom right top west_exit east_exit east_low east_high
+      if {$centre_x < $west_exit || $centre_x >= $right || $centre_y < $bottom || $centre_y >= $top} continue
+      set east_x [expr {$centre_y + $height >= $east_low && $centre_y - $height <= $east_high ? $east_exit : $right}]
+      set exits [list \
+        [list [expr {$west_exit - $width - $margin}] $y] \
+        [list [expr {$east_x + $margin}] $y] \
+        [list $x [expr {$bottom - $height - $margin}]] \
+        [list $x [expr {$top + $margin}]]]
+      set points [connected_points $inst]
+      if {[llength $points] == 0} {
+        set points [list [list $x $y]]
       }
-      lappend best [list $length $exit_x $exit_y]
+      set best {}
+      foreach exit $exits {
+        lassign $exit exit_x exit_y
+        set length 0
+        foreach point $points {
+          lassign $point point_x point_y
+          incr length [expr {abs($point_x - $exit_x) + abs($point_y - $exit_y)}]
+        }
+        lappend best [list $length $exit_x $exit_y]
+      }
+      lassign [lindex [lsort -integer -index 0 $best] 0] length new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
     }
-    lassign [lindex [lsort -integer -index 0 $best] 0] length new_x new_y
-    $inst setLocation $new_x $new_y
-    incr moved
   }
-  puts "REPAIR moved $moved cells out of the tile array"
+  puts "REPAIR moved $moved cells off the tiles"
 }

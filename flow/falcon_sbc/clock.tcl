@@ -1,8 +1,7 @@
 # CLOCK RING
-# No cell may stand over the tile array or in its channels, so clock buffers stand in the
-# strips around it. The strips' centre lines form a rectangle, the ring, and a point of the
-# ring is given by its distance along it, counted from the south-west corner through the
-# south, east, north and west sides.
+# The spine's repeaters stand in the strips around the tile array. The strips' centre
+# lines form a rectangle, the ring, and a point of the ring is given by its distance along
+# it, counted from the south-west corner through the south, east, north and west sides.
 
 # Each side's centre line lies midway across the rows of its strip. Beside the macro
 # columns only the narrowest common span of the rows counts.
@@ -170,6 +169,55 @@ proc ring_tree {name source_net source_position sinks step cell} {
   return $count
 }
 
+# PORT REGISTERS
+# Registers whose data input a port drives, or whose output drives a port, through
+# buffers and inverters only, with the die edge of that port: {instance edge ...}. Scan
+# and test ports are left out, since they reach every flop.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[string match scan_* [$bterm getName]] || [$bterm getName] eq "test_mode"} continue
+    set box [$bterm getBBox]
+    set edge [lindex [lsort -integer -index 0 [list \
+      [list [expr {[$box xMin] - [$die xMin]}] west] \
+      [list [expr {[$die xMax] - [$box xMax]}] east] \
+      [list [expr {[$box yMin] - [$die yMin]}] south] \
+      [list [expr {[$die yMax] - [$box yMax]}] north]]] 0 1]
+    set direction [$bterm getIoType]
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          if {$direction ne "INPUT" || [[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] $edge
+          }
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst getName] ni $seen} {
+          lappend seen [$inst getName]
+          foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL"} continue
+            if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend frontier $next
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # SINKS
 proc sink_kind {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -291,19 +339,30 @@ proc clock_entries {} {
   return $found
 }
 
+# The latency of an entry is balanced at the slow and fast corners together: the mean of
+# the two, each scaled to the slow corner by the ratio of the tile's insertion delays.
+# The insertion is given as {corner ps ...}.
 proc entry_latency {kind sinks insertion} {
-  set arrivals [lmap iterm $sinks { clock_arrival $iterm }]
-  switch $kind {
-    row {
-      return [expr {[tcl::mathfunc::max {*}$arrivals] + $insertion}]
+  update_clock_arrivals
+  set arrivals [lmap iterm $sinks { clock_arrivals $iterm }]
+  set reference [dict get $insertion SS]
+  set total 0.0
+  dict for {corner delay} $insertion {
+    set values [lmap arrival $arrivals { dict get $arrival $corner }]
+    switch $kind {
+      row {
+        set latency [expr {[tcl::mathfunc::max {*}$values] + $delay}]
+      }
+      tile {
+        set latency [expr {[mean $values] + $delay}]
+      }
+      default {
+        set latency [mean $values]
+      }
     }
-    tile {
-      return [expr {[mean $arrivals] + $insertion}]
-    }
-    default {
-      return [mean $arrivals]
-    }
+    set total [expr {$total + $latency * $reference / $delay}]
   }
+  return [expr {$total / [dict size $insertion]}]
 }
 
 # DELAY PADDING

@@ -12,26 +12,101 @@ ring_setup
 set ring_step [ord::microns_to_dbu $clock_ring_step]
 set cluster_span [ord::microns_to_dbu $clock_cluster_span]
 
+# CORE TREE
+# The tiles hang on an H-tree with the same wire and the same cells to every tile. A
+# root buffer in the channel between tile rows 1 and 2, at the middle of the array's
+# columns, drives the row gates, which stand in pairs in the channels between rows 0 and
+# 1 and between rows 2 and 3. Each gate and a driver beside it feed a west and an east
+# branch buffer, and each branch two final buffers, one beside each tile's clock pin just
+# clear of its keep-out. The root hangs on the spine like any other entry; a feed chain
+# and a buffer level between root and gates, tried first, put the tile pins at 442 to
+# 511 ps at SS. Returns the root's input pin.
+proc core_tree {row_gates} {
+  global tile_clock_buffer tile_keepout_west
+  set margin [ord::microns_to_dbu 0.6]
+  set width [[[ord::get_db] findMaster $tile_clock_buffer] getWidth]
+  set keepout [ord::microns_to_dbu $tile_keepout_west]
+
+  set finals {}
+  set bottoms {}
+  set tops {}
+  foreach {gate tiles} $row_gates {
+    foreach pin $tiles {
+      set tile [$pin getInst]
+      set box [$tile getBBox]
+      lassign [iterm_xy $pin] pin_x pin_y
+      dict set finals $pin [list [expr {[$box xMin] - $keepout - $width - $margin}] $pin_y]
+      regexp {u_tile_(\d+)$} [$tile getName] -> index
+      dict set bottoms [expr {$index / 4}] [$box yMin]
+      dict set tops [expr {$index / 4}] [$box yMax]
+    }
+  }
+  set channel_y(01) [expr {([dict get $tops 0] + [dict get $bottoms 1]) / 2}]
+  set channel_y(12) [expr {([dict get $tops 1] + [dict get $bottoms 2]) / 2}]
+  set channel_y(23) [expr {([dict get $tops 2] + [dict get $bottoms 3]) / 2}]
+
+  set xs [lsort -integer -unique [lmap {pin point} $finals { lindex $point 0 }]]
+  set west_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set east_x [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]
+  set middle_x [expr {($west_x + $east_x) / 2}]
+
+  set root [new_buffer clock_core_root $tile_clock_buffer $middle_x $channel_y(12)]
+  set root_net [new_clock_net clock_core_root]
+  [$root findITerm Y] connect $root_net
+
+  foreach {gate tiles} $row_gates {
+    regexp {u_tile_(\d+)$} [[[lindex $tiles 0] getInst] getName] -> index
+    set row [expr {$index / 4}]
+    set pair [lindex {01 01 23 23} $row]
+    set side [expr {$row % 2 ? 1 : -1}]
+    set gate_x [expr {$middle_x + $side * 2 * $width}]
+    $gate setLocation $gate_x $channel_y($pair)
+    move_iterm [$gate findITerm CLK] $root_net
+    set driver [new_buffer clock_row_$row $tile_clock_buffer $gate_x $channel_y($pair)]
+    [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
+    set row_net [new_clock_net clock_row_$row]
+    [$driver findITerm Y] connect $row_net
+    foreach branch {west east} branch_x [list $west_x $east_x] {
+      set buffer [new_buffer clock_branch_${row}_$branch $tile_clock_buffer $branch_x $channel_y($pair)]
+      [$buffer findITerm A] connect $row_net
+      set branch_net [new_clock_net clock_branch_${row}_$branch]
+      [$buffer findITerm Y] connect $branch_net
+      foreach pin $tiles {
+        lassign [dict get $finals $pin] final_x final_y
+        if {($branch eq "west") != ($final_x < $middle_x)} continue
+        set tile [[$pin getInst] getName]
+        set final [new_buffer clock_tile_$tile $tile_clock_buffer $final_x $final_y]
+        [$final findITerm A] connect $branch_net
+        set net [new_clock_net clock_tile_$tile]
+        [$final findITerm Y] connect $net
+        move_iterm $pin $net
+      }
+    }
+    utl::info FLW 104 "[$gate getName]: row $row, [llength $tiles] tiles"
+  }
+
+  return [$root findITerm A]
+}
+
 # SINK GROUPS
 # Below each clock port: gates that drive registers get a tree of their own and stand at
 # the centre of their registers; gates of a single macro stand at its clock pin; the row
-# gates of the tiles stand at the clock entry. Registers on the port net are gathered in
-# clusters along the ring, each with a root buffer at its centre.
+# gates of the tiles join the core tree. Registers on the port net are gathered in
+# clusters along the ring, each with a root buffer at its centre, except the port
+# registers, which form one cluster for each die edge so that their skew is one tree's.
 set tree_nets {}
 set detached {}
+set port_edges [port_registers]
 set row_gates {}
 foreach clock {clk mem_clk} {
   set port_net [[$block findBTerm $clock] getNet]
-  set bpin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set entry_position [ring_position [$bpin_box xMin] [$bpin_box yMin]]
-  set clusters [dict create]
+  set port_registers($clock) {}
   set spine_sinks {}
   foreach iterm [clock_loads $port_net] {
     set inst [$iterm getInst]
     switch [sink_kind $iterm] {
       register {
-        set bin [expr {[ring_position {*}[iterm_xy $iterm]] / $cluster_span}]
-        dict lappend clusters $bin $iterm
+        lappend port_registers($clock) $iterm
       }
       gate {
         set gated_net [[$inst findITerm GCLK] getNet]
@@ -40,9 +115,8 @@ foreach clock {clk mem_clk} {
         set macros [lmap load $loads { expr {[sink_kind $load] eq "macro" ? $load : [continue]} }]
         set tiles [lmap load $loads { expr {[sink_kind $load] eq "tile" ? $load : [continue]} }]
         if {[llength $tiles]} {
-          set west_pin [lindex [lsort -integer -index 0 [lmap pin $tiles { list [lindex [iterm_xy $pin] 0] $pin }]] 0 1]
-          $inst setLocation {*}[ring_point [ring_position {*}[iterm_xy $west_pin]]]
           lappend row_gates $inst $tiles
+          continue
         } elseif {[llength $registers]} {
           $inst setLocation {*}[centroid $registers]
           lappend tree_nets $gated_net
@@ -59,6 +133,43 @@ foreach clock {clk mem_clk} {
         utl::error FLW 102 "[pin_name $iterm] is on the $clock port net"
       }
     }
+  }
+  if {$clock eq "clk"} {
+    lappend spine_sinks [core_tree $row_gates]
+  }
+  set gate_sinks($clock) $spine_sinks
+}
+
+# GATE ENABLES
+# A gate that moved takes along the cells that serve only its enable, up to and including
+# the register that launches it, so the enable's wire is not the one that starts at the
+# gate's early clock.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set moved [follow_enable $inst]
+    if {$moved > 0} {
+      utl::info FLW 106 "[$inst getName]: $moved enable cells moved beside it"
+    }
+  }
+}
+
+# CLUSTERS AND SPINE
+# Registers are gathered only now, after the enable registers have moved to their gates:
+# gathered before, they pulled their cluster's tree across the die.
+foreach clock {clk mem_clk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set bpin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set entry_position [ring_position [$bpin_box xMin] [$bpin_box yMin]]
+  set spine_sinks $gate_sinks($clock)
+  set clusters [dict create]
+  foreach iterm $port_registers($clock) {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $port_edges $name]} {
+      set bin port_[dict get $port_edges $name]
+    } else {
+      set bin [expr {[ring_position {*}[iterm_xy $iterm]] / $cluster_span}]
+    }
+    dict lappend clusters $bin $iterm
   }
 
   dict for {bin registers} $clusters {
@@ -88,48 +199,13 @@ foreach clock {clk mem_clk} {
   utl::info FLW 103 "$clock: [llength $spine_sinks] gates and cluster roots on a spine of $count repeaters"
 }
 
-# TILE CLOCKS
-# The tiles take their clock on the west edge, so each row gate stands in the west strip
-# level with its row's clock pins. A driver for each tile stands beside the gate, and its
-# wire runs east over the tiles in between, above their own layers. A small feed buffer
-# in front of each driver keeps the gate's load fixed while padding goes in behind it.
-foreach {gate tiles} $row_gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  foreach pin $tiles {
-    set tile [[$pin getInst] getName]
-    set driver [new_buffer clock_tile_$tile $tile_clock_buffer {*}[$gate getLocation]]
-    set net [new_clock_net clock_tile_$tile]
-    [$driver findITerm Y] connect $net
-    move_iterm $pin $net
-    set feed [new_buffer clock_feed_$tile $clock_feed_buffer {*}[$gate getLocation]]
-    set net [new_clock_net clock_feed_$tile]
-    [$feed findITerm Y] connect $net
-    [$driver findITerm A] connect $net
-    [$feed findITerm A] connect $gated_net
-  }
-  utl::info FLW 104 "[$gate getName]: [llength $tiles] tiles"
-}
-
-# GATE ENABLES
-# A gate that moved takes along the cells that serve only its enable, up to and including
-# the register that launches it, so the enable's wire is not the one that starts at the
-# gate's early clock.
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set moved [follow_enable $inst]
-    if {$moved > 0} {
-      utl::info FLW 106 "[$inst getName]: $moved enable cells moved beside it"
-    }
-  }
-}
-
 # LEAF TREES
 # The tree builder sees only the nets of the clusters and gates, so the ring, the tile
 # clocks and the padding stay as built here. Its repair of long clock wires is left off,
 # because it would cut the tile wires with buffers that have no place over the tiles.
 lappend tree_nets [[$block findBTerm ring_clk] getNet]
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] \
   -buf_list $clock_tree_buffers -root_buf $clock_buffer \
@@ -146,22 +222,22 @@ foreach {iterm net} $detached {
   $iterm connect $nearest
 }
 set_propagated_clock [all_clocks]
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
 # BALANCE
-# Every cluster, gate and tile is delayed to the latest of them, which is usually a tile
-# because its own tree adds its insertion delay behind the pin. The balance is made at the
-# slow corner only: a balance of both corners together, tried on the placement of this
-# flow, raised the mean latency from 704 to 890 ps and took 7,795 hold buffers.
+# Every cluster, gate and tile is delayed to the latest of them. Padding is counted at the
+# slow and fast corners together, because a balance at the slow corner alone left tile
+# column 0 early at the fast corner, short of hold on its offset inputs.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {
-  move_out_of_array
-  detailed_placement
+  global max_displacement
+  move_off_tiles
+  detailed_placement -max_displacement $max_displacement
   estimate_parasitics -placement
 }
-lassign [tile_insertion $tile_lib(slow)] insertion
+set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
 balance_clocks $build/reports/5_balance.rpt $insertion
 
 # TIMING REPAIR
@@ -175,14 +251,16 @@ read_constraints $sdc_func
 report_corners 5_1_tree SS FF
 save_stage 5_1_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# Gate cloning is left off from here on: it cloned cluster roots of the clock tree and
+# took the clones across the die to a far load.
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 # Hold repair stops with an error when it reaches its buffer limit. The stage then goes on
 # with what was repaired, and the log and the stage report show the misses left.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70} message]} {
   utl::warn FLW 108 "hold repair stopped: $message"
 }
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 

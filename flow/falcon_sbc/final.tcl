@@ -3,7 +3,7 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/clock.tcl
-read_db $build/6_route.odb
+read_db $build/6_3_eco.odb
 
 # NET NAMES
 # A net named like an instance makes its SPEF nodes (net:node) read as pins of that

@@ -99,12 +99,6 @@ if {[llength $tiles] != 16} {
   error "found [llength $tiles] tiles, expected 16"
 }
 
-# No standard cell may sit between tiles. The rows in the channels are cut away around
-# the tiles alone, by a vertical halo of half a channel, before the other macros are
-# placed, so the strips keep their rows beside the macro columns. Hard blockages follow
-# after global placement.
-cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$channel / 2 + 0.1}] -row_min_width 14
-
 # STAGING SRAMS
 # Plane p is read by every tile, so the five SRAMs are spread over the array's height,
 # mirrored so their pins face the staging output register in the west strip.
@@ -173,9 +167,9 @@ proc unit_region {name units boxes {registers {}}} {
 set array_right [expr {$array_x + $array_width}]
 set south_top [expr {$array_y - $macro_halo}]
 set west_left [expr {$core_margin + $sram_width + $macro_halo}]
-set west_right [expr {$array_x - $macro_halo}]
+set west_right [expr {$array_x - $tile_keepout_west}]
 set east_left [expr {$array_right + $macro_halo}]
-set east_right [expr {$regfile_x - $macro_halo}]
+set east_right [expr {$regfile_x - $regfile_keepout}]
 set stack_bottom [expr {[ord::dbu_to_microns [[[lindex $regfiles 0] getBBox] yMin]] - $macro_halo}]
 set stack_top [expr {[ord::dbu_to_microns [[[lindex $regfiles end] getBBox] yMax]] + $macro_halo}]
 unit_region west {u_job_in u_fill u_dist} \
@@ -190,11 +184,64 @@ unit_region south {u_ring u_counters u_core_reset_sync u_ring_reset_sync} \
   [list [list $core_margin $core_margin $core_top $south_top]] \
   {reset_counters}
 
+# ROWS AND KEEP-OUTS
+# The channels keep their rows for the repeaters and clock buffers of the wires that
+# cross the array. Rows are cut flush with every macro and then carved away where a
+# macro's pins need room to escape: the full height of each tile's west edge, the
+# middle third of its east edge, which has all 15 outputs, and the register files'
+# west edge with its 212 pins on every third M4 track.
+cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width $row_min_width
+
+proc carve_rows {x0 y0 x1 y1} {
+  global row_min_width
+  set block [ord::get_db_block]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  set min_width [ord::microns_to_dbu $row_min_width]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    set west_sites [expr {max(0, ($x0 - $row_x) / $spacing)}]
+    set east_x [expr {$row_x + (($x1 - $row_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($row_end - $east_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$west_sites * $spacing >= $min_width} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_x > $row_x && $east_sites * $spacing >= $min_width} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] {
+    ord::dbu_to_microns $value
+  }] x0 y0 x1 y1
+  switch $master {
+    sbc_tile {
+      set third [expr {($y1 - $y0) / 3}]
+      carve_rows [expr {$x0 - $tile_keepout_west}] $y0 $x0 $y1
+      carve_rows $x1 [expr {$y0 + $third}] [expr {$x1 + $tile_keepout_east}] [expr {$y1 - $third}]
+    }
+    fakeregfile_128x64 {
+      carve_rows [expr {$x0 - $regfile_keepout}] [expr {$y0 - $macro_halo}] $x1 [expr {$y1 + $macro_halo}]
+    }
+    default {
+      carve_rows [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
+    }
+  }
+}
+
 # TAPS
-# Rows under 14 um beside a macro would get no tap, so they are removed.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # PINS
 source flow/falcon_sbc/pins.tcl

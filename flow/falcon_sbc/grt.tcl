@@ -7,8 +7,9 @@ source flow/falcon_sbc/clock.tcl
 open_top_built 5_cts placement
 
 # GLOBAL ROUTE
-# Signals and clocks route on M2 to M7. Over the tiles only M6 and M7 are free, and the
-# nets that cross the array have no repeater there. The plain router is used, since the
+# Signals route on M2 to M7 and clocks on M4 to M7. Over the tiles only M6 and M7 are
+# free, and the nets that cross the array turn down to their repeaters in the channels.
+# The plain router is used, since the
 # resistance-aware one spent three minutes an iteration against overflow on this top.
 # A share of M2 to M5 is held back for the detailed router's pin access and via spacing:
 # a global route that used those layers to their last track left 142,000 violations
@@ -31,14 +32,14 @@ report_corners 6_1_grt SS FF
 # its own.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 global_route -start_incremental
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
 
 # ANTENNAS

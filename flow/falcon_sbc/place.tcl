@@ -11,10 +11,9 @@ check_supplies 0
 # A first pass without the pins pulls each unit towards its macros and tiles, and the
 # pins are then placed against it. Timing-driven placement is left off: with the unit
 # regions it diverged (HPWL 4.8e6 um, worst slack -24.7 ns), and repair follows anyway.
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -pad_left $place_padding -pad_right $place_padding
 source flow/falcon_sbc/pins.tcl
-global_placement -density $place_density
-source flow/falcon_sbc/channels.tcl
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 source flow/falcon_sbc/chains.tcl
 
 # The unit regions serve global placement only. The detailed placer treats them as fences

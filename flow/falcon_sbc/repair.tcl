@@ -18,19 +18,19 @@ estimate_parasitics -placement
 foreach {port value} $case_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 foreach {port value} $case_ports {
   set_case_analysis $value [get_ports $port]
 }
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 report_stage 4_2_design
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100 -max_utilization 70
-move_out_of_array
-detailed_placement
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -5,7 +5,7 @@ read_db $build/6_2_hold.odb
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers; its own layer options are gone.
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 # The pass count is bounded, so that a route that stops converging still ends with a
 # database and a report of what it left, which the sign-off run then counts.
 detailed_route -output_drc $build/reports/6_route_drc.rpt \

@@ -9,11 +9,9 @@ TOP_LEFS = $(KIT_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128
 TOP_BACKEND = $(TOP_SCRIPTS) $(TILE_LIB_FAST) flow/common/backend.tcl $(addprefix flow/falcon_sbc/,array.tcl clock.tcl)
 TILE_GDS ?= $(TILE_BUILD)/final.gds
 TOP_GDS_ALLOW_EMPTY ?= fake.*
-TOP_HANDOFF = $(TOP_BUILD)/handoff
-TOP_VIEWS = $(addprefix $(TOP_HANDOFF)/falcon_sbc,_SS.lib _FF.lib _SS.spef _FF.spef .lef .v .func.sdc .shift.sdc)
 
 .PHONY: top-synth top-floorplan top-power top-gpl top-place top-report top-clean
-.PHONY: top-cts top-grt top-hold top-route top-final top-views top-handoff
+.PHONY: top-cts top-grt top-hold top-route top-eco top-final
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -25,9 +23,8 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_1_grt.odb
 top-hold: $(TOP_BUILD)/6_2_hold.odb
 top-route: $(TOP_BUILD)/6_route.odb
+top-eco: $(TOP_BUILD)/6_3_eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-top-views: $(TOP_VIEWS)
-top-handoff: top-final top-views
 
 # SYNTHESIS
 # The tiles and macros are black boxes, read from their Liberty views.
@@ -44,7 +41,7 @@ $(TOP_BUILD)/3_power.odb $(TOP_BUILD)/power_sources.toml &: $(TOP_BUILD)/2_floor
 # PLACEMENT
 # The shift constraints are read against the placed netlist, so that a name in them
 # that matches nothing stops the flow.
-$(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_power.odb $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,place.tcl pins.tcl channels.tcl chains.tcl modes.tcl) constraints/falcon_sbc.shift.sdc
+$(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_power.odb $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,place.tcl pins.tcl chains.tcl modes.tcl) constraints/falcon_sbc.shift.sdc
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/place.tcl,$(TOP_BUILD)/logs/4_1_global.log)
 	$(call run,$(TOP_ENV) MODE_SDC=constraints/falcon_sbc.shift.sdc $(OPENROAD) flow/falcon_sbc/modes.tcl,$(TOP_BUILD)/logs/4_1_shift.log)
 
@@ -78,7 +75,12 @@ $(TOP_BUILD)/6_2_hold.odb: $(TOP_BUILD)/6_1_grt.odb $(TOP_BACKEND) flow/falcon_s
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_2_hold.odb $(TOP_BACKEND) flow/falcon_sbc/route.tcl
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/route.tcl,$(TOP_BUILD)/logs/6_route.log)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_route.odb $(TOP_BACKEND) flow/falcon_sbc/final.tcl
+# The last repairs on extracted wires, routed as an ECO on the routed database
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_BACKEND) flow/falcon_sbc/eco.tcl
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/eco.tcl,$(TOP_BUILD)/logs/6_3_eco.log)
+	grep -E "FLW-014|6_3_before" $(TOP_BUILD)/logs/6_3_eco.log
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_3_eco.odb $(TOP_BACKEND) flow/falcon_sbc/final.tcl
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/final.tcl,$(TOP_BUILD)/logs/6_final.log)
 	cat $(TOP_BUILD)/reports/final.summary
 
@@ -96,14 +98,40 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/falcon_sbc/strea
 	  -rd lefs="$(TOP_LEFS)" -rd skip_cells=sbc_tile -r flow/common/gds_check.py | tee $(TOP_BUILD)/reports/7_gds_vias.txt
 
 # HAND-OFF VIEWS
-# One session a corner, and one for the shift constraints.
-$(TOP_HANDOFF)/falcon_sbc_%.lib $(TOP_HANDOFF)/falcon_sbc_%.spef: $(TOP_BUILD)/final.odb $(TOP_BACKEND) flow/falcon_sbc/handoff.tcl flow/falcon_sbc/abstract.sdc
-	$(call run,$(TOP_ENV) CORNER=$* MODE=func $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_$*.log)
+# The package for chip integration: the routed top's views, the tile's views that its
+# netlist needs and a manifest of every file. One session a corner, and one for the shift
+# constraints. The scan description comes from its own target, and the package is then
+# read back by the tools that would use it.
+HANDOFF_DIR ?= $(TOP_BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_TILE = $(HANDOFF_DIR)/sbc_tile
+HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/falcon_sbc_$(corner).lib $(HANDOFF_DIR)/falcon_sbc_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/falcon_sbc,.lef .v .gds .func.sdc .shift.sdc .manifest) \
+  $(addprefix $(HANDOFF_TILE)/sbc_tile,.v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_ENV = $(TOP_ENV) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL) HANDOFF_DIR=$(HANDOFF_DIR)
 
-$(TOP_HANDOFF)/falcon_sbc.lef $(TOP_HANDOFF)/falcon_sbc.v $(TOP_HANDOFF)/falcon_sbc.func.sdc: $(TOP_HANDOFF)/falcon_sbc_SS.lib
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) scan-description HANDOFF_DIR=$(HANDOFF_DIR) CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb
+	$(call run,KIT=$(KIT) READBACK_DIR=$(TOP_BUILD)/reports/handoff_readback scripts/handoff_check.sh $(HANDOFF_DIR),$(TOP_BUILD)/logs/9_handoff_check.log)
+	cat $(TOP_BUILD)/logs/9_handoff_check.log
 
-$(TOP_HANDOFF)/falcon_sbc.shift.sdc: $(TOP_BUILD)/final.odb $(TOP_BACKEND) flow/falcon_sbc/handoff.tcl constraints/falcon_sbc.shift.sdc
-	$(call run,$(TOP_ENV) CORNER=SS MODE=shift $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_shift.log)
+$(HANDOFF_DIR)/falcon_sbc_%.lib $(HANDOFF_DIR)/falcon_sbc_%.spef: $(TOP_BUILD)/final.odb $(TOP_BACKEND) $(TILE_LIB_TYPICAL) flow/falcon_sbc/handoff.tcl flow/falcon_sbc/abstract.sdc
+	$(call run,$(HANDOFF_ENV) CORNER=$* MODE=func $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_$*.log)
+
+$(addprefix $(HANDOFF_DIR)/falcon_sbc,.lef .v .func.sdc .manifest): $(HANDOFF_DIR)/falcon_sbc_SS.lib
+
+$(HANDOFF_DIR)/falcon_sbc.shift.sdc: $(TOP_BUILD)/final.odb $(TOP_BACKEND) $(TILE_LIB_TYPICAL) flow/falcon_sbc/handoff.tcl constraints/falcon_sbc.shift.sdc
+	$(call run,$(HANDOFF_ENV) CORNER=SS MODE=shift $(OPENROAD) flow/falcon_sbc/handoff.tcl,$(TOP_BUILD)/logs/8_handoff_shift.log)
+
+$(HANDOFF_DIR)/falcon_sbc.gds: $(TOP_BUILD)/final.gds
+	mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_TILE)/sbc_tile.v: $(TILE_BUILD)/final.v
+	mkdir -p $(dir $@) && cp $< $@
+
+$(filter-out %.v,$(filter $(HANDOFF_TILE)/%,$(HANDOFF_VIEWS))): $(HANDOFF_TILE)/%: $(TILE_BUILD)/%
+	mkdir -p $(dir $@) && cp $< $@
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,76 @@
+source flow/common/flow.tcl
+source flow/common/checks.tcl
+source flow/common/backend.tcl
+source flow/falcon_sbc/views.tcl
+source flow/falcon_sbc/array.tcl
+source flow/falcon_sbc/clock.tcl
+read_db $build/6_route.odb
+
+# NET NAMES
+# As in the final stage, so that the extraction here annotates every driver.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# EXTRACTED TIMING
+read_top_corners
+setup_parasitics
+top_wire_estimates
+set_dont_use $dont_use
+extract_kit_parasitics {SS FF} $build/6_3_eco.spef
+set ::clock_tree_built 1
+read_constraints $sdc_func
+report_corners 6_3_before SS FF
+
+# REPAIR
+# Slew, capacitance, setup and hold are repaired on the extracted wires. Every cell that
+# is new, resized or moved has the wires of its nets taken away, and only those nets are
+# routed again. The rest of the route stays as it is.
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
+  utl::warn FLW 140 "hold repair stopped: $message"
+}
+move_off_tiles
+detailed_placement -max_displacement $max_displacement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 141 "[dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/6_3_eco_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
+set handle [open $build/reports/6_3_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+utl::info FLW 142 "ECO route: $violations violations left"
+
+save_stage 6_3_eco
