@@ -478,11 +478,13 @@ proc clock_report {file libraries} {
 
 # BALANCE
 # Padding buffers are added in front of every entry that is early, and taken away where a
-# padded entry has become late, so that all entries meet the latest unpadded one. The
+# padded entry has become late, so that all entries meet the latest unpadded one, or a
+# target that the caller gives. Removal can be left off, for an edit of a routed database
+# inside an incremental global route, which a removed buffer stops (GRT-0703). The
 # first pass counts on a slow padding buffer so that no entry overshoots, and the later
 # passes use the delay that each chain showed. The stage gives the procs that open and
 # close an edit of the placed or routed netlist.
-proc balance_clocks {file insertion} {
+proc balance_clocks {file insertion {given_target ""} {removal 1}} {
   global clock_pad_delay clock_balance_margin
   set entries [clock_entries]
   set latencies {}
@@ -497,6 +499,9 @@ proc balance_clocks {file insertion} {
     expr {[dict get $counts $entry] || $kind eq "row" ? [continue] : [dict get $latencies $entry]}
   }]
   set target [expr {[tcl::mathfunc::max {*}$natural] + $clock_balance_margin}]
+  if {$given_target ne ""} {
+    set target $given_target
+  }
   set handle [open $file w]
   foreach pass {1 2 3 4 5 6} {
     set added 0
@@ -509,7 +514,7 @@ proc balance_clocks {file insertion} {
       set count [dict get $counts $entry]
       set change [expr {int(($target - $latency) / $unit)}]
       if {$change < 0} {
-        set change [expr {$latency > $target + $unit / 2 ? max(-$count, -int(ceil(($latency - $target) / $unit))) : 0}]
+        set change [expr {$latency > $target + $unit / 2 && $removal ? max(-$count, -int(ceil(($latency - $target) / $unit))) : 0}]
       }
       dict set changes $entry $change
       puts $handle [format "pass %d  %-56s %-9s %7.1f ps  %3d padding %+d" \

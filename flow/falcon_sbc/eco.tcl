@@ -20,22 +20,46 @@ read_top_corners
 setup_parasitics
 top_wire_estimates
 set_dont_use $dont_use
+# Nets that repair adds have no parasitics and are timed by wire load (EST-0027). An
+# estimate of the placement made before the extraction stopped repair with EST-0104, and
+# one made after it would replace the extracted wires.
 extract_kit_parasitics {SS FF} $build/6_3_eco.spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
 report_corners 6_3_before SS FF
 
-# REPAIR
-# Slew, capacitance, setup and hold are repaired on the extracted wires. Every cell that
-# is new, resized or moved has the wires of its nets taken away, and only those nets are
-# routed again. The rest of the route stays as it is.
+# EDITS
+# Every net whose pins change, and every net of a cell that is new, resized or moved,
+# loses its wires, and only those nets are routed again. The rest of the route stays.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
-global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree was balanced on placement wires, and the route moves its entries by up to
+# about 170 ps. The entries are balanced again on the extracted wires, by padding alone,
+# up to the latest entry: taking padding away inside an incremental global route stopped
+# it (GRT-0703).
+proc clock_edit_begin {} {}
+proc clock_edit_end {} {
+  global max_displacement
+  detailed_placement -max_displacement $max_displacement
+}
+set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
+set latencies [lmap {entry kind sinks} [clock_entries] {
+  expr {$kind eq "row" ? [continue] : [entry_latency $kind $sinks $insertion]}
+}]
+balance_clocks $build/reports/6_3_balance.rpt $insertion \
+  [expr {[tcl::mathfunc::max {*}$latencies] + $clock_balance_margin}] 0
+report_corners 6_3_balanced SS FF
+
+# REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
@@ -45,6 +69,12 @@ move_off_tiles
 detailed_placement -max_displacement $max_displacement
 
 set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
@@ -62,7 +92,16 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 141 "[dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
+
+# GLOBAL ROUTE
+# A full global route gives every net new guides, and the detailed router routes only
+# the nets without wires.
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $build/reports/6_3_congestion.rpt
 global_connect
 
 # DETAILED ROUTE

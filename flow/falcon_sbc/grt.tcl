@@ -26,21 +26,10 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_corners 6_1_grt SS FF
 
-# REPAIR ON ROUTED WIRES
-# Routed wires are longer and higher than the placement estimate, so slew and setup are
-# repaired once more and the moved cells are routed again. Hold follows in a stage of
-# its own.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-move_off_tiles
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/reports/6_2_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
-global_route -start_incremental
-move_off_tiles
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
+# REPAIR
+# Repair waits for the extracted wires of the ECO stage. On global-route wires every
+# repeater that repair_design placed set off an incremental global route of its net, and
+# on the fourth pass the first of its iterations had not ended after 30 minutes.
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check has nothing to find and the

@@ -71,8 +71,9 @@ set clock_pad_delay 20.0                      ;# ps, on the slow side
 set clock_balance_margin 2.0                  ;# ps
 
 # ROUTING AND FILL
-# Hold repair on global-route wires, on unless GRT_HOLD_REPAIR is 0
-set grt_hold_repair [expr {[info exists ::env(GRT_HOLD_REPAIR)] ? $::env(GRT_HOLD_REPAIR) : 1}]
+# Hold repair on global-route wires only if GRT_HOLD_REPAIR is 1. It reroutes each new
+# buffer's net at once and did not end on the third pass; the ECO stage repairs hold.
+set grt_hold_repair [expr {[info exists ::env(GRT_HOLD_REPAIR)] ? $::env(GRT_HOLD_REPAIR) : 0}]
 # The detailed router's last pass, counted from zero, so ROUTE_PASSES=1 gives two passes
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
 # Hold repair of the ECO stage, bounded in passes so that the stage ends
