@@ -158,3 +158,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 33,049 (router)
      - die 188,495; 39,757 cells
      - `top route 3 <2026-12-23-top-route-3.rst>`_
+   * - top, fourth pass (cell rows in the channels, H-tree to the tiles, register file keep-out, tile at the head of its chain)
+     - top
+     - detailed route (five passes, not converging)
+     - +0.2 placed, -7.1 after the tree, -303.2 at global route (before repair)
+     - -8.7 after the tree, -23,829.2 at global route
+     - -70.8 (FF, after the tree), -77.4 at global route
+     - 43
+     - 98,508 after the first pass, 86,645 after the fourth (router)
+     - die 188,495; 28,593 cells at synthesis
+     - `top pass 4 <2026-12-24-top-pass-4.rst>`_

@@ -20,18 +20,23 @@ register files on the east edge and the 4 by 4 tile array (run
 The design is **not signed off**, because the top is not. The tile level is
 signed off: its whole `signoff run` gives SIGNOFF PASS, rebuilt from a clean
 build folder with the same figures ([tile route](runs/2026-12-23-tile-route.rst),
-[top route 3](runs/2026-12-23-top-route-3.rst)). The RTL is frozen at commit
-64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst)). The top has reached GDS
-with a placement that spreads the sort over the east strip and a global route
-that leaves room on M2 to M5. Its detailed route still has 33,049 router
-violations (165,152 with the previous flow), nearly all beside the register
-files' pins. Its setup misses by 307.8 ps at SS and its hold by 169.9 ps at FF
-(signoff run on the routed top). The top's whole signoff run ends SIGNOFF
-OPEN: 20 checks pass, among them bench, gatesim, coverage, mutants, crossings,
-power and levels; equiv, rtl, routing, ir, drc (3,393 deck violations), lvs,
-slack, clocks and electrical are open, each with its row in `signoff/pending`. The figures of
-the top in this README come from the flow files of commit ff08e22 (routed with
-`GRT_HOLD_REPAIR=0 ROUTE_PASSES=4`).
+[top route 3](runs/2026-12-23-top-route-3.rst)), and it is unchanged since. The
+RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
+the top's synthesis now keeps register arrays one flop per element, an allowed
+change after freeze with the rtl check's report as its reason.
+
+The top is in its fourth pass ([top pass 4](runs/2026-12-24-top-pass-4.rst),
+flow of commit af569eb). The channels between the tiles now carry cell rows
+for repeaters and clock buffers, with pin keep-outs, and the tiles hang on an
+H-tree. Up to the global route this closed most of what the third pass missed:
+setup -7.1 ps at SS and hold -70.8 ps at FF after the tree (third pass -131.6
+and -61.5 ps), tile clock pins within 3 ps of each other, and a global route
+with 43 overflows. On global-route wires setup reads -303.2 ps and the clock
+spreads again (skew 203.5 ps at SS). The detailed route of this pass does not
+converge (98,508 violations after the first pass, 86,645 after the fourth),
+so the last whole signoff run of the top is still that of the third pass
+(SIGNOFF OPEN, 20 checks passed, every failing check in `signoff/pending`).
+The top's figures below come from the third pass unless they name the fourth.
 
 ## Targets and results
 
@@ -52,17 +57,18 @@ routing rest on estimated wires and the tile's abstract.
 | Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20) | same run |
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
-| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +2.5 ps at placement density 0.35 (+18.0 ps at 0.55), on the routed tile's views | [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | setup -307.8 ps (169 endpoints), hold -169.9 ps at FF (1,379 endpoints) and -60.4 ps at SS (signoff slack); after the tree -131.6 / -61.5 ps, at global route -305.2 / -231.5 ps (flow reports) | [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Top detailed route | clean | 33,049 router violations after five passes, nearly all beside the register files' pins; 156 shorts in signoff's lvs | same run |
-| Skew across the hierarchy | at most 100 ps | 626.8 ps at SS, 437.1 ps at FF on the routed top (flat timing, below) | same run |
-| SLVT share, all levels | at most 25% | 0.31% (routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline` |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (with taps, tree and repair buffers) | same run |
-| Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the routed top) | same run |
+| Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | third pass: setup -307.8 ps (169 endpoints), hold -169.9 ps at FF (1,379 endpoints) and -60.4 ps at SS (signoff slack); after the tree -131.6 / -61.5 ps, at global route -305.2 / -231.5 ps (flow reports) | [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Top detailed route | clean | third pass 33,049 router violations after five passes, nearly all beside the register files' pins, 156 shorts in signoff's lvs; fourth pass 86,645 after four passes (not converging) | [top route 3](runs/2026-12-23-top-route-3.rst), [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| Skew across the hierarchy | at most 100 ps | third pass 626.8 ps at SS, 437.1 ps at FF on the routed top (flat timing, below); fourth pass 101.9 / 78.6 ps after the tree and 203.5 / 161.9 ps on global-route wires (flow clock report) | [top route 3](runs/2026-12-23-top-route-3.rst), [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
 | IR drop of the top | 2% (top share) | 3.874% (signoff ir, routed top with shorts) | [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -403.3 ps at SS, func hold -200.5 ps at FF, shift hold -620.9 ps at SS; skew 626.8 ps at SS over 50,077 registers (`make flat-timing`) | same run |
-| Idle-to-load power | at most 14% | 0.90% (idle 3.308 mW, sustained 367.053 mW of standard cells at TT, gate-level activity of the routed netlists, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst) |
+| Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
 
 ## Using the repository
 
@@ -113,27 +119,24 @@ only stages whose inputs changed are rebuilt.
 
 ## Open items
 
-- The top's detailed route left 33,049 violations, nearly all in the 8 um of
-  the east strip beside the register files, whose 212 pins a file stand on every
-  third M4 track with only a 2 um halo before the rows. A keep-out of standard
-  cells in front of those pins, judged by the router's first pass, is the next
-  step. DRC and LVS of the top fail until the route is clean.
-- The top misses setup (-307.8 ps; the job input's sort enables and tags into
-  the sort, and broadcasts across the array, where no repeater can stand) and
-  hold at FF (-169.9 ps; the sort keys into the tiles' stitched scan inputs and
-  tile outputs into the sort). Hold repair on global-route wires exists as a
-  stage (`make top-hold`) but did not end on this placement (stopped after 2
-  hours 45 minutes), so the route was taken without it.
-- Clock skew across the hierarchy is 626.8 ps at SS. The tree is balanced on
-  placement wires only; a second balance on global-route wires stopped with
-  EST-0104 in its fifth pass. The clock net of `u_tile_7` is slow on this route
-  and was not traced.
-- The enable register of the sort gate stands beside the gate, away from the
-  cluster that clocks it, and arrives early.
-- Static IR drop of the top is 3.874% against its 2% share, at the west port
-  buffers, on a layout with shorts.
-- The signoff run's rtl check leaves 302 sort registers unproved: synthesis
-  turns each unpacked key array of the sort into two 96-bit words, so their
-  names do not match the RTL's.
-- In the idle-power runs the idle leakage (0.783 mW) reads higher than the
-  sustained run's (0.535 mW); this was not traced.
+- The fourth pass's detailed route does not converge (98,508 violations after
+  the first pass, 86,645 after the fourth, against 52,626 and 33,049 in the
+  third pass). Its report is read by region in the run record. The channel
+  rows are cut flush with the tiles, so standard cells and the top's M1 and M2
+  rails abut the tiles' obstructions, which is the first suspect. DRC, LVS and
+  the routing check of the top fail until the route is clean.
+- On global-route wires the clock spreads again (tile pins 560 to 630 ps at
+  SS, skew over all clk registers 203.5 ps at SS and 161.9 ps at FF, against
+  the 100 ps limit). The ECO stage balances it again on extracted wires; that
+  stage ran only on the third pass's database, up to its global route.
+- Setup on global-route wires is -303.2 ps at SS. Repair on global-route
+  parasitics did not end (each repeater re-routes its net), so repair moved to
+  the ECO stage, which has not yet run on a routed fourth pass.
+- Port register skew, clock slew, slew and capacitance, IR drop and flat timing
+  were last measured on the third pass (figures in `signoff/pending`).
+- The rtl and equiv:macros rows are expected to pass with the new synthesis and
+  chain order (signoff's rtl and equiv checks passed on a placed top built
+  with both); they stay open until a signoff run of a routed top shows it.
+- The idle-to-load ratio and the ten worst central paths have their scripts
+  (`make idle-power`, `make central-paths`) but were last run on the third
+  pass.
