@@ -251,31 +251,34 @@ scan inputs must be held at 0.
 Open items
 ----------
 
-These items are not signed off. Every figure is from the third routed top
-(record "Top, third pass" in the run records) with the signed-off tile, and
-each has its row in the pending list of the sign-off configuration.
+These items are not signed off. Each has its row in the pending list of the
+sign-off configuration. Figures marked 4 are from the routed fourth pass, whose
+detailed route did not converge (record "Top, fourth pass"), and the others from
+the third routed top (record "Top, third pass"), both with the signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -307.8 ps (169 endpoints)                            0
-hold, func, FF             -169.9 ps (1,379 endpoints)                          0
-hold, func, SS             -60.4 ps                                             0
-hold, shift, SS            -620.9 ps                                            0
+setup, func, SS            -346.7 ps, 1,291 endpoints (4)                       0
+hold, func, FF             -79.4 ps, 1,018 endpoints (4)                        0
+hold, func, SS             -54.3 ps (4)                                         0
+hold, shift, SS            -54.3 ps (4)                                         0
 flat timing, both levels   func setup -403.3 ps at SS, func hold -200.5 ps      0
                            at FF, shift hold -620.9 ps at SS
-clock skew across levels   626.8 ps at SS, 437.1 ps at FF                       100 ps
-port register skew         58.2, 78.7 and 93.2 ps at SS, TT and FF              44.4 ps
-clock slew                 333.4 ps at TT                                       60 ps
-slew and capacitance       897 pins over the slew limit at SS (worst 1.853 ns), Liberty limits
-                           one driver over the capacitance limit
-detailed route             28,387 router violations                             0
+clock skew across levels   626.8 ps at SS, 437.1 ps at FF; 265.2 ps over the    100 ps
+                           clk registers at SS (4)
+port register skew         160.8, 134.6 and 117.5 ps at SS, TT and FF (4)       44.4 ps
+clock slew                 323.7 ps at TT (4)                                   60 ps
+slew and capacitance       2,101 pins over the slew limit at SS (worst          Liberty limits
+                           2.147 ns), one driver over the capacitance limit (4)
+detailed route             85,501 router violations (4)                         0
 DRC                        3,393 violations                                     0
 LVS                        156 shorts                                           clean
 static IR drop, top        3.874% on ``VDD``                                    2%
-equivalence                the tiles' 16 ``scan_in`` pins differ                equivalent
-RTL to netlist             302 sort registers not proved                        all proved
 ========================== ==================================================== ==============
+
+Equivalence with the RTL and with the synthesized netlist passes on the routed
+fourth pass.
 
 Until these close, integration should note the following.
 

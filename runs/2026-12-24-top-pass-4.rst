@@ -127,3 +127,99 @@ of the global route: the global-route stage now only routes and reports, hold re
 on global-route wires is off unless ``GRT_HOLD_REPAIR=1``, and slew, setup and hold
 are repaired in the ECO stage on the extracted wires of the detailed route, where
 the nets that repair changes are estimated from their placement.
+
+Detailed route
+--------------
+
+``make top-route`` with ``ROUTE_PASSES=4`` (five passes) at 12 threads took 140
+minutes and did not converge:
+
+.. code-block:: text
+
+   pass        1       2       3       4       5
+   violations  98,508  90,757  91,601  86,645  85,501
+
+The router's report (at most 10,000 of each type, 41,771 entries) places 40,769
+of them in the east strip between x = 400 and 413 um, the 18 um between the
+tile array and the register files' new 12 um keep-out, from y = 120 to 300 um,
+the height of the register file column. Their nets are the sort's (72,565
+references to ``u_sort`` nets against 4,341 to ``u_stack``), not the register
+files' pins:
+
+.. code-block:: text
+
+   Short M2 3,951   EolKeepOut M4 3,441   Short M3 2,767   CutSpacingTable V3 2,720
+   CutSpacingTable V4 2,623   Metal Spacing M3 2,579   EndOfLine M3 2,353
+
+The keep-out cleared the register files' pins, where the third pass failed, but
+it took 12 of the 30 um that the sort had beside the column, and the sort, whose
+compare network is wire-bound, is now too dense there to route. The channels,
+the H-tree and the west strip route nearly clean (19 entries over the tiles, 94
+in the west strip). The global route did not show this: it overflowed 43 times
+in all. Giving the sort room is the next step, judged by the router's first
+pass: spreading it over the full height of the east strip, where it is 40 um
+wide above and below the column, or a shallower keep-out where the pins allow.
+
+The ECO stage was not run on this route, because the route is far from clean
+and the session had no time for its global and detailed route. The final stage
+was run on the route as it is (``6_route.odb`` copied to ``6_3_eco.odb`` by hand)
+for the timing and clock figures below.
+
+Timing and checks on the routed fourth pass
+-------------------------------------------
+
+The final stage's report on extracted wires (flow of commit af569eb):
+
+.. code-block:: text
+
+   final: setup SS WNS -346.7 TNS -83960.7 ps, hold FF WNS -79.4 TNS -21495.2 ps
+   SS clk registers 6013 latency min 586.7 mean 753.2 max 851.9 skew 265.2 ps
+   FF clk registers 6013 latency min 370.0 mean 487.5 max 566.5 skew 196.5 ps
+   tile clock pins 526.5 to 589.1 ps at SS, 371.0 to 423.5 ps at FF
+
+``signoff run signoff/falcon_sbc.toml --only equiv,rtl,slack,clocks,electrical,crossings``
+(24 minutes, ``-j 10``; the build folder of this pass was linked in as
+``build/falcon_sbc``, no GDS). Equiv and rtl pass every item on the routed netlist,
+so their pending rows were removed; they failed only because those rows were still
+there:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7  fail pending/macros: nothing fails under the pending row
+   FAIL  rtl          6 of 7  fail pending/*: nothing fails under the pending row
+   PASS  crossings    8 of 8
+   OPEN  slack        24 of 39  setup/func/SS -346.7 ps (1291), hold/func/FF -79.4 ps (1018),
+                                hold/func/SS -54.3 ps, hold/shift/SS -54.3 ps (third pass -620.9)
+   OPEN  clocks       17 of 22  port skew 160.8 / 134.6 / 117.5 ps at SS / TT / FF (limit 44.4),
+                                clock slew 323.7 ps at TT (u_fill/held_data[254] CLK)
+   OPEN  electrical   0 of 13   2,101 slew pins at SS, worst 2.147 ns at u_job_in/sort_gate_enable SE
+
+The worst slew pins are the scan enables of the gate-enable registers that the tree
+moves beside their clock gates after the scan enable has been buffered, so their
+scan-enable wires run hundreds of microns unrepeated. Routing, drc, lvs and ir
+were not run on this route.
+
+Ten worst central paths at SS (``make central-paths`` on this pass's final
+database and extraction, slack, launch, cell delay and wire delay in ps):
+
+.. code-block:: text
+
+   GROUP staging   10 paths, worst slack   333.1 ps
+   GROUP broadcast 10 paths, worst slack  -289.0 ps
+   GROUP results   10 paths, worst slack   140.7 ps
+   GROUP sort      10 paths, worst slack  -278.4 ps
+    1 broadcast  -289.0   898.6   431.3   349.7  u_dist/tile_offset[281] -> u_tile_3/in_offset[41]
+    2 sort       -278.4   685.5   979.1    82.0  u_sort/rank_q12[9][1] -> u_sort/out_record[70]
+    3 broadcast  -274.7   863.4   528.2   217.3  u_job_in/enable_stage[2][7] -> u_tile_7/in_valid
+    4 broadcast  -272.7   910.9   603.6   205.9  u_dist/tile_offset[1123] -> u_tile_14/in_offset[3]
+
+The tile results into the sort now pass (third pass -81.5 ps). The broadcasts miss
+because their registers are clocked at about 900 ps and the tiles' at 527 to 589 ps
+plus their 146 ps of insertion: the routed clock, not the repeated wire, sets
+them. The sort's own paths miss where it is packed against the keep-out.
+
+.. image:: pictures/top_routed_4.png
+
+Not done in this pass: the ECO stage (clock balance and repair on extracted wires),
+GDS, drc, lvs, ir, the rest of the signoff run, flat timing, scan shift on the
+routed chains and the idle-power run.

@@ -35,7 +35,10 @@ with 43 overflows. On global-route wires setup reads -303.2 ps and the clock
 spreads again (skew 203.5 ps at SS). The detailed route of this pass does not
 converge (98,508 violations after the first pass, 86,645 after the fourth),
 so the last whole signoff run of the top is still that of the third pass
-(SIGNOFF OPEN, 20 checks passed, every failing check in `signoff/pending`).
+(SIGNOFF OPEN, 20 checks passed). A partial run on the routed fourth pass
+passes equiv, rtl and crossings and leaves slack (setup -346.7 ps at SS, hold
+-79.4 ps at FF), clocks (port skew 160.8 ps) and electrical open; every
+failing check has its row in `signoff/pending`.
 The top's figures below come from the third pass unless they name the fourth.
 
 ## Targets and results
@@ -134,9 +137,9 @@ only stages whose inputs changed are rebuilt.
   the ECO stage, which has not yet run on a routed fourth pass.
 - Port register skew, clock slew, slew and capacitance, IR drop and flat timing
   were last measured on the third pass (figures in `signoff/pending`).
-- The rtl and equiv:macros rows are expected to pass with the new synthesis and
-  chain order (signoff's rtl and equiv checks passed on a placed top built
-  with both); they stay open until a signoff run of a routed top shows it.
+- Equiv and rtl now pass on the routed fourth pass (new synthesis names and
+  each tile at the head of its chain), and shift hold is -54.3 ps at SS
+  (third pass -620.9 ps) with the capture rule's constraints.
 - The idle-to-load ratio and the ten worst central paths have their scripts
   (`make idle-power`, `make central-paths`) but were last run on the third
   pass.
