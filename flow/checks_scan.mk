@@ -32,13 +32,22 @@ HANDOFF_DIR ?= $(TOP_BUILD)/handoff
 
 scan-description: $(HANDOFF_DIR)/falcon_sbc.scan
 
-$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan: $(CHECK_TILE_DB) scripts/scan_chains.tcl
-	mkdir -p $(dir $@)
-	DATABASE=$< OUTPUT=$@ CAPTURE_GROUPS=clk $(CHECK_OPENROAD) scripts/scan_chains.tcl
+# The databases may come from anywhere, so their stamps hash them whole.
+$(TOP_BUILD)/9_scan_tile.stamp: $(CHECK_TILE_DB) scripts/scan_chains.tcl FORCE
+	$(call stamp_check,$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan,HANDOFF_DIR=$(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/falcon_sbc.scan: $(CHECK_TOP_DB) $(HANDOFF_DIR)/sbc_tile/sbc_tile.scan scripts/scan_chains.tcl
-	DATABASE=$< BLOCK_CHAINS=$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan OUTPUT=$@ CAPTURE_GROUPS="$(SCAN_CAPTURE_GROUPS)" \
+$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan: $(TOP_BUILD)/9_scan_tile.stamp
+	mkdir -p $(dir $@)
+	DATABASE=$(CHECK_TILE_DB) OUTPUT=$@ CAPTURE_GROUPS=clk $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(stamp_done)
+
+$(TOP_BUILD)/9_scan_top.stamp: $(CHECK_TOP_DB) $(TOP_BUILD)/9_scan_tile.stamp scripts/scan_chains.tcl FORCE | $(HANDOFF_DIR)/sbc_tile/sbc_tile.scan
+	$(call stamp_check,$(HANDOFF_DIR)/falcon_sbc.scan,HANDOFF_DIR=$(HANDOFF_DIR) "SCAN_CAPTURE_GROUPS=$(SCAN_CAPTURE_GROUPS)")
+
+$(HANDOFF_DIR)/falcon_sbc.scan: $(TOP_BUILD)/9_scan_top.stamp
+	DATABASE=$(CHECK_TOP_DB) BLOCK_CHAINS=$(HANDOFF_DIR)/sbc_tile/sbc_tile.scan OUTPUT=$@ CAPTURE_GROUPS="$(SCAN_CAPTURE_GROUPS)" \
 	  $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(stamp_done)
 
 slvt-share: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	DATABASE=$(CHECK_TOP_DB) BLOCK_DATABASES=$(CHECK_TILE_DB) $(CHECK_OPENROAD) scripts/cell_share.tcl
