@@ -376,7 +376,11 @@ where a pin edge needs room for its escape.
   keep their full 11.88 um.
 * Register files: no rows within 12 um of the west edge, where the 212 pins
   of each file stand on every third M4 track. That is one M5 track for each
-  pin to turn up on before the standard cells begin.
+  pin to turn up on before the standard cells begin. This keep-out is also a
+  placement blockage, because the global placer does not see rows. Without
+  it the placer put about 690 um2 of the sort into the keep-out, and the
+  detailed placer packed those cells against its edge at over 95% of the
+  rows.
 * SRAMs: a 2 um halo on every side.
 
 Every channel row is at least 2 um long and gets a tap cell at each end.

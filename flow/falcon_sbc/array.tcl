@@ -94,3 +94,17 @@ proc move_off_tiles {} {
   }
   puts "REPAIR moved $moved cells off the tiles"
 }
+
+# Electrical repair of every net, the scan nets too. repair_design leaves nets under case
+# analysis alone, and the scan enable reaches every flop, so the cases are lifted while
+# it runs.
+proc repair_all_nets {args} {
+  global case_ports slew_margin cap_margin
+  foreach {port value} $case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$args
+  foreach {port value} $case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}

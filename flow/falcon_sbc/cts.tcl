@@ -243,14 +243,14 @@ balance_clocks $build/reports/5_balance.rpt $insertion
 # TIMING REPAIR
 # The constraints are read again now that the tree exists, so the port budgets count from
 # the registers' mean arrival. The gates that moved to their registers have long enable
-# wires, which repair_design buffers first.
+# wires, which repair buffers first, their scan enables too.
 global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
 report_corners 5_1_tree SS FF
 save_stage 5_1_tree
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets -max_wire_length $max_wire_length
 # Gate cloning is left off from here on: it cloned cluster roots of the clock tree and
 # took the clones across the die to a far load.
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning

@@ -60,7 +60,7 @@ balance_clocks $build/reports/6_3_balance.rpt $insertion \
 report_corners 6_3_balanced SS FF
 
 # REPAIR
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
   utl::warn FLW 140 "hold repair stopped: $message"

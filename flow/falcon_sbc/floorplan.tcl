@@ -233,6 +233,10 @@ foreach inst [$block getInsts] {
     }
     fakeregfile_128x64 {
       carve_rows [expr {$x0 - $regfile_keepout}] [expr {$y0 - $macro_halo}] $x1 [expr {$y1 + $macro_halo}]
+      # The global placer does not see rows. Without a blockage it put 690 um2 of the sort
+      # into this keep-out, and the detailed placer packed those cells against its edge,
+      # where the route of the fourth pass left 40,000 violations.
+      create_blockage -region [list [expr {$x0 - $regfile_keepout}] [expr {$y0 - $macro_halo}] $x0 [expr {$y1 + $macro_halo}]]
     }
     default {
       carve_rows [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]

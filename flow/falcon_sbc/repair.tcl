@@ -12,16 +12,8 @@ foreach {port value} $case_ports {
 }
 
 # ELECTRICAL REPAIR
-# repair_design leaves nets under case analysis alone, and the scan enable reaches every
-# flop, so the cases are lifted for this step.
 estimate_parasitics -placement
-foreach {port value} $case_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-foreach {port value} $case_ports {
-  set_case_analysis $value [get_ports $port]
-}
+repair_all_nets -max_wire_length $max_wire_length
 move_off_tiles
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement

@@ -1,0 +1,81 @@
+Top, fifth pass: the sort off the register files' keep-out
+==========================================================
+
+The fourth pass's detailed route did not converge (85,501 violations after five
+passes), and 40,769 of the 41,771 violations it reported lay in the 18 um of the east
+strip between the tile array and the register files' 12 um keep-out. This pass finds
+the cause in the placement and fixes it there.
+
+Cause
+-----
+
+The cell area in 4 um by 20 um bins of the east strip (``scripts/placement_density.tcl``
+on the fourth pass's ``4_place.odb``, x from the array's east edge at 392 um, rows
+end at 412.7 um) shows a wall of cells against the keep-out:
+
+.. code-block:: text
+
+   y  280.0 |   11   11   16   44   95    8    3    3    3
+   y  240.0 |   10   24   25   65  108    3    0    0    0
+   y  200.0 |   19   29   30   85  104    3    0    0    0
+   y  160.0 |   18   23   23   52  109    8    5    5    5
+   x        |  392  396  400  404  408  412  416  420  424
+
+The detailed route's violations peak in the same columns (6,833 to 8,863 per um
+of x from 406 to 408 um). The strip is used to about a quarter elsewhere. The global
+placer does not see rows, so the carved keep-out was free space to it: it put 690 um2
+of the sort (the record register that feeds the register files' write data and the
+rank logic around it) over the keep-out, pulled by the 1,060 register-file pins, and
+the detailed placer then packed those cells into the nearest rows.
+
+Fix
+---
+
+* The register files' keep-out is also a placement blockage (``create_blockage`` in
+  the floorplan). A blockage on every carved area, the tiles' keep-outs too, made the
+  global placer's region free areas negative and it diverged (GPL-0305), so only the
+  keep-out that caused the fault has one.
+* Electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` after the
+  tree and in the ECO stage as it did at placement. The tree moves each gate-enable
+  register beside its gate after the placement repair, and with the case in force the
+  repair after the tree left the scan enable of those registers unbuffered (the
+  fourth pass's worst slew, 2.147 ns at ``u_job_in/sort_gate_enable`` SE).
+
+Two placements were compared on the fourth pass's synthesis: the blockage alone, and
+the blockage with the keep-out cut to 8 um. Both leave the wall at half to nine
+tenths of the rows in the 4 um in front of the keep-out, and the rest of the strip at
+about a quarter. The 8 um keep-out only moves the wall 4 um east, so the keep-out
+stays at 12 um.
+
+.. code-block:: text
+
+   y  280.0 |   13   24   23   24   57   15    3    3    3
+   y  240.0 |   12   23   24   21   72    9    0    0    0
+   y  200.0 |   19   29   27   23   82    3    0    0    0
+   y  160.0 |   17   26   31   31   83   11    5    5    6
+   x        |  392  396  400  404  408  412  416  420  424
+
+Results
+-------
+
+Build ``top5`` is the fourth pass, build ``top6`` this one; both from the same
+synthesized netlist at 6 to 12 threads, with the signed-off tile's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass
+     - Fifth pass
+   * - placed, setup SS
+     - +0.2 ps
+     - -0.5 ps
+   * - tree, setup SS / hold FF
+     - -7.1 / -70.8 ps
+     - -4.6 / -26.9 ps
+   * - clk skew with the tiles, SS / FF (placement wires)
+     - 101.9 / 78.6 ps
+     - 94.0 / 68.9 ps
+   * - peak bin of the east strip, 4_place
+     - 109%
+     - 88%
