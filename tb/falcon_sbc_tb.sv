@@ -2779,6 +2779,52 @@ module falcon_sbc_tb;
     wait_cycles(20);
   endtask
 
+  // INVERTED NORMAL SLABS
+  // The normal offsets of position i are o1 = 2i and o0 = 2i + (i % 3) - 1, and the scale is 2^j units in the last
+  // place of the bias B, so both planes are exact. For either scale sign the normal entry then lies 2^j units
+  // above the normal exit where i % 3 is 2, which must cull, and at or below it elsewhere.
+  task automatic run_inverted_slabs();
+    fill_request_t request;
+    logic [319:0] c;
+    logic [31:0]  base;
+    logic [1279:0] planes;
+    logic [207:0] evaluated;
+    logic [15:0]  intended;
+
+    intended = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      request.edge_index = 0;
+      request.slot = 6'd9;
+      request.plane = 3'(p);
+      for (int i = 0; i < TILES; i++) begin
+        case (p)
+          0: request.data[16*i +: 16] = 16'(2 * i + i % 3 - 1);
+          1: request.data[16*i +: 16] = 16'(2 * i);
+          default: request.data[16*i +: 16] = 16'd0;
+        endcase
+        intended[i] = i % 3 != 2;
+      end
+      fill_queue.push_back(request);
+      planes[256*p +: 256] = request.data;
+    end
+    wait_fills();
+
+    for (int n = 0; n < 120; n++) begin
+      base = fp_make($urandom_range(1, 0), $urandom_range(40, 0) - 20, 23'(23'h10_0000 + $urandom_range(23'h5F_FFFF, 0)));
+      c = neutral_coefficients();
+      c[31:0] = fp_make($urandom_range(1, 0), int'(base[30:23]) - 127 - 23 + $urandom_range(6, 0), 23'd0);
+      c[63:32] = base;
+      c[287:256] = FP_NEG_INF;
+      evaluated = job_eval(planes, c[255:0], c[287:256], c[319:288]);
+      if (evaluated[207:192] != intended)
+        fail($sformatf("stimulus: inverted slab job gives hits %h, intended %h", evaluated[207:192], intended));
+      job_queue.push_back(make_job(0, -1, 9, c));
+      fp_jobs_planned++;
+    end
+    wait_jobs_sent();
+    wait_cycles(20);
+  endtask
+
   // LONE JOBS
   // Jobs one to three idle cycles apart, each doubling or halving every entry of the one before, so that every
   // position's key changes from job to job and a stage that keeps an old job shows in the record.
@@ -2871,6 +2917,7 @@ module falcon_sbc_tb;
     run_zero_cases();
     run_cluster_cases();
     run_lone_jobs();
+    run_inverted_slabs();
     drain();
     $display("FP probes: normal %0d, edge 0 %0d, edge 1 %0d, edge 2 %0d", probe_counts[0], probe_counts[1],
              probe_counts[2], probe_counts[3]);

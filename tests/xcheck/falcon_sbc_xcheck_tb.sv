@@ -295,21 +295,22 @@ module falcon_sbc_xcheck_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
+    // Both resets are low from time 0 and are held for their minimum length in time, not in edges, because
+    // ring_clk starts 1.37 ns late and eight of its edges pass before 32 ns.
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        @(negedge clk);
+        #(CORE_RESET_CYCLES * 2.0 * CLK_HALF);
         rst_n = 1'b1;
         core_checking = 1'b1;
+        $display("rst_n released at %t, checking the core outputs from release", $realtime);
       end
       begin
-        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
-        @(negedge ring_clk);
+        #(RING_RESET_CYCLES * 2.0 * RING_HALF);
         ring_rst_n = 1'b1;
         ring_checking = 1'b1;
+        $display("ring_rst_n released at %t, checking ring_out_frame from release", $realtime);
       end
     join
-    $display("resets released at %t, checking every control output from release", $realtime);
 
     repeat (IDLE_CYCLES) @(posedge clk);
     if (job_ready !== 1'b1 || pop_ready !== 1'b1 || fill_ready !== 1'b1) fail("a ready is low after the idle run");

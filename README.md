@@ -52,12 +52,12 @@ routing rest on estimated wires and the tile's abstract.
 | Latency, accept to readable record | at most 18 cycles | 16 | same run |
 | Throughput, new slot on every job | one job in eight lost to fills (specified) | 14.0 | same run |
 | Coverage, top bench | 90% lines and branches | passed | same run |
-| Mutants, top bench | 85% of 30, 70% of 20 | 28 of 30, 14 of 20 (15 expected after the JOBS test) | same run |
+| Mutants, top bench | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (tile draw: see the tile row and the list below) | `signoff run --only mutants` on the frozen RTL, session of 2026-12-24 |
 | Tile setup at SS, routed, 27 ps, 5% OCV | WNS at least 0 | +16.4 ps, TNS 0 | [tile route](runs/2026-12-23-tile-route.rst) |
 | Tile hold at FF, routed | at least 0 | +5.0 ps | same run |
 | Tile DRC, LVS, IR drop | clean, clean, 1% (tile share) | 0 violations, pass, 0.38% | same run |
 | Tile SLVT share | at most 25% | 0.2% | same run |
-| Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20) | same run |
+| Tile whole signoff run | SIGNOFF PASS | SIGNOFF PASS (coverage 100% lines and branches, mutants 29 of 30 and 18 of 20; with the inverted-slab case, `--only mutants` gives 29 of 30 and 19 of 20 on 2026-12-24) | same run |
 | Tile utilization | 58% at the start | 57.3% at floorplan, 60.6% routed | same run |
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
@@ -72,6 +72,25 @@ routing rest on estimated wires and the tile's abstract.
 | IR drop of the top | 2% (top share) | 3.874% (signoff ir, routed top with shorts) | [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -403.3 ps at SS, func hold -200.5 ps at FF, shift hold -620.9 ps at SS; skew 626.8 ps at SS over 50,077 registers (`make flat-timing`) | same run |
 | Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
+
+### Surviving mutants
+
+The mutant draws of the top and of the tile leave the survivors below. One
+changes a record at the pop port, and the fp run now has a case for it. The
+others change nothing at the top's ports, so they have no test. Note that
+three of them would show at the tile's `out_valid`, which the top leaves
+unconnected.
+
+| Draw | Mutant | Outcome |
+|---|---|---|
+| tile 108 | a 4-bit node of the normal entry against normal exit compare with its less term stuck at 1 | Caught by the inverted normal slabs of the fp run. An entry one unit or more above the exit compares as less, so the position is kept. |
+| top 2 | zero test of the normal entry in `u_tile_0.u_interval` with bit 7 inverted | Equivalent by reading, not proved. A -0 entry ordered below +0 changes no hit and no key. A signed-zero case built for it passed on the design and did not kill it. |
+| top 103 | push pointer of ray 19 without its reset | Equivalent. The write entry and the read entry both count from the pointer, and the reset clears the held count, so records leave in order from any start value. |
+| top 105 | valid bit of stage 8 of `u_tile_5` stuck at 1 | Equivalent in the top. Stages 8 and 9 stay clocked and `out_valid` stays 1, but the sort reads a tile's hit only for its own valid jobs. |
+| top 106 | stage 5 enable of `u_tile_8` with its own valid bit inverted | Equivalent in the top. Stage 5 holds its job until the next one arrives, so stages 6 to 9 repeat it only in cycles that the sort does not read. |
+| top 108 | reset term removed from the stage 3 enable of `u_tile_15` | Equivalent. The enable still contains the stage's valid bit, so a set bit is clocked and cleared by the reset. Only the data of an empty stage differs. |
+| tile 7 | valid bit of stage 6 without its reset | Equivalent. The stage stays clocked while its bit is set and loads the cleared bit of stage 5 at the second reset edge, well inside the 32 cycles of the core reset. |
+| tile 91 | valid bit of stage 9 loads 1 instead of stage 8's bit | Equivalent in the top. Only `out_valid` and the stage 9 clock enable read it, and `out_hit` still follows stage 8's valid bit. |
 
 ## Using the repository
 
@@ -88,7 +107,9 @@ It runs the reference model's tests, `signoff run signoff/falcon_sbc.toml --only
 lock,design,bench,coverage,mutants`, the tile flow through global placement
 with its checks, `signoff run --early` on the placed tile and on the top
 synthesized on the placed tile's views, and `scripts/check_floorplan.tcl` on
-the placed tile. It ends with a line `ci: N passed, M failed`.
+the placed tile. It ends with a line `ci: N passed, M failed`. The mutants
+check takes most of the time, so the flow steps run beside the signoff run on
+one core and the signoff run takes the other `CI_CORES`.
 
 Flow targets, each with its database under `build/` (a link to a cache folder
 is fine). `make help` lists them.
@@ -100,9 +121,31 @@ is fine). `make help` lists them.
 | own checks | `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
 | everything | `signoff`: both levels to GDS, the command at each level, then the own checks |
 
-Make compares file dates. After a fresh checkout over a kept build folder,
-`scripts/restamp.sh` dates every committed file by its last commit, so that
-only stages whose inputs changed are rebuilt.
+Make reruns a stage when the content of its inputs changes, not their dates,
+so a fresh checkout over a kept build folder rebuilds only what changed. Each
+stage has a stamp beside its output (`build/sbc_tile/3_gpl.stamp` for
+`3_gpl.odb`) that lists the sha256 of every script, constraint, RTL and kit
+file it reads, the stamps of the stages before it, and the make variables that
+change its result. `scripts/stamp.py` checks the stamp on every make and
+prints the inputs that changed when a stage reruns. The new stamp is written
+only when the stage has ended, so a failed or interrupted stage runs again.
+Note that `make -q` always reports these targets out of date.
+
+- A kit or RTL change reruns synthesis and every later stage of that level.
+- The thread count enters only the detailed route and the stages after it.
+  Global placement of the tile gave the same database at 4 and 8 threads.
+- The top hashes the tile views that it reads (`TILE_LEF`, `TILE_LIB_SLOW`,
+  `TILE_LIB_FAST`) by content, so it follows whichever views it is given.
+- `make -o FILE` keeps working. The stamp of the kept stage is not checked, so
+  later stages rerun only for changes of their own inputs.
+- A copied build folder keeps working whether or not the copy keeps file dates.
+
+A build folder made before the stamps existed has outputs but no stamps, and a
+missing stamp reruns its stage. When those outputs are known to match the
+checkout, `make adopt-stamps ADOPT="tile-gpl"` writes the stamps of every stage
+up to the named targets whose outputs exist (the default is `tile-final
+tile-views top-final`). A stage without its outputs fails there and leaves the
+rest of its branch alone.
 
 ## Layout of the repository
 
@@ -115,7 +158,7 @@ only stages whose inputs changed are rebuilt.
 | `tests` | vectors written by `model/make_vectors.py`, and the benches of the own checks |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
 | `flow` | Tcl flow: common procedures and one folder per level |
-| `scripts` | CI, the own checks, restamping |
+| `scripts` | CI, the own checks, build stamps |
 | `signoff` | sign-off configuration per level, locked limits, pending list |
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
