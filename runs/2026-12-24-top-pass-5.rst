@@ -79,3 +79,48 @@ synthesized netlist at 6 to 12 threads, with the signed-off tile's views.
    * - peak bin of the east strip, 4_place
      - 109%
      - 88%
+   * - global route overflow
+     - 43
+     - 0
+   * - global route, setup SS / hold FF (before repair)
+     - -303.2 / -77.4 ps
+     - -242.8 / -49.5 ps
+   * - clk skew with the tiles on global-route wires, SS / FF
+     - 203.5 / 161.9 ps
+     - 167.1 / 105.7 ps
+   * - detailed route, violations after the first pass
+     - 98,508
+     - 33,081
+
+The first pass of the detailed route (12 threads, 21.5 minutes) ends with a third of
+the fourth pass's violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33081.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2567    193   2428     65    773    160   1271    101    774     10    450
+   eolKeepOut           0   4887      0   2832      0   2328      0   1217      0    219      0     27
+
+The router writes its violation report every fifth pass, so where the 33,081 lie is
+not known at this record's commit, and the route goes on.
+
+The worst setup path on global-route wires is the core reset's early register
+(``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of
+repeated wire across the die after a clock arrival of 875 ps, against the east port
+cluster's 1,573 ps. Repair on extracted wires belongs to the ECO stage, which has not
+run on this pass.
+
+Not run on this pass: the ECO stage, GDS, signoff and the own checks.
+
+Tile views rebuilt
+------------------
+
+A top placement launched with date-based make and without ``-o`` on the tile's views
+rebuilt the tile from synthesis in two make processes at once, which broke the tile's
+``final.odb``. The tile was then rebuilt alone from a clean folder at eight threads,
+as in its signed-off run. Its LEF, Liberty views at SS, TT and FF and netlist came
+out byte-identical to the signed-off ones, and its GDS differs only in time stamps
+(``LayoutDiff`` of the two streams finds no difference), so the tile stands as
+signed off. The content stamps of this session's make keep a new checkout from
+rebuilding it.

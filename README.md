@@ -39,7 +39,19 @@ so the last whole signoff run of the top is still that of the third pass
 passes equiv, rtl and crossings and leaves slack (setup -346.7 ps at SS, hold
 -79.4 ps at FF), clocks (port skew 160.8 ps) and electrical open; every
 failing check has its row in `signoff/pending`.
-The top's figures below come from the third pass unless they name the fourth.
+
+The fifth pass ([top pass 5](runs/2026-12-24-top-pass-5.rst)) found the
+cause of the fourth pass's route failure in its placement: the global placer
+had put about 690 um2 of the sort over the register files' keep-out, and the
+detailed placer packed those cells into the rows in front of it at over 100%.
+The keep-out is now also a placement blockage. With it the global route has
+no overflow, setup reads -242.8 ps and hold -49.5 ps on global-route wires,
+clock skew with the tiles is 167.1 ps at SS, and the detailed route's first
+pass leaves 33,081 violations (fourth pass 98,508). That route was still
+running at the record's commit, and no ECO stage, GDS or signoff run exists
+for this pass yet.
+The top's figures below come from the third pass unless they name the fourth
+or fifth.
 
 ## Targets and results
 
