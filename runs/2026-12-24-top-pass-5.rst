@@ -102,8 +102,24 @@ the fourth pass's violations:
    Short                0   2567    193   2428     65    773    160   1271    101    774     10    450
    eolKeepOut           0   4887      0   2832      0   2328      0   1217      0    219      0     27
 
-The router writes its violation report every fifth pass, so where the 33,081 lie is
-not known at this record's commit, and the route goes on.
+The route converges, pass by pass (12 threads, 10 to 22 minutes a pass):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33081.
+   [INFO DRT-0199]   Number of violations = 13752.
+   [INFO DRT-0199]   Number of violations = 13492.
+   [INFO DRT-0199]   Number of violations = 7262.
+   [INFO DRT-0199]   Number of violations = 5991.
+   [INFO DRT-0199]   Number of violations = 5128.
+
+The router's report after the sixth pass puts 5,128 of its 5,128 violations but one in
+the east strip, 4,766 of them at x 409 to 412 um, which is the 4 um in front of the
+keep-out where the placement left 57% to 88% of the rows used (y 160 to 170, 210 to
+240 and 250 to 260 um carry most). Those are the densest bins of the table above, so
+the next placement should spread that band too (a partial blockage in front of the
+keep-out, judged by the same density table). The route was still running at this
+record's commit.
 
 The worst setup path on global-route wires is the core reset's early register
 (``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of

@@ -47,8 +47,9 @@ detailed placer packed those cells into the rows in front of it at over 100%.
 The keep-out is now also a placement blockage. With it the global route has
 no overflow, setup reads -242.8 ps and hold -49.5 ps on global-route wires,
 clock skew with the tiles is 167.1 ps at SS, and the detailed route's first
-pass leaves 33,081 violations (fourth pass 98,508). That route was still
-running at the record's commit, and no ECO stage, GDS or signoff run exists
+pass leaves 33,081 violations (fourth pass 98,508), and it converges: 5,128
+after the sixth pass, nearly all in the 4 um in front of the keep-out. That
+route was still running at the record's commit, and no ECO stage, GDS or signoff run exists
 for this pass yet.
 The top's figures below come from the third pass unless they name the fourth
 or fifth.
