@@ -113,7 +113,7 @@ The route converges, pass by pass (12 threads, 10 to 22 minutes a pass):
    [INFO DRT-0199]   Number of violations = 5991.
    [INFO DRT-0199]   Number of violations = 5128.
 
-The router's report after the sixth pass puts 5,128 of its 5,128 violations but one in
+The router's report after the sixth pass puts all but one of its 5,128 violations in
 the east strip, 4,766 of them at x 409 to 412 um, which is the 4 um in front of the
 keep-out where the placement left 57% to 88% of the rows used (y 160 to 170, 210 to
 240 and 250 to 260 um carry most). Those are the densest bins of the table above, so
