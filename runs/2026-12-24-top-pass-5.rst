@@ -116,10 +116,24 @@ The route converges, pass by pass (12 threads, 10 to 22 minutes a pass):
 The router's report after the sixth pass puts all but one of its 5,128 violations in
 the east strip, 4,766 of them at x 409 to 412 um, which is the 4 um in front of the
 keep-out where the placement left 57% to 88% of the rows used (y 160 to 170, 210 to
-240 and 250 to 260 um carry most). Those are the densest bins of the table above, so
-the next placement should spread that band too (a partial blockage in front of the
-keep-out, judged by the same density table). The route was still running at this
-record's commit.
+240 and 250 to 260 um carry most). Those are the densest bins of the table above.
+
+The band is not made by the global placer. Its placement (``4_1_global.odb``) has
+that band at 22% to 30% like the rest of the strip, but it also leaves about 270 um2
+of cells on top of the register files themselves (x 424 to 434 um, y 140 to 300 um):
+the stack's pop response register ``pop_rsp_record``, the sort's ``out_record`` and
+``key_q*`` registers and logic around them. The detailed placer moves those to the
+nearest free rows, which are the band. We read this as the east region's three boxes
+being placed as one rectangle that also covers the register files, but that was not
+checked in the placer's code. A trial with a 50% partial blockage on the band
+(build ``exp9``) lowered it to 10% to 17% in the global placement but left the cells
+on the register files, and its detailed placement stopped on a failed row check of
+707 tap cells, so it gives no legal placement.
+
+Next, the cells over the register files must go elsewhere before the detailed
+placement: the pop response registers towards the east ports above and below the
+stack, the rest spread over the strip. The route was still running at this record's
+commit.
 
 The worst setup path on global-route wires is the core reset's early register
 (``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of
