@@ -119,7 +119,7 @@ keep-out where the placement left 57% to 88% of the rows used (y 160 to 170, 210
 240 and 250 to 260 um carry most). Those are the densest bins of the table above.
 
 The band is not made by the global placer. Its placement (``4_1_global.odb``) has
-that band at 22% to 30% like the rest of the strip, but it also leaves about 270 um2
+that band at 22% to 30% like the rest of the strip, but it also leaves about 320 um2
 of cells on top of the register files themselves (x 424 to 434 um, y 140 to 300 um):
 the stack's pop response register ``pop_rsp_record``, the sort's ``out_record`` and
 ``key_q*`` registers and logic around them. The detailed placer moves those to the
