@@ -130,10 +130,24 @@ checked in the placer's code. A trial with a 50% partial blockage on the band
 on the register files, and its detailed placement stopped on a failed row check of
 707 tap cells, so it gives no legal placement.
 
-Next, the cells over the register files must go elsewhere before the detailed
-placement: the pop response registers towards the east ports above and below the
-stack, the rest spread over the strip. The route was still running at this record's
-commit.
+The global placement step of the flow now steps every cell that overlaps the register
+files or their keep-out (3,489 cells on this pass) back over the 14 um west of the
+keep-out before the detailed placer sees them. Judged on this pass's global placement
+followed by the detailed placer alone (build ``exp10``, no repair), the band is gone
+and the strip peaks at 53%:
+
+.. code-block:: text
+
+   y  280.0 |   13   33   37   38   37    3    0    0    0
+   y  240.0 |   11   30   38   32   37    4    0    0    0
+   y  200.0 |   18   37   41   41   40    4    0    0    0
+   y  160.0 |   16   38   52   53   43    3    0    0    0
+   x        |  392  396  400  404  408  412  416  420  424
+
+The same placement without the step gives the band again (52% to 83% at x 408 um),
+so the band is the detailed placer's and not the repair's. Repair, tree and route
+have not run with this step. The route of this pass was still running at this
+record's commit (3,897 violations after its ninth pass).
 
 The worst setup path on global-route wires is the core reset's early register
 (``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of

@@ -27,6 +27,30 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# CELLS OVER THE REGISTER FILES
+# The placer leaves about 3,500 cells of the sort and the stack on the register files and
+# their keep-out, and the detailed placer moved them into the nearest rows, west of the
+# keep-out, at up to 88% of those rows, where the fifth pass's route failed. They are
+# stepped back over the 14 um west of the keep-out first, which the strip holds at about
+# 40% of its rows.
+set spread_depth 14
+set regfile_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getBBox] : [continue]}
+}]
+set keepout_x [expr {[tcl::mathfunc::min {*}[lmap box $regfile_boxes { $box xMin }]] - [ord::microns_to_dbu $regfile_keepout]}]
+set stack_y0 [expr {[tcl::mathfunc::min {*}[lmap box $regfile_boxes { $box yMin }]] - [ord::microns_to_dbu $macro_halo]}]
+set stack_y1 [expr {[tcl::mathfunc::max {*}[lmap box $regfile_boxes { $box yMax }]] + [ord::microns_to_dbu $macro_halo]}]
+set stepped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $keepout_x || [$box yMax] <= $stack_y0 || [$box yMin] >= $stack_y1} continue
+  set step [ord::microns_to_dbu [expr {1 + $stepped % $spread_depth}]]
+  $inst setLocation [expr {$keepout_x - [$box getDX] - $step}] [$box yMin]
+  incr stepped
+}
+utl::info FLW 150 "$stepped cells stepped back from the register files"
+
 # CHECKS
 # Cells are not legal yet, so the grid is checked for its own connections only.
 global_connect
