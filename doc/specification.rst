@@ -380,7 +380,9 @@ where a pin edge needs room for its escape.
   placement blockage, because the global placer does not see rows. Without
   it the placer put about 690 um2 of the sort into the keep-out, and the
   detailed placer packed those cells against its edge at over 95% of the
-  rows.
+  rows. Cells that the global placer still leaves on the register files are
+  stepped back over the 14 um west of the keep-out before detailed
+  placement.
 * SRAMs: a 2 um halo on every side.
 
 Every channel row is at least 2 um long and gets a tap cell at each end.
