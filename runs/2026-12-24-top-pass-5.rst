@@ -145,9 +145,12 @@ and the strip peaks at 53%:
    x        |  392  396  400  404  408  412  416  420  424
 
 The same placement without the step gives the band again (52% to 83% at x 408 um),
-so the band is the detailed placer's and not the repair's. Repair, tree and route
-have not run with this step. The route of this pass was still running at this
-record's commit (3,897 violations after its ninth pass).
+so the band is the detailed placer's and not the repair's. A trial build of the next
+pass with the step (build ``top7``, this pass's floorplan, three threads) keeps that
+shape through repair: the strip peaks at 53% after ``4_place`` (the table's rows at
+y 160 to 300 um read 33% to 53%, and 3% at x 412 um), with setup at -0.4 ps at SS.
+Its tree and route had not run at this record's commit. The route of this pass was still running at this
+record's commit (3,274 violations after its tenth pass).
 
 The worst setup path on global-route wires is the core reset's early register
 (``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of
