@@ -149,8 +149,10 @@ so the band is the detailed placer's and not the repair's. A trial build of the 
 pass with the step (build ``top7``, this pass's floorplan, three threads) keeps that
 shape through repair: the strip peaks at 53% after ``4_place`` (the table's rows at
 y 160 to 300 um read 33% to 53%, and 3% at x 412 um), with setup at -0.4 ps at SS.
-Its tree and route had not run at this record's commit. The route of this pass was still running at this
-record's commit (3,274 violations after its tenth pass).
+After its tree, setup reads -13.4 ps at SS and hold -50.1 ps at FF, with clk skew
+with the tiles 94.1 ps at SS and 69.8 ps at FF on placement wires; its route had not
+run at this record's commit. The route of this pass was still running at this
+record's commit (1,753 violations after its eleventh pass).
 
 The worst setup path on global-route wires is the core reset's early register
 (``core_reset_early``, in clock cluster 12) to ``u_stack/pop_ready``: 889 ps of

@@ -170,11 +170,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 4 <2026-12-24-top-pass-4.rst>`_
    * - top, fifth pass (register files' keep-out as a placement blockage, scan enables repaired after the tree)
      - top
-     - detailed route, ninth pass (route going on at this row's commit)
+     - detailed route, eleventh pass (route going on at this row's commit)
      - -0.5 placed, -4.6 after the tree, -242.8 at global route (before repair)
      - -4.6 after the tree, -11,572.2 at global route
      - -26.9 (FF, after the tree), -49.5 at global route
      - 0
-     - 33,081 after the first pass, 5,128 after the sixth, 3,897 after the ninth (router)
+     - 33,081 after the first pass, 5,128 after the sixth, 1,753 after the eleventh (router)
      - die 188,495; 45,454 cells after the tree
      - `top pass 5 <2026-12-24-top-pass-5.rst>`_

@@ -47,8 +47,8 @@ detailed placer packed those cells into the rows in front of it at over 100%.
 The keep-out is now also a placement blockage. With it the global route has
 no overflow, setup reads -242.8 ps and hold -49.5 ps on global-route wires,
 clock skew with the tiles is 167.1 ps at SS, and the detailed route's first
-pass leaves 33,081 violations (fourth pass 98,508), and it converges: 3,897
-after the ninth pass, nearly all in the 4 um in front of the keep-out. Those
+pass leaves 33,081 violations (fourth pass 98,508), and it converges: 1,753
+after the eleventh pass, nearly all in the 4 um in front of the keep-out. Those
 rows were packed by the detailed placer with cells that the global placer had
 left on the register files; the flow now steps such cells back before the
 detailed placement (strip at 53% at most instead of 88%, judged at placement
