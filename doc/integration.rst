@@ -271,7 +271,7 @@ port register skew         160.8, 134.6 and 117.5 ps at SS, TT and FF (4)       
 clock slew                 323.7 ps at TT (4)                                   60 ps
 slew and capacitance       2,101 pins over the slew limit at SS (worst          Liberty limits
                            2.147 ns), one driver over the capacitance limit (4)
-detailed route             85,501 router violations (4); 3,897 after nine       0
+detailed route             85,501 router violations (4); 1,753 after eleven     0
                            passes of the fifth pass's route, still running
 DRC                        3,393 violations                                     0
 LVS                        156 shorts                                           clean
