@@ -51,6 +51,75 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 150 "$stepped cells stepped back from the register files"
 
+# RESET SOURCE
+# The first plain stage of the core reset loads the unit and row copies in every strip,
+# job_ready in the west and pop_ready at the north-east port edge, all in one cycle.
+# The placer sets it beside its synchronizer in the south-west, and on the fifth pass and
+# the trial of the sixth its path to pop_ready was the worst on global-route wires
+# (-242.8 and -256.9 ps at SS, about 900 ps of repeated wire). It goes to the row point
+# nearest the centre of its loads' box, so that its farthest load is about half as far.
+proc nearest_row_point {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($px - $x) + abs([$box yMin] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $px [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+# Loads are followed through the synthesized buffers and inverters, which move with the
+# source; scan inputs do not count, since the chains are stitched by location after this.
+proc functional_loads {iterm} {
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] in {SI SE}} continue
+    set inst [$load getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend ::reset_tree $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend loads {*}[functional_loads $out]
+        }
+      }
+    } else {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+foreach name {core_reset_early$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 151 "reset source $name not found"
+  }
+  set xs {}
+  set ys {}
+  set ::reset_tree {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [functional_loads $iterm] {
+      set box [[$load getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 2} {
+    utl::error FLW 152 "reset source $name has [llength $xs] loads"
+  }
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [nearest_row_point $cx $cy [[$inst getBBox] getDX]] px py
+  set from [$inst getLocation]
+  foreach moved [concat $inst $::reset_tree] {
+    $moved setLocation $px $py
+  }
+  utl::info FLW 153 [format "%s and %d buffers moved from (%.1f, %.1f) to (%.1f, %.1f) um, centre of %d loads" \
+    $name [llength $::reset_tree] {*}[lmap v [concat $from $px $py] { ord::dbu_to_microns $v }] [llength $xs]]
+}
+
 # CHECKS
 # Cells are not legal yet, so the grid is checked for its own connections only.
 global_connect
