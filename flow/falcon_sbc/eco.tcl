@@ -5,6 +5,8 @@ source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/array.tcl
 source flow/falcon_sbc/clock.tcl
 read_db $build/6_route.odb
+source flow/falcon_sbc/names.tcl
+flatten_path_names
 
 # NET NAMES
 # As in the final stage, so that the extraction here annotates every driver.

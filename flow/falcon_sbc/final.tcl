@@ -4,6 +4,8 @@ source flow/common/backend.tcl
 source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/clock.tcl
 read_db $build/6_3_eco.odb
+source flow/falcon_sbc/names.tcl
+flatten_path_names
 
 # NET NAMES
 # A net named like an instance makes its SPEF nodes (net:node) read as pins of that

@@ -120,7 +120,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
 	$(stamp_done)
 
 # The last repairs on extracted wires, routed as an ECO on the routed database
-$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl FORCE | $(TOP_BUILD)/6_route.odb
+$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_route.odb
 	$(call stamp_check,$(TOP_BUILD)/6_3_eco.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
@@ -128,7 +128,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 	grep -E "FLW-014|6_3_before" $(TOP_BUILD)/logs/6_3_eco.log
 	$(stamp_done)
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb
 	$(call stamp_check,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_final.stamp
