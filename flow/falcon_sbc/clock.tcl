@@ -486,6 +486,12 @@ proc clock_report {file libraries} {
 # close an edit of the placed or routed netlist.
 proc balance_clocks {file insertion {given_target ""} {removal 1}} {
   global clock_pad_delay clock_balance_margin
+  # The delay of one padding buffer is measured from each pass, but not taken below the
+  # floor. On extracted wires a tile entry read 21 ps earlier in the pass after one
+  # buffer was added, so the next pass took 5 ps a buffer, added nine and left the tiles
+  # of rows 1 and 3 about 100 ps late (sixth pass, ECO stage). The ECO stage sets a floor
+  # near a buffer's real delay; the stages before it keep the 5 ps they were built with.
+  set floor [expr {[info exists ::clock_unit_floor] ? $::clock_unit_floor : 5.0}]
   set entries [clock_entries]
   set latencies {}
   set counts {}
@@ -553,7 +559,7 @@ proc balance_clocks {file insertion {given_target ""} {removal 1}} {
       set count [pad_count $entry]
       set step [expr {$count - [dict get $counts $entry]}]
       if {$step != 0} {
-        dict set units $entry [expr {max(5.0, ($latency - [dict get $latencies $entry]) / $step)}]
+        dict set units $entry [expr {max($floor, ($latency - [dict get $latencies $entry]) / $step)}]
       }
       dict set latencies $entry $latency
       dict set counts $entry $count

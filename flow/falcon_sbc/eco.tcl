@@ -53,6 +53,9 @@ proc clock_edit_end {} {
   global max_displacement
   detailed_placement -max_displacement $max_displacement
 }
+# A padding buffer (BUFx2) gives about 20 ps at the slow corner; a pass takes no less
+# than 15 ps a buffer, whatever the last pass appeared to show.
+set ::clock_unit_floor 15.0
 set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
 set latencies [lmap {entry kind sinks} [clock_entries] {
   expr {$kind eq "row" ? [continue] : [entry_latency $kind $sinks $insertion]}
@@ -62,11 +65,62 @@ balance_clocks $build/reports/6_3_balance.rpt $insertion \
 report_corners 6_3_balanced SS FF
 
 # REPAIR
+set eco_mend_passes 6
+set hold_mend_cell HB4xp67_ASAP7_75t_R
+set hold_mend_setup_reserve 100.0             ;# ps at SS
 repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
   utl::warn FLW 140 "hold repair stopped: $message"
 }
+# HOLD MEND
+# Hold repair leaves some endpoints short with RSZ-0064 (the sixth pass: -107.0 ps at
+# u_stack/g_rf[0].u_rf.raddr_in[6], an input of the pop port whose register hangs on
+# the east port cluster). Each endpoint still short at FF gets a delay cell in front of
+# it, pass by pass, unless its setup slack at SS is under the reserve. The kit's delay
+# cells are barred from repair (dont_use *xp*) and are placed here by name only.
+proc report_endpoints {args} {
+  utl::teeStringBegin
+  report_checks {*}$args -format end
+  set log [utl::teeStringEnd]
+  set found {}
+  foreach {line pin slack} [regexp -all -inline -line \
+      {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:VIOLATED|MET)\)$} $log] {
+    lappend found $pin $slack
+  }
+  return $found
+}
+proc mend_hold {passes cell setup_reserve} {
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [report_endpoints -path_delay min -corner FF -slack_max 0 -group_path_count 2000 \
+      -endpoint_path_count 1]
+    set count 0
+    set kept 0
+    foreach {pin slack} $ends {
+      if {![llength [get_pins -quiet $pin]]} {
+        utl::warn FLW 171 "hold mend: endpoint $pin is no pin"
+        continue
+      }
+      set setup [report_endpoints -path_delay max -corner SS -to [get_pins $pin] -group_path_count 1 \
+        -endpoint_path_count 1]
+      if {[llength $setup] && [lindex $setup 1] < $setup_reserve} {
+        incr kept
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      set name hold_mend_${pass}_$added
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
+      incr added
+      incr count
+    }
+    utl::info FLW 170 "hold mend pass $pass: [expr {[llength $ends] / 2}] endpoints short at FF, $count delay cells added, $kept left for setup"
+    if {$count == 0} break
+  }
+  return $added
+}
+mend_hold $eco_mend_passes $hold_mend_cell $hold_mend_setup_reserve
+
 move_off_tiles
 detailed_placement -max_displacement $max_displacement
 
