@@ -30,6 +30,17 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 report_corners 6_3_before SS FF
 
+# INCREMENTAL GLOBAL ROUTE
+# The global router follows every edit from here, and at the end routes only the nets
+# that the edits touched. A full global route after the edits (the stage's first form)
+# gave every net new guides with congestion (GRT-0115), and the detailed router's first
+# pass then reported 1,280,897 violations at 30% of the die on the sixth pass. Buffers
+# are not removed inside it, since a removal stops the incremental route (GRT-0703).
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # EDITS
 # Every net whose pins change, and every net of a cell that is new, resized or moved,
 # loses its wires, and only those nets are routed again. The rest of the route stays.
@@ -69,7 +80,7 @@ set eco_mend_passes 6
 set hold_mend_cell HB4xp67_ASAP7_75t_R
 set hold_mend_setup_reserve 100.0             ;# ps at SS
 repair_all_nets -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning -skip_buffer_removal
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
   utl::warn FLW 140 "hold repair stopped: $message"
 }
@@ -147,18 +158,29 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 141 "[dict size $touched] nets to route again"
+utl::info FLW 141 "[dict size $touched] nets touched by the edits"
 
 # GLOBAL ROUTE
-# A full global route gives every net new guides, and the detailed router routes only
-# the nets without wires.
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build/reports/6_3_congestion.rpt
+# The touched nets, whose wires are gone, get guides; the other nets keep theirs.
+global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
 global_connect
+
+# The detailed router's first pass rips up and routes every net from its guides, and with
+# the untouched nets' wires left in place its first ECO pass on the sixth pass reported
+# 345,617 violations at 10% of the die and 743,184 at 50% after 20 minutes (against
+# 28,273 for the whole first pass of the route stage). Every signal net therefore loses
+# its wires here, after the global route, and keeps its guides, and the detailed route
+# starts as in the route stage.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 142 "$cleared more nets lose their wires and keep their guides"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/6_3_eco_drc.rpt \
@@ -166,6 +188,6 @@ detailed_route -output_drc $build/reports/6_3_eco_drc.rpt \
 set handle [open $build/reports/6_3_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-utl::info FLW 142 "ECO route: $violations violations left"
+utl::info FLW 143 "ECO route: $violations violations left"
 
 save_stage 6_3_eco
