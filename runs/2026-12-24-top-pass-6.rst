@@ -171,10 +171,22 @@ The skew lies in the top's own registers (229.8 ps at SS); the tiles' registers 
 93.5 ps among themselves. The ECO stage's balance on extracted wires is what brings the
 top's entries together (780.3 to 807.2 ps after it, above).
 
-The ten worst central-network paths of the same run are the tile results into the
-sort, all with positive slack at SS (212.6 to 308.5 ps); the dist broadcasts, worst on
-global-route wires, do not appear among the ten worst of the central network's report
-on this run:
+The flat run's worst setup paths are the dist unit's broadcasts into the tiles'
+registers, as on global-route wires:
+
+.. code-block:: text
+
+   u_dist/tile_offset[1223]$_DFF_P_ u_tile_15/offset_q3[23]$_DFF_P_ -351.7
+   u_dist/tile_coef[935]$_DFF_P_ u_tile_15/coef_q3[167]$_DFF_P_ -346.4
+   u_dist/tile_coef[763]$_DFF_P_ u_tile_11/coef_q3[251]$_DFF_P_ -317.4
+
+The flat run's report of the ten worst central-network paths misses them: it lists
+only the tile results into the sort (212.6 to 308.5 ps at SS). Its broadcast group ends
+at the tiles' input pins, which are endpoints in the top's own timing but only
+hierarchical pins of the flat netlist, so that group finds nothing there and the ten
+come from the other groups. This is a fault of the flat report, not yet fixed; the
+central-paths record of the top (``make central-paths``) times the top with the tile's
+Liberty view, where those pins are endpoints. The flat report's lines:
 
 .. code-block:: text
 

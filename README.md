@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_3.png)
+![routed top](runs/pictures/top_routed_6.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (run
-[top route 3](runs/2026-12-23-top-route-3.rst)).
+register files on the east edge and the 4 by 4 tile array (sixth pass's detailed
+route, run [top pass 6](runs/2026-12-24-top-pass-6.rst)).
 
 ## Status
 
@@ -25,38 +25,20 @@ RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-The top is in its fourth pass ([top pass 4](runs/2026-12-24-top-pass-4.rst),
-flow of commit af569eb). The channels between the tiles now carry cell rows
-for repeaters and clock buffers, with pin keep-outs, and the tiles hang on an
-H-tree. Up to the global route this closed most of what the third pass missed:
-setup -7.1 ps at SS and hold -70.8 ps at FF after the tree (third pass -131.6
-and -61.5 ps), tile clock pins within 3 ps of each other, and a global route
-with 43 overflows. On global-route wires setup reads -303.2 ps and the clock
-spreads again (skew 203.5 ps at SS). The detailed route of this pass does not
-converge (98,508 violations after the first pass, 86,645 after the fourth),
-so the last whole signoff run of the top is still that of the third pass
-(SIGNOFF OPEN, 20 checks passed). A partial run on the routed fourth pass
-passes equiv, rtl and crossings and leaves slack (setup -346.7 ps at SS, hold
--79.4 ps at FF), clocks (port skew 160.8 ps) and electrical open; every
-failing check has its row in `signoff/pending`.
-
-The fifth pass ([top pass 5](runs/2026-12-24-top-pass-5.rst)) found the
-cause of the fourth pass's route failure in its placement: the global placer
-had put about 690 um2 of the sort over the register files' keep-out, and the
-detailed placer packed those cells into the rows in front of it at over 100%.
-The keep-out is now also a placement blockage. With it the global route has
-no overflow, setup reads -242.8 ps and hold -49.5 ps on global-route wires,
-clock skew with the tiles is 167.1 ps at SS, and the detailed route's first
-pass leaves 33,081 violations (fourth pass 98,508), and it converges: 1,753
-after the eleventh pass, nearly all in the 4 um in front of the keep-out. Those
-rows were packed by the detailed placer with cells that the global placer had
-left on the register files; the flow now steps such cells back before the
-detailed placement (strip at 53% at most instead of 88%, judged at placement
-only). That
-route was still running at the record's commit, and no ECO stage, GDS or signoff run exists
-for this pass yet.
-The top's figures below come from the third pass unless they name the fourth
-or fifth.
+The top is in its sixth pass ([top pass 6](runs/2026-12-24-top-pass-6.rst),
+flow of commits 1cd2960 to bf7418a, build `top8`). Its detailed route is clean: no
+violation after fifteen passes (82 minutes at 12 threads), where the fifth pass
+still had 1,753 after eleven. The cells that the global placer leaves on the register
+files are stepped back before the detailed placement, and the core reset's first
+plain stage is placed at the centre of its loads (its worst path went from -256.9 ps
+to +156.2 ps on global-route wires). The ECO stage, which balances the clock and
+repairs on extracted wires, was run on this route for the first time and had four
+faults, each fixed in its script (run record); its last form had not finished at this
+commit. A whole signoff run was made on the detailed route without the ECO stage
+(build `top8r`); its results are in the record and in `signoff/pending`, and flat
+timing on it gives setup -351.7 ps and hold -100.9 ps at SS with 229.8 ps of skew
+across the hierarchy (the tiles' registers span 93.5 ps among themselves; the rest is the top's tree), with the dist unit's broadcasts into the tiles worst, which the ECO stage
+is there to repair. Figures of the top below name their pass.
 
 ## Targets and results
 
@@ -79,15 +61,15 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | third pass: setup -307.8 ps (169 endpoints), hold -169.9 ps at FF (1,379 endpoints) and -60.4 ps at SS (signoff slack); after the tree -131.6 / -61.5 ps, at global route -305.2 / -231.5 ps (flow reports) | [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Top detailed route | clean | third pass 33,049 router violations after five passes, nearly all beside the register files' pins, 156 shorts in signoff's lvs; fourth pass 86,645 after four passes (not converging) | [top route 3](runs/2026-12-23-top-route-3.rst), [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Skew across the hierarchy | at most 100 ps | third pass 626.8 ps at SS, 437.1 ps at FF on the routed top (flat timing, below); fourth pass 101.9 / 78.6 ps after the tree and 203.5 / 161.9 ps on global-route wires (flow clock report) | [top route 3](runs/2026-12-23-top-route-3.rst), [top pass 4](runs/2026-12-24-top-pass-4.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | sixth pass, detailed route without the ECO stage (signoff slack): setup -304.3 ps at SS (1,371 endpoints, dist broadcasts into the tiles), hold -58.1 ps at FF (505 endpoints) and -48.5 ps at SS; on the flow's timing of the same route the unfinished ECO stage reached +0.005 ps setup with one hold endpoint at -107.0 ps | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Top detailed route | clean | sixth pass: 0 router violations after fifteen passes; signoff drc and lvs pass on it | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Skew across the hierarchy | at most 100 ps | sixth pass without the ECO stage: 229.8 ps at SS, 149.1 ps at FF (flat timing; the tiles' registers 93.5 ps among themselves) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
 | SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
-| IR drop of the top | 2% (top share) | 3.874% (signoff ir, routed top with shorts) | [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | func setup -403.3 ps at SS, func hold -200.5 ps at FF, shift hold -620.9 ps at SS; skew 626.8 ps at SS over 50,077 registers (`make flat-timing`) | same run |
+| IR drop of the top | 2% (top share) | 1.89% on VDD, 0.94% on VSS (signoff ir, sixth pass's detailed route without the ECO stage) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | sixth pass without the ECO stage: func setup -351.7 ps at SS, func hold -100.9 ps at SS and -71.8 ps at FF, shift hold -88.7 ps at SS; skew 229.8 ps at SS (`make flat-timing`) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
 | Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
 
 ### Surviving mutants
