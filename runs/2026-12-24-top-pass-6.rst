@@ -194,3 +194,30 @@ Liberty view, where those pins are endpoints. The flat report's lines:
     1   212.6  1222.2   722.2   354.3   145.7 u_tile_12/out_key[8]$_DFF_P_ u_sort/key_q10[12][8]$_DFF_P_
     2   245.6  1173.5   722.1   301.6   149.9 u_tile_12/out_key[6]$_DFF_P_ u_sort/key_q10[12][6]$_DFF_P_
    10   308.5  1126.2   717.4   297.6   111.0 u_tile_4/out_key[1]$_DFF_P_ u_sort/key_q10[4][1]$_DFF_P_
+
+The whole signoff run on that route (``signoff run signoff/falcon_sbc.toml -j 6``,
+without ``--record``), as far as it had reported at this record's commit:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, rtl, bench, coverage, gatesim,
+         placement, grid, crossings, parasitics, corners, mutants, macros,
+         exceptions, constrained, sdc, power
+   OPEN  electrical   0 of 13 items passed   (slew 1,134 pins at SS, worst 0.709 ns at u_dist/tile_coef[468] SI; 3 drivers over capacitance)
+   OPEN  slack        28 of 39 items passed  (setup -304.25 ps at SS; hold -58.1 ps at FF, -48.5 ps at SS; output hold -16.7 ps at FF)
+   OPEN  clocks       17 of 22 items passed  (port register skew 126.7 ps at SS against 44.4; clock slew 379.0 ps at TT on 119 pins)
+   FAIL  lvs          7 of 8 items passed    (only "nothing fails under the pending row falcon_sbc:lvs: remove the row")
+   FAIL  drc          3 of 4 items passed    (only "nothing fails under the pending row falcon_sbc:drc: remove the row")
+   FAIL  ir           2 of 3 items passed    (only the stale pending row; drop 1.89% on VDD, 0.94% on VSS)
+
+So the route is clean by the kit's deck and by the traced connectivity, and its drop
+is within the top's 2% share; the three stale pending rows are removed. The routing,
+levels, goals, faults and record checks had not reported when this record was
+committed. What stays open is timing, electrical and clock quality, which the ECO
+stage is there to repair.
+
+The ECO stage's last form (every wire cleared after the incremental global route) was
+running at this record's commit: its detailed route's first pass left 73,593
+violations (the route stage's first pass 28,273), with about 5,000 more cells from the
+balance, repair and hold buffers, and its second pass was ending near 68,000. Whether
+it converges is not known at this commit.

@@ -178,3 +178,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 33,081 after the first pass, 5,128 after the sixth, 1,753 after the eleventh (router)
      - die 188,495; 45,454 cells after the tree
      - `top pass 5 <2026-12-24-top-pass-5.rst>`_
+   * - top, sixth pass (cells stepped off the register files, core reset source at the centre of its loads)
+     - top
+     - detailed route clean; signoff on it without the ECO stage (ECO stage's route not finished)
+     - -0.4 placed, -17.4 after the tree, -206.1 at global route (before repair), -304.3 routed (signoff, no ECO)
+     - -21.6 after the tree, -7,341.7 at global route
+     - -50.1 (FF, after the tree), -51.5 at global route, -58.1 routed (signoff, no ECO)
+     - 0
+     - 28,273 after the first pass, 0 after the fifteenth (router); signoff drc and lvs pass
+     - die 188,495; 45,029 cells after the tree
+     - `top pass 6 <2026-12-24-top-pass-6.rst>`_
