@@ -252,41 +252,36 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. Figures marked 4 are from the routed fourth pass, whose
-detailed route did not converge (record "Top, fourth pass"), and the others from
-the third routed top (record "Top, third pass"), both with the signed-off tile.
+sign-off configuration. The figures are from the sixth pass's detailed route, taken
+through the final stage and the whole signoff run without the ECO stage (record
+"Top, sixth pass"), with the signed-off tile. That route is clean: no router
+violation, and the signoff drc, lvs and ir checks pass on it (static drop 1.89% on
+``VDD`` against the top's 2% share).
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -346.7 ps, 1,291 endpoints (4)                       0
-hold, func, FF             -79.4 ps, 1,018 endpoints (4)                        0
-hold, func, SS             -54.3 ps (4)                                         0
-hold, shift, SS            -54.3 ps (4)                                         0
-flat timing, both levels   func setup -403.3 ps at SS, func hold -200.5 ps      0
-                           at FF, shift hold -620.9 ps at SS
-clock skew across levels   626.8 ps at SS, 437.1 ps at FF; 265.2 ps over the    100 ps
-                           clk registers at SS (4)
-port register skew         160.8, 134.6 and 117.5 ps at SS, TT and FF (4)       44.4 ps
-clock slew                 323.7 ps at TT (4)                                   60 ps
-slew and capacitance       2,101 pins over the slew limit at SS (worst          Liberty limits
-                           2.147 ns), one driver over the capacitance limit (4)
-detailed route             85,501 router violations (4); 1,753 after eleven     0
-                           passes of the fifth pass's route, still running
-DRC                        3,393 violations                                     0
-LVS                        156 shorts                                           clean
-static IR drop, top        3.874% on ``VDD``                                    2%
+setup, func, SS            -304.3 ps, 1,371 endpoints (dist broadcasts)         0
+hold, func, FF             -58.1 ps, 505 endpoints                              0
+hold, func, SS             -48.5 ps                                             0
+output hold, func, FF      -16.7 ps (``pop_rsp_valid``)                         0
+flat timing, both levels   func setup -351.7 ps at SS, func hold -100.9 ps      0
+                           at SS, shift hold -88.7 ps at SS
+clock skew across levels   229.8 ps at SS, 149.1 ps at FF                       100 ps
+port register skew         126.7, 99.6 and 81.7 ps at SS, TT and FF             44.4 ps
+clock slew                 379.0 ps at TT on 119 pins                           60 ps
+slew and capacitance       1,134 pins over the slew limit at SS (worst          Liberty limits
+                           0.709 ns), three drivers over the capacitance limit
 ========================== ==================================================== ==============
 
-Equivalence with the RTL and with the synthesized netlist passes on the routed
-fourth pass.
+Equivalence with the RTL and with the synthesized netlist passes on that route.
 
 Until these close, integration should note the following.
 
 * The timing models carry the top's own paths as routed, including the setup
   and hold misses above, and the parent's timing with them is not final.
-* The abstract and the GDS come from a layout with router violations and
-  shorts. The pins, outline and supply straps are expected to stay where they
-  are, but the abstract's blockages and the GDS will change.
+* The abstract and the GDS will change with the ECO stage's repairs, which add
+  and move cells and route again. The pins, outline and supply straps are
+  expected to stay where they are.
 * The floorplan inside the block is being revised. The pin edges, layers and
   clocks described here are not expected to change.
