@@ -210,10 +210,25 @@ without ``--record``), as far as it had reported at this record's commit:
    FAIL  drc          3 of 4 items passed    (only "nothing fails under the pending row falcon_sbc:drc: remove the row")
    FAIL  ir           2 of 3 items passed    (only the stale pending row; drop 1.89% on VDD, 0.94% on VSS)
 
-So the route is clean by the kit's deck and by the traced connectivity, and its drop
-is within the top's 2% share; the three stale pending rows are removed. The routing,
-levels, goals, faults and record checks had not reported when this record was
-committed. What stays open is timing, electrical and clock quality, which the ECO
+The run's last checks:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed    (only the stale pending row falcon_sbc:routing)
+   FAIL  levels       0 of 1 items passed    (sbc_tile: no run of its own has judged this GDS)
+   PASS  goals        3 of 3 items passed
+   FAIL  record       14 of 21 items passed  (figures against runs/signoff.csv, which holds the third pass)
+   SIGNOFF FAIL falcon_sbc (not signed off): 21 passed; failed: routing, ir, drc, lvs, levels, record; open: slack, clocks, electrical
+
+So the route is clean by the router's rules, the kit's deck and the traced
+connectivity, and its drop is within the top's 2% share; the four stale pending rows
+(routing, drc, lvs, ir) are removed. The levels check failed because
+``build/sbc_tile/final.gds`` was the tile's GDS rebuilt in the session of the fifth
+pass, the same layout as the signed-off one by LayoutDiff but not the same bytes, while
+the top's own stream had taken the signed-off copy. With the signed-off GDS put back in
+``build/sbc_tile``, ``signoff run signoff/falcon_sbc.toml --only levels`` passes. The
+record check compares with the third pass's row of ``runs/signoff.csv``; this run was
+not recorded there, since it is not a run of the flow as make rebuilds it. What stays open is timing, electrical and clock quality, which the ECO
 stage is there to repair.
 
 The ECO stage's last form (every wire cleared after the incremental global route) was
