@@ -164,24 +164,27 @@ rest of its branch alone.
 
 ## Open items
 
-- The fourth pass's detailed route does not converge (98,508 violations after
-  the first pass, 86,645 after the fourth, against 52,626 and 33,049 in the
-  third pass). Its report is read by region in the run record. The channel
-  rows are cut flush with the tiles, so standard cells and the top's M1 and M2
-  rails abut the tiles' obstructions, which is the first suspect. DRC, LVS and
-  the routing check of the top fail until the route is clean.
-- On global-route wires the clock spreads again (tile pins 560 to 630 ps at
-  SS, skew over all clk registers 203.5 ps at SS and 161.9 ps at FF, against
-  the 100 ps limit). The ECO stage balances it again on extracted wires; that
-  stage ran only on the third pass's database, up to its global route.
-- Setup on global-route wires is -303.2 ps at SS. Repair on global-route
-  parasitics did not end (each repeater re-routes its net), so repair moved to
-  the ECO stage, which has not yet run on a routed fourth pass.
-- Port register skew, clock slew, slew and capacitance, IR drop and flat timing
-  were last measured on the third pass (figures in `signoff/pending`).
-- Equiv and rtl now pass on the routed fourth pass (new synthesis names and
-  each tile at the head of its chain), and shift hold is -54.3 ps at SS
-  (third pass -620.9 ps) with the capture rule's constraints.
-- The idle-to-load ratio and the ten worst central paths have their scripts
-  (`make idle-power`, `make central-paths`) but were last run on the third
-  pass.
+Figures are from the sixth pass ([top pass 6](runs/2026-12-24-top-pass-6.rst)):
+its clean detailed route, taken through the final stage and the whole signoff run
+without the ECO stage.
+
+- The ECO stage (clock balance, repair and hold on extracted wires, then a
+  route of the edits) has not yet finished on a routed top. Its edits reach
+  setup +0.005 ps on the flow's timing with one hold endpoint at -107.0 ps (a
+  pop port input whose register hangs on the east port cluster, 74 ps after
+  the mean clock arrival at FF). Its route, with every wire cleared after the
+  incremental global route, left 73,593 violations after its first pass and
+  was still running at this commit.
+- Without the ECO stage: setup -304.3 ps at SS (the dist unit's broadcasts
+  into the tiles), hold -58.1 ps at FF, port register skew 126.7 ps at SS
+  against 44.4, clock slew 379.0 ps at TT on 119 pins, 1,134 pins over the
+  slew limit at SS, and 229.8 ps of skew across the hierarchy at SS in flat
+  timing (setup -351.7 ps, hold -100.9 ps). Rows in `signoff/pending`.
+- The flat run's report of the ten worst central paths misses the broadcast
+  group (the tiles' input pins are not endpoints in the flat netlist); `make
+  central-paths` on the top with the tile's Liberty view has them.
+- The idle-to-load ratio (`make idle-power`) and the central paths (`make
+  central-paths`) were last run on the third pass.
+- The core reset's early stage, the clock balance and the hold mend are judged
+  on this pass only; the whole flow has not been rebuilt from a clean build
+  folder since the fifth pass.
