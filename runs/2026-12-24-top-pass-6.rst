@@ -234,5 +234,5 @@ stage is there to repair.
 The ECO stage's last form (every wire cleared after the incremental global route) was
 running at this record's commit: its detailed route's first pass left 73,593
 violations (the route stage's first pass 28,273), with about 5,000 more cells from the
-balance, repair and hold buffers, and its second pass was ending near 68,000. Whether
-it converges is not known at this commit.
+balance, repair and hold buffers, and its second pass stood at 51,520 at 70% of the
+die after half an hour. Whether it converges is not known at this commit.

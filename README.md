@@ -173,7 +173,8 @@ without the ECO stage.
   setup +0.005 ps on the flow's timing with one hold endpoint at -107.0 ps (a
   pop port input whose register hangs on the east port cluster, 74 ps after
   the mean clock arrival at FF). Its route, with every wire cleared after the
-  incremental global route, left 73,593 violations after its first pass and
+  incremental global route, left 73,593 violations after its first pass
+  (the route stage's first pass: 28,273) and 51,520 at 70% of its second, and
   was still running at this commit.
 - Without the ECO stage: setup -304.3 ps at SS (the dist unit's broadcasts
   into the tiles), hold -58.1 ps at FF, port register skew 126.7 ps at SS
