@@ -149,7 +149,7 @@ if "func" in modes:
         path = f"{out}/func_{corner}/central_paths.txt"
         if not os.path.exists(path):
             fail(f"no central network paths at {corner}")
-        print(f"central network, ten worst setup paths at {corner} (ps): rank slack arrival launch cell wire start end")
+        print(f"central network, ten worst setup paths at {corner} (ps), results into the sort and broadcasts into the tiles: rank group slack arrival launch cell wire start end")
         print(open(path).read().rstrip())
 
 sys.exit(1 if failed else 0)

@@ -191,54 +191,68 @@ if {$mode ne "func"} {
 }
 
 # CENTRAL NETWORK PATHS
-# The ten worst setup paths from the tiles' outputs into the sort and the stack, each
-# taken apart into cell and wire delay. An increment that ends on an input pin is wire,
-# one that ends on an output pin is cell.
-set report [captured {
-  report_checks -path_delay max -through [get_pins u_tile_*/out_*] -to [get_cells {u_sort/* u_stack/*}] \
-    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {input_pins} -digits 1
-}]
+# The ten worst setup paths of two groups, each taken apart into cell and wire delay: the
+# tiles' results into the sort and the stack, and the broadcasts from the top's registers
+# into the tiles. In the flat netlist a tile's input pin is no endpoint, so the broadcasts
+# are found through those pins, up to the tiles' registers. An
+# increment that ends on an input pin is wire, one that ends on an output pin is cell.
+set searches [list \
+  results [list -through [get_pins u_tile_*/out_*] -to [get_cells {u_sort/* u_stack/*}]] \
+  broadcast [list -through [get_pins u_tile_*/in_*]]]
+set groups {}
+set report ""
+foreach {group search} $searches {
+  set text [captured {
+    report_checks -path_delay max {*}$search \
+      -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {input_pins} -digits 1
+  }]
+  append report "GROUP $group\n$text"
+  set paths {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      lappend paths [dict create group $group start $start end "" launch "" cell 0.0 wire 0.0 pins 0 arrival "" slack ""]
+      continue
+    }
+    if {![llength $paths]} continue
+    set path [lindex $paths end]
+    if {[regexp {^Endpoint: (\S+)} $line -> end]} {
+      dict set path end $end
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\(\S+\)\s*$} $line -> delay time pin]} {
+      if {[dict get $path arrival] ne ""} continue
+      if {[dict get $path launch] eq ""} {
+        dict set path launch $time
+      } else {
+        set direction [get_property [get_pins $pin] direction]
+        if {$direction eq "input"} {
+          dict set path wire [expr {[dict get $path wire] + $delay}]
+        } elseif {$direction eq "output"} {
+          dict set path cell [expr {[dict get $path cell] + $delay}]
+        } else {
+          error "path pin $pin has direction $direction"
+        }
+        dict incr path pins
+      }
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+data arrival time\s*$} $line -> time]} {
+      if {[dict get $path arrival] eq ""} {
+        dict set path arrival $time
+      }
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)\s*$} $line -> time]} {
+      dict set path slack $time
+    }
+    lset paths end $path
+  }
+  if {[llength $paths] != 10} {
+    error "[llength $paths] paths in group $group, expected 10"
+  }
+  lappend groups {*}$paths
+}
 set handle [open $reports/central_paths.rpt w]
 puts $handle $report
 close $handle
 
-set paths {}
-foreach line [split $report "\n"] {
-  if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-    lappend paths [dict create start $start end "" launch "" cell 0.0 wire 0.0 pins 0 arrival "" slack ""]
-    continue
-  }
-  if {![llength $paths]} continue
-  set path [lindex $paths end]
-  if {[regexp {^Endpoint: (\S+)} $line -> end]} {
-    dict set path end $end
-  } elseif {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\(\S+\)\s*$} $line -> delay time pin]} {
-    if {[dict get $path arrival] ne ""} continue
-    if {[dict get $path launch] eq ""} {
-      dict set path launch $time
-    } else {
-      set direction [get_property [get_pins $pin] direction]
-      if {$direction eq "input"} {
-        dict set path wire [expr {[dict get $path wire] + $delay}]
-      } elseif {$direction eq "output"} {
-        dict set path cell [expr {[dict get $path cell] + $delay}]
-      } else {
-        error "path pin $pin has direction $direction"
-      }
-      dict incr path pins
-    }
-  } elseif {[regexp {^\s*(-?[\d.]+)\s+data arrival time\s*$} $line -> time]} {
-    if {[dict get $path arrival] eq ""} {
-      dict set path arrival $time
-    }
-  } elseif {[regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)\s*$} $line -> time]} {
-    dict set path slack $time
-  }
-  lset paths end $path
-}
-if {[llength $paths] != 10} {
-  error "[llength $paths] paths through the tile outputs, expected 10"
-}
+# The ten worst of both groups
+set paths [lrange [lsort -real -index 1 [lmap path $groups { list $path [dict get $path slack] }]] 0 9]
+set paths [lmap pair $paths { lindex $pair 0 }]
 
 set handle [open $reports/central_paths.txt w]
 set rank 0
@@ -252,7 +266,7 @@ foreach path $paths {
     if {abs($sum - $arrival) > 0.05 * $pins + 0.1} {
       error [format "path %d: launch %.1f + cell %.1f + wire %.1f = %.1f, report gives %.1f" $rank $launch $cell $wire $sum $arrival]
     }
-    set line [format "%2d %7.1f %7.1f %7.1f %7.1f %7.1f %s %s" $rank $slack $arrival $launch $cell $wire $start $end]
+    set line [format "%2d %-9s %7.1f %7.1f %7.1f %7.1f %7.1f %s %s" $rank $group $slack $arrival $launch $cell $wire $start $end]
   }
   puts $handle $line
   puts "CENTRAL $line"
