@@ -476,6 +476,218 @@ proc clock_report {file libraries} {
   close $handle
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds the clock slew at every register and macro clock pin to 60 ps at the
+# typical corner. On the sixth pass's route, 119 pins were over it: the 56 registers of a
+# clock gate that timing repair cloned after the tree was built (no buffer between, 379
+# ps at TT), the five staging memories' clock pins behind their one-load ICGx1 gates (177
+# to 183 ps), and single far registers on leaf nets of the tree (up to 182 ps). Here the
+# slew is read at the slow corner, each pin over the threshold is found, and:
+# a gate that drives only such pins, two at most, is sized up; otherwise the pins over
+# the threshold on a net get one buffer for each group of at most max_loads of them,
+# placed at the group's centre (the groups cut in halves across their longer side).
+proc split_groups {iterms max_loads} {
+  if {[llength $iterms] <= $max_loads} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [iterm_xy $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [iterm_xy $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [iterm_xy $iterm] $axis]
+  }]] { lindex $pair 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+    [split_groups [lrange $sorted $half end] $max_loads]]
+}
+
+# Clock pins of registers and macros whose slew at the slow corner is over the threshold
+# (ps), grouped by net: {net {iterm ...} ...}
+proc slow_clock_pins {threshold} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [clock_loads $net] {
+      # Sinks only: a buffer of the tree or a gate is no register for sign-off's count.
+      set master [[$iterm getInst] getMaster]
+      if {[sink_kind $iterm] eq "register" && ![$master isSequential]} continue
+      if {[sink_kind $iterm] eq "gate"} continue
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {$slew > $threshold} {
+        dict lappend found [$net getName] $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc repair_clock_slew {threshold max_loads cell gate_cell} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set gates 0
+  set pins 0
+  dict for {name iterms} [slow_clock_pins $threshold] {
+    incr pins [llength $iterms]
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set loads [clock_loads $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+        [llength $loads] <= 2 && [llength $loads] == [llength $iterms]} {
+      set gate [$driver getInst]
+      set master [[$gate getMaster] getName]
+      set sized [regsub {^ICGx[0-9a-zA-Z]+_} $master "${gate_cell}_"]
+      if {$sized ne $master} {
+        $gate swapMaster [[ord::get_db] findMaster $sized]
+        utl::info FLW 173 "[$gate getName]: $master sized to $sized for the slew at [pin_name [lindex $iterms 0]]"
+        incr gates
+      }
+      continue
+    }
+    # Where most of a net's pins are slow, its driver is too weak for the whole net, and
+    # the pins are split over two buffers at least.
+    set size $max_loads
+    if {[llength $iterms] >= 4 && 2 * [llength $iterms] > [llength $loads]} {
+      set size [expr {min($max_loads, ([llength $iterms] + 1) / 2)}]
+    }
+    set base clock_leaf_[string map {/ _ . _ [ _ ] _ \\ {}} $name]
+    set index 0
+    foreach group [split_groups $iterms $size] {
+      lassign [centroid $group] x y
+      set buffer [new_buffer ${base}_$index $cell $x $y]
+      [$buffer findITerm A] connect $net
+      set leaf [new_clock_net ${base}_$index]
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $group {
+        move_iterm $iterm $leaf
+      }
+      incr index
+      incr buffers
+    }
+    utl::info FLW 172 "$name: [llength $iterms] of [llength $loads] clock pins over $threshold ps at SS, on $index new leaf buffers"
+  }
+  utl::info FLW 174 "clock slew: $pins pins over $threshold ps at SS, $buffers leaf buffers added, $gates gates sized up"
+  return $pins
+}
+
+# Names of the clocks that reach a pin, from the tags of its arrivals
+proc clock_names {iterm} {
+  set vertex [lindex [[sta::find_pin [pin_name $iterm]] vertices] 0]
+  set names {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [[$paths next] tag] -> name]} {
+      lappend names $name
+    }
+  }
+  $paths finish
+  return [lsort -unique $names]
+}
+
+# PORT REGISTER SKEW
+# Sign-off holds the clock arrival of every register on a port path to within 5% of the
+# period of the mean of them all, at each corner. port_arrivals gives the registers that
+# port_registers finds on clk with their entry and arrivals: {name entry {corner ps ...}}.
+proc port_arrivals {} {
+  set owner [dict create]
+  foreach {entry kind sinks} [clock_entries] {
+    foreach iterm $sinks {
+      dict set owner [[$iterm getInst] getName] $entry
+    }
+  }
+  update_clock_arrivals
+  set block [ord::get_db_block]
+  set arrivals {}
+  dict for {name edge} [port_registers] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[clock_names $iterm] ne "clk"} continue
+    set entry [expr {[dict exists $owner $name] ? [dict get $owner $name] : "none"}]
+    lappend arrivals [list $name $entry [clock_arrivals $iterm]]
+  }
+  return $arrivals
+}
+
+# The largest distance from the mean over the corners given, with the entry of that
+# register, whether it is late, and the entry whose port registers are earliest on
+# average at that corner: {distance entry late earliest_entry}
+proc port_skew_worst {arrivals corners} {
+  set worst [list 0.0 none 0 none]
+  foreach corner $corners {
+    set values [lmap item $arrivals { dict get [lindex $item 2] $corner }]
+    set mean [mean $values]
+    set by_entry [dict create]
+    foreach item $arrivals value $values {
+      dict lappend by_entry [lindex $item 1] $value
+    }
+    set earliest [lindex [lsort -real -index 1 [lmap {entry list} $by_entry { list $entry [mean $list] }]] 0 0]
+    foreach item $arrivals value $values {
+      set distance [expr {abs($value - $mean)}]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance [lindex $item 1] [expr {$value > $mean}] $earliest]
+      }
+    }
+  }
+  return $worst
+}
+
+proc port_skew_report {file corners limit} {
+  set arrivals [port_arrivals]
+  set handle [open $file w]
+  foreach corner $corners {
+    set values [lmap item $arrivals { dict get [lindex $item 2] $corner }]
+    set mean [mean $values]
+    set over 0
+    set by_entry [dict create]
+    foreach item $arrivals value $values {
+      if {abs($value - $mean) > $limit} {
+        incr over
+      }
+      dict lappend by_entry [lindex $item 1] $value
+    }
+    puts $handle [format "%s: %d port registers, mean %.1f ps, %d further than %.1f ps from it" \
+      $corner [llength $values] $mean $over $limit]
+    dict for {entry list} $by_entry {
+      set label [expr {$entry eq "none" ? "none" : [pin_name $entry]}]
+      puts $handle [format "  %-50s %4d  mean %+6.1f  from %+6.1f to %+6.1f ps" $label [llength $list] \
+        [expr {[mean $list] - $mean}] [expr {[tcl::mathfunc::min {*}$list] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$list] - $mean}]]
+    }
+  }
+  close $handle
+  return [lindex [port_skew_worst $arrivals $corners] 0]
+}
+
+# After the balance of the entries, the port registers' arrivals can still stand further
+# from their mean than sign-off allows, since an entry's padding is set by the mean of
+# all its sinks and the registers of one entry spread (the west port cluster over 70 ps
+# on the sixth pass). Each pass pads by one buffer the entry of the worst register if it
+# is early, or the entry whose port registers are earliest if it is late, which raises
+# the mean; a pass that makes the worst distance larger is taken back, and the trim ends.
+# Padding only, as in the balance.
+proc trim_port_skew {corners target passes} {
+  set worst [lindex [port_skew_worst [port_arrivals] $corners] 0]
+  for {set pass 1} {$pass <= $passes && $worst > $target} {incr pass} {
+    lassign [port_skew_worst [port_arrivals] $corners] worst entry late earliest
+    set chosen [expr {$late ? $earliest : $entry}]
+    if {$chosen eq "none"} break
+    clock_edit_begin
+    pad_entry $chosen 1
+    clock_edit_end
+    set after [lindex [port_skew_worst [port_arrivals] $corners] 0]
+    utl::info FLW 177 [format "port skew trim pass %d: %s padded by one buffer, worst %.1f to %.1f ps" \
+      $pass [pin_name $chosen] $worst $after]
+    if {$after >= $worst} {
+      clock_edit_begin
+      unpad_entry $chosen 1
+      clock_edit_end
+      break
+    }
+    set worst $after
+  }
+  return $worst
+}
+
 # BALANCE
 # Padding buffers are added in front of every entry that is early, and taken away where a
 # padded entry has become late, so that all entries meet the latest unpadded one, or a

@@ -30,20 +30,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 report_corners 6_3_before SS FF
 
-# INCREMENTAL GLOBAL ROUTE
-# The global router follows every edit from here, and at the end routes only the nets
-# that the edits touched. A full global route after the edits (the stage's first form)
-# gave every net new guides with congestion (GRT-0115), and the detailed router's first
-# pass then reported 1,280,897 violations at 30% of the die on the sixth pass. Buffers
-# are not removed inside it, since a removal stops the incremental route (GRT-0703).
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
 # EDITS
-# Every net whose pins change, and every net of a cell that is new, resized or moved,
-# loses its wires, and only those nets are routed again. The rest of the route stays.
+# The nets whose pins change, and the nets of every cell that is new, resized or moved,
+# are counted for the record (FLW 141). The route is then made again for every net (see
+# GLOBAL ROUTE below).
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
 }
@@ -57,30 +47,46 @@ foreach net [$block getNets] {
 # CLOCK BALANCE
 # The tree was balanced on placement wires, and the route moves its entries by up to
 # about 170 ps. The entries are balanced again on the extracted wires, by padding alone,
-# up to the latest entry: taking padding away inside an incremental global route stopped
-# it (GRT-0703).
+# up to the latest entry.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {
   global max_displacement
   detailed_placement -max_displacement $max_displacement
 }
+# CLOCK PIN SLEW
+# Before the balance, so that the balance sees the new leaf buffers. 75 ps at the slow
+# corner stands for the 60 ps at the typical corner that sign-off allows: the cloned
+# gate's pins read 579 ps at SS and 379 at TT on the sixth pass.
+set clock_slew_threshold 75.0                 ;# ps at SS
+repair_clock_slew $clock_slew_threshold 16 $clock_buffer ICGx3
+detailed_placement -max_displacement $max_displacement
+
 # A padding buffer (BUFx2) gives about 20 ps at the slow corner; a pass takes no less
 # than 15 ps a buffer, whatever the last pass appeared to show.
 set ::clock_unit_floor 15.0
+set port_skew_limit [expr {0.05 * $clock_period}]   ;# ps, sign-off's limit for the port registers
 set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
 set latencies [lmap {entry kind sinks} [clock_entries] {
   expr {$kind eq "row" ? [continue] : [entry_latency $kind $sinks $insertion]}
 }]
 balance_clocks $build/reports/6_3_balance.rpt $insertion \
   [expr {[tcl::mathfunc::max {*}$latencies] + $clock_balance_margin}] 0
+utl::info FLW 175 [format "port register skew after the balance: %.1f ps at most from the mean" \
+  [port_skew_report $build/reports/6_3_port_skew_balanced.rpt {SS FF} $port_skew_limit]]
+# The new route moves clock arrivals by some picoseconds, so the trim aims under the limit.
+trim_port_skew {SS FF} [expr {$port_skew_limit - 8.0}] 6
 report_corners 6_3_balanced SS FF
 
 # REPAIR
 set eco_mend_passes 6
+set eco_setup_margin 25.0                     ;# ps at SS
 set hold_mend_cell HB4xp67_ASAP7_75t_R
 set hold_mend_setup_reserve 100.0             ;# ps at SS
 repair_all_nets -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_gate_cloning -skip_buffer_removal
+# The route is made again after the edits, which moves single paths by some tens of
+# picoseconds either way; setup is repaired to a margin for that.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 70 \
+  -skip_gate_cloning -skip_buffer_removal
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
   utl::warn FLW 140 "hold repair stopped: $message"
 }
@@ -116,6 +122,7 @@ proc mend_hold {passes cell setup_reserve} {
       set setup [report_endpoints -path_delay max -corner SS -to [get_pins $pin] -group_path_count 1 \
         -endpoint_path_count 1]
       if {[llength $setup] && [lindex $setup 1] < $setup_reserve} {
+        utl::info FLW 178 "hold mend: $pin left at $slack ps (FF), setup [lindex $setup 1] ps (SS) under the reserve"
         incr kept
         continue
       }
@@ -131,9 +138,13 @@ proc mend_hold {passes cell setup_reserve} {
   return $added
 }
 mend_hold $eco_mend_passes $hold_mend_cell $hold_mend_setup_reserve
+report_corners 6_3_repaired SS FF
 
 move_off_tiles
 detailed_placement -max_displacement $max_displacement
+utl::info FLW 175 [format "port register skew after the edits: %.1f ps at most from the mean" \
+  [port_skew_report $build/reports/6_3_port_skew.rpt {SS FF} $port_skew_limit]]
+utl::info FLW 176 "[tcl::mathop::+ 0 {*}[lmap {net pins} [slow_clock_pins $clock_slew_threshold] { llength $pins }]] clock pins over $clock_slew_threshold ps at SS after the edits"
 
 set touched [dict create]
 foreach net [$block getNets] {
@@ -152,25 +163,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 utl::info FLW 141 "[dict size $touched] nets touched by the edits"
 
 # GLOBAL ROUTE
-# The touched nets, whose wires are gone, get guides; the other nets keep theirs.
-global_route -end_incremental -congestion_report_file $build/reports/6_3_congestion.rpt
-global_connect
-
-# The detailed router's first pass rips up and routes every net from its guides, and with
-# the untouched nets' wires left in place its first ECO pass on the sixth pass reported
-# 345,617 violations at 10% of the die and 743,184 at 50% after 20 minutes (against
-# 28,273 for the whole first pass of the route stage). Every signal net therefore loses
-# its wires here, after the global route, and keeps its guides, and the detailed route
-# starts as in the route stage.
+# Every signal net loses its wires and is routed again from a full global route made as
+# in the global-route stage (pin access first, the same layer adjustments, ten congestion
+# iterations). The stage's earlier forms kept the route of untouched nets and routed the
+# touched ones by an incremental global route: with the old wires in place the detailed
+# router's first pass reported 1,280,897 violations at 30% of the die (full global route,
+# new guides against old wires) and 743,184 at 50% (incremental); with every wire cleared
+# but the incremental guides kept, 73,593 after its first pass against 28,273 in the route
+# stage, and 51,520 at 70% of its second. The incremental global route printed no
+# congestion iteration, and the guides of the touched nets were made without the usage of
+# the other nets.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -180,7 +185,16 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-utl::info FLW 142 "$cleared more nets lose their wires and keep their guides"
+utl::info FLW 142 "$cleared nets lose their wires"
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/6_3_congestion.rpt
+global_connect
+# The edited database with its guides, from which a detailed route can be tried again
+write_db $build/6_3_edits.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/6_3_eco_drc.rpt \
