@@ -11,7 +11,7 @@ TILE_GDS ?= $(TILE_BUILD)/final.gds
 TOP_GDS_ALLOW_EMPTY ?= fake.*
 
 .PHONY: top-synth top-floorplan top-power top-gpl top-place top-report top-clean
-.PHONY: top-cts top-grt top-hold top-route top-eco top-final
+.PHONY: top-cts top-grt top-hold top-route top-eco top-touchup top-final
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -24,6 +24,7 @@ top-grt: $(TOP_BUILD)/6_1_grt.odb
 top-hold: $(TOP_BUILD)/6_2_hold.odb
 top-route: $(TOP_BUILD)/6_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
+top-touchup: $(TOP_BUILD)/6_4_touchup.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # SYNTHESIS
@@ -120,12 +121,23 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
 	$(stamp_done)
 
 # The last repairs on extracted wires, routed as an ECO on the routed database
-$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_route.odb
+$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl flow/falcon_sbc/mend.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_route.odb
 	$(call stamp_check,$(TOP_BUILD)/6_3_eco.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/eco.tcl,$(TOP_BUILD)/logs/6_3_eco.log)
 	grep -E "FLW-014|6_3_before" $(TOP_BUILD)/logs/6_3_eco.log
+	$(stamp_done)
+
+# A second repair on the extracted wires of the ECO stage's route, with only the nets
+# that it touches routed again. On trial: the final stage does not read it yet, since
+# its route has not been seen to end (runs/2026-12-25-top-pass-7.rst).
+$(TOP_BUILD)/6_4_touchup.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/touchup.tcl flow/falcon_sbc/touchup_rc.tcl flow/falcon_sbc/mend.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb
+	$(call stamp_check,$(TOP_BUILD)/6_4_touchup.odb,$(ROUTE_VARIABLES))
+
+$(TOP_BUILD)/6_4_touchup.odb: $(TOP_BUILD)/6_4_touchup.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_4_touchup.log)
+	grep -E "FLW-014|6_4_before|6_4_repaired" $(TOP_BUILD)/logs/6_4_touchup.log
 	$(stamp_done)
 
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb

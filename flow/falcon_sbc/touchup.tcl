@@ -1,0 +1,189 @@
+source flow/common/flow.tcl
+source flow/common/checks.tcl
+source flow/common/backend.tcl
+source flow/falcon_sbc/views.tcl
+source flow/falcon_sbc/array.tcl
+source flow/falcon_sbc/clock.tcl
+source flow/falcon_sbc/mend.tcl
+
+# TOUCH-UP OF THE ECO ROUTE
+# The ECO stage repairs on the extracted wires of the route stage and then routes every
+# net again. Its new repeaters are timed by wire load during the repair (EST-0027), and
+# the new route moves single paths: on the seventh pass the ECO stage's repair read
+# setup +1.1 ps and hold +0.1 ps, and its route -150.0 ps and -32.6 ps (a BUFx2 that
+# repair placed as a repeater drives 43 fF of a broadcast into u_tile_11). This stage
+# repairs once more on the extracted wires of that route, and routes again only the
+# nets that its edits touch, with the rest of the route and its guides kept, as is the
+# usual form of an ECO on a routed block.
+# On trial: on the seventh pass its detailed route's first pass still ended at 35,157
+# violations over the whole die, about as many as a route from nothing, and the final
+# stage does not read this stage until its route has been seen to end.
+read_db $build/6_3_eco.odb
+source flow/falcon_sbc/names.tcl
+flatten_path_names
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# EXTRACTED TIMING
+read_top_corners
+setup_parasitics
+top_wire_estimates
+set_dont_use $dont_use
+# The extraction runs in a session of its own (touchup_rc.tcl), since this session keeps
+# the wires for the detailed router.
+exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_rc.tcl \
+  >& $build/logs/6_4_touchup_rc.log
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_4_touchup.spef
+}
+check_annotation $build/6_4_touchup.spef
+set ::clock_tree_built 1
+read_constraints $sdc_func
+report_corners 6_4_before SS FF
+set port_skew_limit [expr {0.05 * $clock_period}]
+utl::info FLW 175 [format "port register skew before the touch-up: %.1f ps at most from the mean" \
+  [port_skew_report $build/reports/6_4_port_skew_before.rpt {SS FF} $port_skew_limit]]
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
+set touchup_setup_margin 10.0                 ;# ps at SS
+repair_all_nets -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $touchup_setup_margin -repair_tns 100 -max_utilization 70 \
+  -skip_gate_cloning -skip_buffer_removal
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_passes $eco_hold_passes} message]} {
+  utl::warn FLW 140 "hold repair stopped: $message"
+}
+mend_hold 6 HB4xp67_ASAP7_75t_R 100.0
+report_corners 6_4_repaired SS FF
+
+# PLACEMENT
+# Cells that the edits left as they were are locked while the new and resized ones are
+# legalized, so that the fewest nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 1] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+move_off_tiles
+if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
+  utl::warn FLW 179 "legalization with the unchanged cells locked failed ($message); legalizing all"
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set locked {}
+  detailed_placement -max_displacement $max_displacement
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+utl::info FLW 175 [format "port register skew after the touch-up: %.1f ps at most from the mean" \
+  [port_skew_report $build/reports/6_4_port_skew.rpt {SS FF} $port_skew_limit]]
+
+# NETS TO ROUTE AGAIN
+# Nets whose pins changed, nets of new, resized or moved cells, and the nets that the
+# ECO stage's route left a violation on.
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set handle [open $build/reports/6_3_eco_drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+close $handle
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 141 "[dict size $touched] nets touched by the touch-up"
+
+# GUIDES
+# The untouched nets keep the guides that their wires were routed in: they are saved, a
+# full global route is made (as in the global-route stage, without a new pin access) for
+# the guides of the touched nets, and the saved guides are put back. Trials on the
+# seventh pass, first pass of the detailed route at 10% of the die:
+#   incremental global route, extraction in this session              883,511 violations
+#   full global route, guides put back, extraction in this session    873,038 (873,371
+#                                                                      without pin access)
+#   the same, extraction in a session of its own                        8,332
+# (a detailed route that kept every wire and guide and rerouted one net, with no
+# extraction in its session: 18). Whether the guides need putting back once the
+# extraction is apart has not been tried.
+set saved [dict create]
+set count 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set list {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved [$net getName] $list
+  incr count [llength $list]
+}
+utl::info FLW 144 "$count guides of [dict size $saved] untouched nets saved"
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/6_4_congestion.rpt
+dict for {name list} $saved {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $list {
+    lassign $item layer via x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+utl::info FLW 145 "guides of [dict size $saved] untouched nets put back"
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/6_4_touchup_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
+set handle [open $build/reports/6_4_touchup_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+utl::info FLW 143 "touch-up route: $violations violations left"
+
+save_stage 6_4_touchup
