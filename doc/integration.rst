@@ -252,26 +252,26 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. The figures are from the sixth pass's detailed route, taken
-through the final stage and the whole signoff run without the ECO stage (record
-"Top, sixth pass"), with the signed-off tile. That route is clean: no router
-violation, and the signoff drc, lvs and ir checks pass on it (static drop 1.89% on
-``VDD`` against the top's 2% share).
+sign-off configuration. The figures are from the seventh pass's route, made by the
+ECO stage (clock balance, clock pin slew, port register skew and repair on extracted
+wires, then a new route), taken through the final stage and the signoff checks
+(record "Top, seventh pass"), with the signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -304.3 ps, 1,371 endpoints (dist broadcasts)         0
-hold, func, FF             -58.1 ps, 505 endpoints                              0
-hold, func, SS             -48.5 ps                                             0
-output hold, func, FF      -16.7 ps (``pop_rsp_valid``)                         0
-flat timing, both levels   func setup -351.7 ps at SS, func hold -100.9 ps      0
-                           at SS, shift hold -88.7 ps at SS
-clock skew across levels   229.8 ps at SS, 149.1 ps at FF                       100 ps
-port register skew         126.7, 99.6 and 81.7 ps at SS, TT and FF             44.4 ps
-clock slew                 379.0 ps at TT on 119 pins                           60 ps
-slew and capacitance       1,134 pins over the slew limit at SS (worst          Liberty limits
-                           0.709 ns), three drivers over the capacitance limit
+setup, func, SS            -150.0 ps, 123 endpoints (dist broadcasts)           0
+hold, func, FF             -32.6 ps, 108 endpoints                              0
+hold, func, SS             -31.2 ps                                             0
+hold, shift, SS            -144.8 ps (``scan_mem_in`` into the fill unit)       0
+flat timing, both levels   func setup -219.5 ps at SS, func hold -32.6 ps at    0
+                           FF, shift hold -105.3 ps at SS
+clock skew across levels   122.7 ps at SS, 109.4 ps at FF                       100 ps
+port register skew         51.6 ps at SS (8 of 706 registers)                   44.4 ps
+clock slew                 177.1 ps at TT on 61 pins                            60 ps
+slew and capacitance       250 pins over the slew limit at SS (worst            Liberty limits
+                           0.613 ns), one driver over the capacitance limit
+IR drop, VDD               2.13%                                                2% (top share)
 ========================== ==================================================== ==============
 
 Equivalence with the RTL and with the synthesized netlist passes on that route.

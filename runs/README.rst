@@ -188,3 +188,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 28,273 after the first pass, 0 after the fifteenth (router); signoff drc and lvs pass
      - die 188,495; 45,029 cells after the tree
      - `top pass 6 <2026-12-24-top-pass-6.rst>`_
+   * - top, seventh pass (ECO stage routed from a full global route, clock pin slew repair, port skew trim)
+     - top
+     - signoff checks (whole run killed by the OOM killer; rest run on its own)
+     - -150.0 (signoff, ECO stage's route)
+     - -3,655
+     - -32.6 (FF, signoff), shift -144.8 (SS)
+     - 0
+     - 1 router violation after 24 passes
+     - die 188,495; 49,875 cells
+     - `top pass 7 <2026-12-25-top-pass-7.rst>`_

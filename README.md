@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_6.png)
+![routed top](runs/pictures/top_routed_7.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (sixth pass's detailed
-route, run [top pass 6](runs/2026-12-24-top-pass-6.rst)).
+register files on the east edge and the 4 by 4 tile array (seventh pass's detailed
+route after the ECO stage, run [top pass 7](runs/2026-12-25-top-pass-7.rst)).
 
 ## Status
 
@@ -25,20 +25,22 @@ RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-The top is in its sixth pass ([top pass 6](runs/2026-12-24-top-pass-6.rst),
-flow of commits 1cd2960 to bf7418a, build `top8`). Its detailed route is clean: no
-violation after fifteen passes (82 minutes at 12 threads), where the fifth pass
-still had 1,753 after eleven. The cells that the global placer leaves on the register
-files are stepped back before the detailed placement, and the core reset's first
-plain stage is placed at the centre of its loads (its worst path went from -256.9 ps
-to +156.2 ps on global-route wires). The ECO stage, which balances the clock and
-repairs on extracted wires, was run on this route for the first time and had four
-faults, each fixed in its script (run record); its last form had not finished at this
-commit. A whole signoff run was made on the detailed route without the ECO stage
-(build `top8r`); its results are in the record and in `signoff/pending`, and flat
-timing on it gives setup -351.7 ps and hold -100.9 ps at SS with 229.8 ps of skew
-across the hierarchy (the tiles' registers span 93.5 ps among themselves; the rest is the top's tree), with the dist unit's broadcasts into the tiles worst, which the ECO stage
-is there to repair. Figures of the top below name their pass.
+The top is in its seventh pass ([top pass 7](runs/2026-12-25-top-pass-7.rst),
+build `top9`: the sixth pass's stages up to the detailed route, then the ECO stage
+of commit 708a8de). The ECO stage, which balances the clock, repairs clock pin slew,
+trims the port registers' skew and repairs setup and hold on the extracted wires, now
+finishes: its edits are routed again from a full global route, and that route ended
+with one router violation after 24 passes (93 minutes at 12 threads). On that route
+setup improved from -304.3 to -150.0 ps at SS, hold from -58.1 to -32.6 ps at FF,
+port register skew from 126.7 to 51.6 ps, clock slew from 379.0 ps on 119 pins to
+177.1 ps on 61, and skew across the hierarchy from 229.8 to 122.7 ps at SS; IR drop
+on VDD rose to 2.13% against the top's 2% share, and shift hold is -144.8 ps at SS.
+The remaining setup misses are broadcasts whose repeaters the repair sized on a
+wire-load estimate. A second repair on the new route (touch-up stage, on trial)
+reads +10.0 ps setup and +1.4 ps hold before its route, which had not ended when it
+was stopped. The whole signoff run of this pass was killed by the kernel's
+out-of-memory killer beside that route; its remaining checks were run on their own
+(record). Figures of the top below name their pass.
 
 ## Targets and results
 
@@ -61,15 +63,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | sixth pass, detailed route without the ECO stage (signoff slack): setup -304.3 ps at SS (1,371 endpoints, dist broadcasts into the tiles), hold -58.1 ps at FF (505 endpoints) and -48.5 ps at SS; on the flow's timing of the same route the unfinished ECO stage reached +0.005 ps setup with one hold endpoint at -107.0 ps | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | seventh pass, after the ECO stage (signoff slack): setup -150.0 ps at SS (123 endpoints, dist broadcasts into the tiles), hold -32.6 ps at FF (108 endpoints) and -31.2 ps at SS, shift hold -144.8 ps at SS; sixth pass without the ECO stage: -304.3 / -58.1 ps | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | seventh pass: 51.6 ps at SS (8 of 706 port registers over); 177.1 ps at TT on 61 pins (sixth pass: 126.7 ps; 379.0 ps on 119 pins) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | Top detailed route | clean | sixth pass: 0 router violations after fifteen passes; signoff drc and lvs pass on it | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
-| Skew across the hierarchy | at most 100 ps | sixth pass without the ECO stage: 229.8 ps at SS, 149.1 ps at FF (flat timing; the tiles' registers 93.5 ps among themselves) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Skew across the hierarchy | at most 100 ps | seventh pass: 122.7 ps at SS, 109.4 ps at FF (flat timing; the tiles' mean arrivals span 60.6 ps at SS) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
-| IR drop of the top | 2% (top share) | 1.89% on VDD, 0.94% on VSS (signoff ir, sixth pass's detailed route without the ECO stage) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | sixth pass without the ECO stage: func setup -351.7 ps at SS, func hold -100.9 ps at SS and -71.8 ps at FF, shift hold -88.7 ps at SS; skew 229.8 ps at SS (`make flat-timing`) | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| IR drop of the top | 2% (top share) | seventh pass: 2.13% on VDD (signoff ir); sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | seventh pass: func setup -219.5 ps at SS, func hold -31.2 ps at SS and -32.6 ps at FF, shift hold -105.3 ps at SS; skew 122.7 ps at SS (`make flat-timing`) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
 
 ### Surviving mutants
@@ -164,28 +167,30 @@ rest of its branch alone.
 
 ## Open items
 
-Figures are from the sixth pass ([top pass 6](runs/2026-12-24-top-pass-6.rst)):
-its clean detailed route, taken through the final stage and the whole signoff run
-without the ECO stage.
+Figures are from the seventh pass ([top pass 7](runs/2026-12-25-top-pass-7.rst),
+build `top9`, flow of commit 708a8de): the ECO stage's route, through the final stage
+and the signoff checks.
 
-- The ECO stage (clock balance, repair and hold on extracted wires, then a
-  route of the edits) has not yet finished on a routed top. Its edits reach
-  setup +0.005 ps on the flow's timing with one hold endpoint at -107.0 ps (a
-  pop port input whose register hangs on the east port cluster, 74 ps after
-  the mean clock arrival at FF). Its route, with every wire cleared after the
-  incremental global route, left 73,593 violations after its first pass
-  (the route stage's first pass: 28,273) and 51,520 at 70% of its second, and
-  was still running at this commit.
-- Without the ECO stage: setup -304.3 ps at SS (the dist unit's broadcasts
-  into the tiles), hold -58.1 ps at FF, port register skew 126.7 ps at SS
-  against 44.4, clock slew 379.0 ps at TT on 119 pins, 1,134 pins over the
-  slew limit at SS, and 229.8 ps of skew across the hierarchy at SS in flat
-  timing (setup -351.7 ps, hold -100.9 ps). Rows in `signoff/pending`.
-- The flat run's report of the ten worst central paths misses the broadcast
-  group (the tiles' input pins are not endpoints in the flat netlist); `make
-  central-paths` on the top with the tile's Liberty view has them.
-- The idle-to-load ratio (`make idle-power`) and the central paths (`make
-  central-paths`) were last run on the third pass.
-- The core reset's early stage, the clock balance and the hold mend are judged
-  on this pass only; the whole flow has not been rebuilt from a clean build
-  folder since the fifth pass.
+- Setup -150.0 ps at SS (123 endpoints), all dist broadcasts into the tiles. The ECO
+  stage repairs on the route stage's extracted wires and times the repeaters that it
+  adds by wire load; its own reading was +1.1 ps before its route. A second repair on
+  the new route (`make top-touchup`, on trial, not read by the final stage) reads
+  +10.0 ps and +1.4 ps before its route; its route's second pass ended at 1,449
+  violations and it was stopped in its third.
+- Hold -32.6 ps at FF and -31.2 ps at SS; shift hold -144.8 ps at SS at
+  `scan_mem_in` into the fill unit: no stage repairs hold in the shift mode.
+- Port register skew 51.6 ps at SS against 44.4 (8 registers of the stack's pop
+  response late); clock slew 177.1 ps at TT on 61 pins against 60.
+- 250 pins over the slew limit at SS, 1 driver over the capacitance limit.
+- IR drop 2.13% on VDD against the top's 2% share (a west port input buffer); the
+  grid has not been strengthened there.
+- Skew across the hierarchy 122.7 ps at SS against 100: the tiles' mean arrivals
+  span 60.6 ps.
+- The ECO stage's route left one router violation (M2 spacing at `u_tile_4`'s pin
+  `in_coef`); the signoff routing and drc checks of this pass are in the record.
+- The whole signoff run of this pass was killed by the out-of-memory killer; its
+  checks are in the record from that run and from a run of the rest on their own. It
+  is not in `runs/signoff.csv`, which still holds the third pass.
+- Idle-to-load power, the central paths with the tile's Liberty view (`make
+  central-paths`) and the scan checks were last run on the third pass.
+- The whole flow has not been rebuilt from a clean build folder since the fifth pass.
