@@ -153,7 +153,24 @@ to -144.8 ps at SS at the scan input of the fill unit. lvs still passes on the n
 route. The checks that the killed run did not reach were run again on their own
 (``--only electrical,drc,routing,levels,goals --out build/signoff/top9_rest``):
 
-That run was still going at this commit; its results follow in a later commit.
+.. code-block:: text
+
+   OPEN  electrical   0 of 13 items passed, 1475 s
+   FAIL  routing      5 of 6 items passed, 2234 s
+         fail rules/Metal_Spacing/M2: 1 ...: inst:u_tile_4 and tile_coef[266] at 58.745 139.203 um
+   PASS  drc          3 of 3 items passed, 2441 s
+         note: the deck ran on 388 of the die's 1936 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        0 of 3 items passed, 0 s
+         error bench_tests_per_cycle: this run measured no figure bench_tests_per_cycle; ...
+   SIGNOFF FAIL falcon_sbc (not signed off): 2 passed; failed: routing, goals; open: electrical; not run: ...
+
+electrical gave the same items as in the killed run. routing fails on the one
+violation that the ECO stage's route left (M2 spacing between ``tile_coef[266]`` and
+the pin of ``u_tile_4``), which the kit's deck in drc does not flag on the windows
+that it drew. goals could not be judged in a run of some checks only: its figures
+(bench throughput and latency, die area) come from checks that this run left out; it
+passed in the sixth pass's whole run, and the die is unchanged.
 
 The run was not recorded in ``runs/signoff.csv``: the killed run wrote no record, and
 the record check needs a whole run.

@@ -65,7 +65,7 @@ routing rest on estimated wires and the tile's abstract.
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top routed, setup at SS and hold at FF | at least 0 | seventh pass, after the ECO stage (signoff slack): setup -150.0 ps at SS (123 endpoints, dist broadcasts into the tiles), hold -32.6 ps at FF (108 endpoints) and -31.2 ps at SS, shift hold -144.8 ps at SS; sixth pass without the ECO stage: -304.3 / -58.1 ps | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | seventh pass: 51.6 ps at SS (8 of 706 port registers over); 177.1 ps at TT on 61 pins (sixth pass: 126.7 ps; 379.0 ps on 119 pins) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
-| Top detailed route | clean | sixth pass: 0 router violations after fifteen passes; signoff drc and lvs pass on it | [top pass 6](runs/2026-12-24-top-pass-6.rst) |
+| Top detailed route | clean | seventh pass (ECO stage's route): 1 router violation after 24 passes (M2 spacing at `u_tile_4`), signoff routing fails on it, drc and lvs pass; sixth pass's route stage: 0 after fifteen passes | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | Skew across the hierarchy | at most 100 ps | seventh pass: 122.7 ps at SS, 109.4 ps at FF (flat timing; the tiles' mean arrivals span 60.6 ps at SS) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
 | SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
@@ -187,7 +187,7 @@ and the signoff checks.
 - Skew across the hierarchy 122.7 ps at SS against 100: the tiles' mean arrivals
   span 60.6 ps.
 - The ECO stage's route left one router violation (M2 spacing at `u_tile_4`'s pin
-  `in_coef`); the signoff routing and drc checks of this pass are in the record.
+  `in_coef`): signoff routing fails on it; drc and lvs pass.
 - The whole signoff run of this pass was killed by the out-of-memory killer; its
   checks are in the record from that run and from a run of the rest on their own. It
   is not in `runs/signoff.csv`, which still holds the third pass.
