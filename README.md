@@ -119,7 +119,7 @@ is fine). `make help` lists them.
 | Level | Targets |
 |---|---|
 | tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS), `tile-views` |
-| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-hold`, `top-route`, `top-eco`, `top-final` (GDS), `handoff` |
+| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-hold`, `top-route`, `top-eco`, `top-touchup` (on trial, not read by `top-final`), `top-final` (GDS), `handoff` |
 | own checks | `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
 | everything | `signoff`: both levels to GDS, the command at each level, then the own checks |
 
