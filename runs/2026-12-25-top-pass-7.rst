@@ -247,3 +247,13 @@ first pass ended at 35,157 violations (23 minutes at 12 threads) and the second 
 stopped at 05:07 UTC, to give the memory to the signoff checks above that the first
 run had lost. The final stage does not read this stage yet (commit 1427f26), and none
 of its figures is a routed result.
+
+Started again after the commits above, at the same thread count, it repeated the same
+first two passes (35,157 and 1,449) and then stopped in its third with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sort/tag_q12\[10\]$_DFF_P_/D does not have access point
+
+on a net that the touch-up did not touch. The stage needs to clear that net's wires too
+and route again when the router stops so; that is not written yet.

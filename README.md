@@ -176,7 +176,8 @@ and the signoff checks.
   adds by wire load; its own reading was +1.1 ps before its route. A second repair on
   the new route (`make top-touchup`, on trial, not read by the final stage) reads
   +10.0 ps and +1.4 ps before its route; its route's second pass ended at 1,449
-  violations and it was stopped in its third.
+  violations, and in its third the router stopped with DRT-1231 (a pin of an
+  untouched net without an access point), which the stage does not yet handle.
 - Hold -32.6 ps at FF and -31.2 ps at SS; shift hold -144.8 ps at SS at
   `scan_mem_in` into the fill unit: no stage repairs hold in the shift mode.
 - Port register skew 51.6 ps at SS against 44.4 (8 registers of the stack's pop
