@@ -551,12 +551,17 @@ proc repair_clock_slew {threshold max_loads cell gate_cell} {
       set size [expr {min($max_loads, ([llength $iterms] + 1) / 2)}]
     }
     set base clock_leaf_[string map {/ _ . _ [ _ ] _ \\ {}} $name]
+    # A later stage may repair a net that an earlier one split: its numbers go on.
+    set number 0
     set index 0
     foreach group [split_groups $iterms $size] {
+      while {[$block findInst ${base}_$number] ne "NULL" || [$block findNet ${base}_${number}_net] ne "NULL"} {
+        incr number
+      }
       lassign [centroid $group] x y
-      set buffer [new_buffer ${base}_$index $cell $x $y]
+      set buffer [new_buffer ${base}_$number $cell $x $y]
       [$buffer findITerm A] connect $net
-      set leaf [new_clock_net ${base}_$index]
+      set leaf [new_clock_net ${base}_$number]
       [$buffer findITerm Y] connect $leaf
       foreach iterm $group {
         move_iterm $iterm $leaf

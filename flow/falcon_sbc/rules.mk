@@ -129,15 +129,24 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 	grep -E "FLW-014|6_3_before" $(TOP_BUILD)/logs/6_3_eco.log
 	$(stamp_done)
 
-# A second repair on the extracted wires of the ECO stage's route, with only the nets
-# that it touches routed again. On trial: the final stage does not read it yet, since
-# its route has not been seen to end (runs/2026-12-25-top-pass-7.rst).
-$(TOP_BUILD)/6_4_touchup.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/touchup.tcl flow/falcon_sbc/touchup_rc.tcl flow/falcon_sbc/mend.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb
+# A second repair on the extracted wires of the ECO stage's route, with the shift-mode
+# hold of the scan inputs, and only the nets that it touches routed again. The edits
+# and the route are stamped apart, so that a route can start again from the edits. On
+# trial: the final stage does not read it yet, since its route has not been seen to end
+# (runs/2026-12-25-top-pass-7.rst).
+$(TOP_BUILD)/6_4_edits.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) constraints/falcon_sbc.shift.sdc $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl mend.tcl names.tcl) FORCE | $(TOP_BUILD)/6_3_eco.odb
+	$(call stamp_check,$(TOP_BUILD)/6_4_edits.odb,$(ROUTE_VARIABLES))
+
+$(TOP_BUILD)/6_4_edits.odb: $(TOP_BUILD)/6_4_edits.stamp
+	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_4_touchup.log)
+	grep -E "FLW-01(4[145]|8[56])|shift_|6_4_before|6_4_repaired" $(TOP_BUILD)/logs/6_4_touchup.log $(TOP_BUILD)/logs/6_4_touchup_shift.log
+	$(stamp_done)
+
+$(TOP_BUILD)/6_4_touchup.stamp: $(TOP_BUILD)/6_4_edits.stamp $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,touchup_route.tcl touchup_route.sh) FORCE | $(TOP_BUILD)/6_4_edits.odb
 	$(call stamp_check,$(TOP_BUILD)/6_4_touchup.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_4_touchup.odb: $(TOP_BUILD)/6_4_touchup.stamp
-	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_4_touchup.log)
-	grep -E "FLW-014|6_4_before|6_4_repaired" $(TOP_BUILD)/logs/6_4_touchup.log
+	$(TOP_ENV) flow/falcon_sbc/touchup_route.sh $(TOP_BUILD) $(OPENROAD)
 	$(stamp_done)
 
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb

@@ -18,6 +18,14 @@ source flow/falcon_sbc/mend.tcl
 # On trial: on the seventh pass its detailed route's first pass still ended at 35,157
 # violations over the whole die, about as many as a route from nothing, and the final
 # stage does not read this stage until its route has been seen to end.
+# The extraction runs in a session of its own (touchup_rc.tcl), since this session keeps
+# the wires for the detailed router; the shift-mode hold of the scan inputs is mended in
+# another (touchup_shift.tcl), which reads the shift constraints and counts the delay
+# cells that each scan input's first load needs; this session puts them in.
+exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_rc.tcl \
+  >& $build/logs/6_4_touchup_rc.log
+exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_shift.tcl \
+  >& $build/logs/6_4_touchup_shift.log
 read_db $build/6_3_eco.odb
 source flow/falcon_sbc/names.tcl
 flatten_path_names
@@ -33,10 +41,6 @@ read_top_corners
 setup_parasitics
 top_wire_estimates
 set_dont_use $dont_use
-# The extraction runs in a session of its own (touchup_rc.tcl), since this session keeps
-# the wires for the detailed router.
-exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_rc.tcl \
-  >& $build/logs/6_4_touchup_rc.log
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_4_touchup.spef
 }
@@ -54,9 +58,38 @@ proc net_pins {net} {
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# SHIFT-MODE HOLD
+# The delay cells that the shift session counted, in front of each scan input's first
+# load; the functional constraints hold the scan inputs at 0, so no functional path
+# changes.
+set handle [open $build/6_4_shift_mends.txt]
+set shift_cells 0
+foreach {pin count shift_hold_cell} [read $handle] {
+  for {set i 0} {$i < $count} {incr i} {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set name shift_hold_$shift_cells
+    insert_buffer -buffer_cell $shift_hold_cell -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
+    incr shift_cells
+  }
+}
+close $handle
+utl::info FLW 185 "$shift_cells delay cells put in for shift-mode hold"
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# CLOCK PINS AND PORT REGISTERS
+# As in the ECO stage, now on the extracted wires of its route: the clock pins over
+# 75 ps at SS get leaf buffers, and the port registers' entries are trimmed under the
+# limit, since the ECO stage's route left 61 clock pins over the slew limit at TT and
+# the port registers 51.6 ps from their mean at SS (seventh pass). The new cells are
+# legalized with the rest below.
+proc clock_edit_begin {} {}
+proc clock_edit_end {} {}
+set clock_slew_threshold 75.0                 ;# ps at SS
+repair_clock_slew $clock_slew_threshold 16 $clock_buffer ICGx3
+trim_port_skew {SS FF} [expr {$port_skew_limit - 8.0}] 6
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
@@ -178,12 +211,6 @@ dict for {name list} $saved {
 utl::info FLW 145 "guides of [dict size $saved] untouched nets put back"
 global_connect
 
-# DETAILED ROUTE
-detailed_route -output_drc $build/reports/6_4_touchup_drc.rpt \
-  -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
-set handle [open $build/reports/6_4_touchup_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-utl::info FLW 143 "touch-up route: $violations violations left"
-
-save_stage 6_4_touchup
+# The detailed route runs in sessions of its own (touchup_route.tcl), started again
+# when the router stops on a pin without an access point.
+save_stage 6_4_edits
