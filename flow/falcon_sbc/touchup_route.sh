@@ -3,11 +3,18 @@
 # router stops on a pin without an access point (DRT-1231), the pin is added to
 # 6_4_reroute.txt, whose nets the next attempt clears and routes. Any other failure, or
 # a fourth stop, fails the stage.
+# A file named by TOUCHUP_REROUTE_SEED gives pins that an earlier run of the same edits
+# stopped on, so that the first attempt clears their nets already.
 # Usage: touchup_route.sh BUILD_FOLDER OPENROAD_COMMAND...
 set -u
 build=$1
 shift
-: > "$build/6_4_reroute.txt"
+if [ -n "${TOUCHUP_REROUTE_SEED:-}" ]; then
+  cp "$TOUCHUP_REROUTE_SEED" "$build/6_4_reroute.txt"
+  echo "touch-up route: first attempt clears the nets around $(wc -l < "$build/6_4_reroute.txt") pins of $TOUCHUP_REROUTE_SEED" >&2
+else
+  : > "$build/6_4_reroute.txt"
+fi
 attempt=1
 while [ $attempt -le 4 ]; do
   log=$build/logs/6_4_route_$attempt.log

@@ -4,7 +4,8 @@
 # when it later rips up a kept net beside a violation whose pin has none, it stops with
 # DRT-1231 (seventh pass: u_sort/tag_q12[10] D, third pass). touchup_route.sh then
 # names that pin in 6_4_reroute.txt and starts this session again, which clears the
-# wires of each named pin's net so that the router routes it, in the guides it had.
+# wires of the nets of each named pin's cell and of the cells beside it, so that the
+# router routes them, in the guides they had.
 source flow/common/flow.tcl
 read_db $build/6_4_edits.odb
 set block [ord::get_db_block]
@@ -12,9 +13,13 @@ set cleared 0
 if {[file exists $build/6_4_reroute.txt]} {
   set handle [open $build/6_4_reroute.txt]
   foreach pin [split [string trim [read $handle]] \n] {
-    set pin [string map {\\ {}} $pin]
+    # The router prints the name as the database holds it (brackets escaped); the
+    # plain form is tried as well.
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 187 "touch-up route: no instance for the pin $pin"
     }
@@ -22,16 +27,38 @@ if {[file exists $build/6_4_reroute.txt]} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 187 "touch-up route: no net on the pin $pin"
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+    # The pin's access may be blocked by a kept wire beside it, so the nets of every
+    # cell within a micron of the pin's cell lose their wires too.
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set nets [dict create]
+    foreach other [$block getInsts] {
+      set b [$other getBBox]
+      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+      if {[[$other getMaster] isBlock]} continue
+      foreach term [$other getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
     }
-    utl::info FLW 188 "touch-up route: wires of [[$iterm getNet] getName] cleared (pin $pin without access point)"
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    utl::info FLW 188 "touch-up route: [dict size $nets] nets of the cells around $pin cleared (pin without access point)"
   }
   close $handle
 }
-utl::info FLW 189 "touch-up route: $cleared kept nets cleared after earlier attempts"
+utl::info FLW 189 "touch-up route: wires of $cleared kept nets cleared after earlier attempts"
 # The router takes its layers from set_routing_layers, as in the route stage.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 detailed_route -output_drc $build/reports/6_4_touchup_drc.rpt \
