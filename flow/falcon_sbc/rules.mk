@@ -131,9 +131,8 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 
 # A second repair on the extracted wires of the ECO stage's route, with the shift-mode
 # hold of the scan inputs, and only the nets that it touches routed again. The edits
-# and the route are stamped apart, so that a route can start again from the edits. On
-# trial: the final stage does not read it yet, since its route has not been seen to end
-# (runs/2026-12-25-top-pass-7.rst).
+# and the route are stamped apart, so that a route can start again from the edits. The
+# final stage reads its route.
 $(TOP_BUILD)/6_4_edits.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) constraints/falcon_sbc.shift.sdc $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl mend.tcl names.tcl) FORCE | $(TOP_BUILD)/6_3_eco.odb
 	$(call stamp_check,$(TOP_BUILD)/6_4_edits.odb,$(ROUTE_VARIABLES))
 
@@ -149,7 +148,7 @@ $(TOP_BUILD)/6_4_touchup.odb: $(TOP_BUILD)/6_4_touchup.stamp
 	$(TOP_ENV) flow/falcon_sbc/touchup_route.sh $(TOP_BUILD) $(OPENROAD)
 	$(stamp_done)
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_3_eco.odb
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_4_touchup.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_4_touchup.odb
 	$(call stamp_check,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_final.stamp

@@ -15,9 +15,8 @@ source flow/falcon_sbc/mend.tcl
 # repairs once more on the extracted wires of that route, and routes again only the
 # nets that its edits touch, with the rest of the route and its guides kept, as is the
 # usual form of an ECO on a routed block.
-# On trial: on the seventh pass its detailed route's first pass still ended at 35,157
-# violations over the whole die, about as many as a route from nothing, and the final
-# stage does not read this stage until its route has been seen to end.
+# On the eighth pass its route ended clean after a restart that cleared the nets around
+# one pin without access point, and the final stage reads it.
 # The extraction runs in a session of its own (touchup_rc.tcl), since this session keeps
 # the wires for the detailed router; the shift-mode hold of the scan inputs is mended in
 # another (touchup_shift.tcl), which reads the shift constraints and counts the delay
