@@ -40,6 +40,15 @@ read_top_corners
 setup_parasitics
 top_wire_estimates
 set_dont_use $dont_use
+# Placement estimates first, then the extraction over them: the nets that the
+# extraction holds keep their extracted wires, and every net that the edits below make
+# or change is estimated from its placement. Without the estimates such a net was timed
+# by wire load (EST-0027): on the eighth pass a repeater that the repair sized as BUFx2
+# (wire20289 into u_tile_3) read 26 ps of slew at SS during the repair, 124.5 ps on its
+# placement estimate, and 193.4 ps on the final route, where setup missed by 146.8 ps;
+# and a clock leaf buffer added for slew moved 11 registers later by wire load only,
+# which left hold 31.5 ps short at FF after the route.
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_4_touchup.spef
 }
@@ -92,7 +101,7 @@ trim_port_skew {SS FF} [expr {$port_skew_limit - 8.0}] 6
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
-set touchup_setup_margin 10.0                 ;# ps at SS
+set touchup_setup_margin 20.0                 ;# ps at SS: placement estimates read low
 repair_all_nets -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $touchup_setup_margin -repair_tns 100 -max_utilization 70 \
   -skip_gate_cloning -skip_buffer_removal

@@ -67,6 +67,7 @@ if {$warnings != $expected || $expected != [llength $gate_pins]} {
 utl::info FLW 191 "shift constraints read with the SE pins of [llength $gate_pins] clock gates held at 0"
 
 set scan_ports [get_ports {scan_in[*] scan_mem_in scan_ring_in}]
+set shift_hold_cell HB4xp67_ASAP7_75t_R
 if {[llength $scan_ports] != 18} {
   utl::error FLW 180 "shift hold: [llength $scan_ports] scan input ports found, 18 expected"
 }
@@ -86,10 +87,25 @@ proc scan_hold_report {stage} {
 }
 scan_hold_report shift_before
 
+# Every scan input meets a cell of the kit before its first register or tile: signoff's
+# port_buffers check counted 11 scan inputs that entered a tile directly on the eighth
+# pass. Such a load gets one delay cell before the passes below.
+set added [dict create]
+foreach port $scan_ports {
+  foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==input"] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match BUF* $ref] || [string match HB* $ref]} continue
+    set name [get_full_name $pin]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $shift_hold_cell -net $net -load_pins $name -buffer_name shift_port_[dict size $added] \
+      -net_name shift_port_[dict size $added]_net
+    dict incr added $name
+  }
+}
+utl::info FLW 192 "[dict size $added] scan inputs met their first register or tile directly and get a delay cell"
+
 # One delay cell a pass in front of each first load of a scan input that is short at
 # either corner, to the functional hold margin; shift setup has microseconds to spare.
-set shift_hold_cell HB4xp67_ASAP7_75t_R
-set added [dict create]
 for {set pass 1} {$pass <= 10} {incr pass} {
   set short [dict create]
   foreach corner {SS FF} {
