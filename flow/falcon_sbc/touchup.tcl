@@ -89,15 +89,18 @@ foreach net [$block getNets] {
 
 # CLOCK PINS AND PORT REGISTERS
 # As in the ECO stage, now on the extracted wires of its route: the clock pins over
-# 75 ps at SS get leaf buffers, and the port registers' entries are trimmed under the
-# limit, since the ECO stage's route left 61 clock pins over the slew limit at TT and
-# the port registers 51.6 ps from their mean at SS (seventh pass). The new cells are
-# legalized with the rest below.
+# 75 ps at SS get leaf buffers, since the ECO stage's route left 61 clock pins over the
+# slew limit at TT (seventh pass). The new cells are legalized with the rest below.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {}
 set clock_slew_threshold 75.0                 ;# ps at SS
 repair_clock_slew $clock_slew_threshold 16 $clock_buffer ICGx3
-trim_port_skew {SS FF} [expr {$port_skew_limit - 8.0}] 6
+# No port skew trim here: on the eighth pass the trim padded the west port cluster by one
+# buffer, the flow's reading went from 44.7 to 37.9 ps, and signoff's from 51.6 (seventh
+# pass, same tree) to 57.7 ps at SS with 82 of 706 port registers over, the west
+# cluster's late registers now the worst. The flow's and signoff's port register
+# readings disagree (695 registers with mean 820.3 ps at SS in the flow, 706 with mean
+# 793.2 ps in signoff), and that is not yet understood.
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
