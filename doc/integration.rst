@@ -252,25 +252,28 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. The figures are from the seventh pass's route, made by the
-ECO stage (clock balance, clock pin slew, port register skew and repair on extracted
-wires, then a new route), taken through the final stage and the signoff checks
-(record "Top, seventh pass"), with the signed-off tile.
+sign-off configuration. The figures are from the eighth pass's route, made by the
+touch-up stage (shift-mode hold of the scan inputs, clock pin slew and repair on the
+ECO stage's extracted wires, only the touched nets routed again), taken through the
+final stage, the whole signoff run and flat timing (record "Top, eighth pass"), with
+the signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -150.0 ps, 123 endpoints (dist broadcasts)           0
-hold, func, FF             -32.6 ps, 108 endpoints                              0
-hold, func, SS             -31.2 ps                                             0
-hold, shift, SS            -144.8 ps (``scan_mem_in`` into the fill unit)       0
-flat timing, both levels   func setup -219.5 ps at SS, func hold -32.6 ps at    0
-                           FF, shift hold -105.3 ps at SS
-clock skew across levels   122.7 ps at SS, 109.4 ps at FF                       100 ps
-port register skew         51.6 ps at SS (8 of 706 registers)                   44.4 ps
-clock slew                 177.1 ps at TT on 61 pins                            60 ps
-slew and capacitance       250 pins over the slew limit at SS (worst            Liberty limits
-                           0.613 ns), one driver over the capacitance limit
+setup, func, SS            -146.8 ps, 88 endpoints (dist broadcasts)            0
+hold, func, FF             -31.5 ps, 37 endpoints                               0
+hold, func, SS             -27.1 ps, 3 endpoints                                0
+hold, shift, SS            -27.1 ps (the functional path above; the scan         0
+                           inputs meet hold)
+flat timing, both levels   func setup -196.2 ps at SS, func hold -31.5 ps at    0
+                           FF, shift hold -27.1 ps at SS
+clock skew across levels   163.7 ps at SS, 135.9 ps at FF                       100 ps
+port register skew         57.7 ps at SS (82 of 706 registers)                  44.4 ps
+clock slew                 147.6 ps at TT on 116 pins                           60 ps
+slew                       208 pins over the slew limit at SS (worst            Liberty limits
+                           0.686 ns)
+port buffers               11 scan inputs enter a tile with no buffer between   a buffer
 IR drop, VDD               2.13%                                                2% (top share)
 ========================== ==================================================== ==============
 
@@ -280,8 +283,8 @@ Until these close, integration should note the following.
 
 * The timing models carry the top's own paths as routed, including the setup
   and hold misses above, and the parent's timing with them is not final.
-* The abstract and the GDS will change with the ECO stage's repairs, which add
-  and move cells and route again. The pins, outline and supply straps are
+* The abstract and the GDS will change with the touch-up stage's repairs, which add
+  and move cells and route the nets that they touch again. The pins, outline and supply straps are
   expected to stay where they are.
 * The floorplan inside the block is being revised. The pin edges, layers and
   clocks described here are not expected to change.

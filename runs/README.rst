@@ -198,3 +198,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 1 router violation after 24 passes
      - die 188,495; 49,875 cells
      - `top pass 7 <2026-12-25-top-pass-7.rst>`_
+   * - top, eighth pass (touch-up stage: shift-mode hold of the scan inputs, repair on the ECO route's extracted wires, touched nets rerouted)
+     - top
+     - whole signoff run (``--record``), flat timing
+     - -146.8 (signoff)
+     - -4,008
+     - -31.5 (FF, signoff), shift -27.1 (SS, a functional path)
+     - 0
+     - 0 router violations after 19 passes (second attempt)
+     - die 188,495; 51,137 cells
+     - `top pass 8 <2026-12-25-top-pass-8.rst>`_

@@ -1,0 +1,293 @@
+Top, eighth pass: the touch-up stage to a finished route
+========================================================
+
+The seventh pass (``runs/2026-12-25-top-pass-7.rst``) left the ECO stage's route with
+setup -150.0 ps and hold -32.6 ps, no stage that read the shift constraints, and a
+touch-up stage (a second repair on the ECO route's extracted wires) whose route stopped
+in its third pass with DRT-1231. This pass takes the touch-up stage to a finished route,
+lets the final stage read it, and judges it by a whole signoff run.
+
+Flow and inputs
+---------------
+
+* Build ``top9`` (the seventh pass's stages up to the ECO stage, kept), then
+  ``make top-touchup`` and ``make top-final`` at ``NUM_CORES=12`` with the flow of the
+  commits below. The stamps of the stages before the touch-up were adopted after the
+  change to ``repair_clock_slew`` in commit 91b879e, which renames nothing that those
+  stages made (``make adopt-stamps``).
+* The signed-off tile's views (``build/sbc_tile`` equals the signed-off copy by
+  sha256).
+
+Touch-up stage: what changed
+----------------------------
+
+Commits 91b879e and c5240b7:
+
+* **Shift-mode hold of the scan inputs** (``touchup_shift.tcl``, a session of its own
+  that reads the shift constraints). OpenSTA passes no clock edge through an ICG whose
+  SE is held at 1, and the shift constraints hold ``scan_en`` at 1, so in the flow the
+  registers behind the 22 clock gates, the tiles among them, had no clock in shift mode,
+  and the constraints' mean-arrival reference pins were drawn from the other registers.
+  The session holds each gate's SE at 0; the constraints then warn once for each of the
+  22 pins and the constraint's value stands, and any other warning stops the session
+  (seen to stop it once, on a copy of the shift constraints with a port that does not
+  exist: ``[ERROR FLW-0190] ...: 23 warnings, 22 of them for the 22 clock gates held at
+  0``). With that the flow reads what signoff reads:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Shift hold from the scan inputs
+       - flow, SE free
+       - flow, gates' SE held at 0
+       - signoff (seventh pass)
+     * - ``scan_mem_in`` to ``u_fill/fill_ready`` SI, SS
+       - -105.3 ps
+       - -144.9 ps
+       - -144.8 ps
+     * - the same, FF
+       - -54.3 ps
+       - -40.6 ps
+       - -40.9 ps
+     * - ``scan_in[0]`` to ``u_tile_0``, FF
+       - no path (tile unclocked)
+       - -33.1 ps
+       - -34.0 ps
+
+  It counts the delay cells (``HB4xp67``) that each first load of a scan input needs to
+  reach the 10 ps hold margin at SS and FF; the touch-up puts them in. The functional
+  constraints hold every scan input at 0, so no functional path changes.
+
+  .. code-block:: text
+
+     [INFO FLW-0181] shift_before: shift hold SS WNS -144.9 ps, from the scan inputs -144.87 ps
+     [INFO FLW-0181] shift_before: shift hold FF WNS -40.6 ps, from the scan inputs -40.61 ps
+     [INFO FLW-0181] shift_mended: shift hold SS WNS -31.2 ps, from the scan inputs 12.70 ps
+     [INFO FLW-0181] shift_mended: shift hold FF WNS -32.6 ps, from the scan inputs 14.41 ps
+     [INFO FLW-0186] 7 scan input loads get 9 delay cells
+
+  (The -31.2 and -32.6 ps left are functional paths, which the functional repair of
+  the touch-up mends.)
+
+* **Clock pin slew and port register trim** on the extracted wires, as in the ECO
+  stage:
+
+  .. code-block:: text
+
+     [INFO FLW-0174] clock slew: 51 pins over 75.0 ps at SS, 4 leaf buffers added, 0 gates sized up
+     [INFO FLW-0177] port skew trim pass 1: clock_cluster_clk_port_west/A padded by one buffer, worst 44.7 to 37.9 ps
+     [INFO FLW-0177] port skew trim pass 2: clock_cluster_clk_port_west/A padded by one buffer, worst 37.9 to 46.1 ps
+
+  (the second pad made it worse and was taken out again).
+
+* **Route in sessions of its own.** The edits are saved (``6_4_edits.odb``, its own
+  stamp) and ``touchup_route.sh`` runs the detailed route from them. When the router
+  stops with DRT-1231, the pin is written to ``6_4_reroute.txt`` and the next attempt
+  clears the wires of every net of that pin's cell and of the cells within a micron of
+  it, which are then routed in the guides that they had.
+
+Touch-up run
+------------
+
+``make top-touchup TOP_BUILD=build/top9 NUM_CORES=12`` (commit 91b879e for the edits):
+
+.. code-block:: text
+
+   [INFO FLW-0090] 6_4_before: setup SS WNS -150.0 TNS -3585.2 ps, hold FF WNS -32.6 TNS -699.9 ps
+   [INFO FLW-0185] 9 delay cells put in for shift-mode hold
+   [INFO FLW-0174] clock slew: 51 pins over 75.0 ps at SS, 4 leaf buffers added, 0 gates sized up
+   [INFO RSZ-0034] Found 842 slew violations.
+   [INFO RSZ-0038] Inserted 551 buffers in 769 nets.
+   [INFO RSZ-0046] Found 600 endpoints with hold violations.
+   [INFO FLW-0090] 6_4_repaired: setup SS WNS 10.0 TNS 0.0 ps, hold FF WNS 1.4 TNS 0.0 ps
+   [INFO FLW-0175] port register skew after the touch-up: 37.9 ps at most from the mean
+   [INFO FLW-0141] 3129 nets touched by the touch-up
+   [INFO FLW-0144] 628039 guides of 50465 untouched nets saved
+
+Its route's first attempt stopped as on the seventh pass, after the first two passes
+(37,186 and 1,545 violations), in the third with
+``[ERROR DRT-1231] Pin u_sort/tag_q12\[10\]$_DFF_P_/D does not have access point``.
+The pin's cell was untouched, and a separate ``pin_access`` session on the same
+database found no signal pin without a preferred access point (145,501 pins), so the
+stop cannot be foreseen from the database. The first form of the restart did not find
+the instance (the router prints the escaped name; fixed in c5240b7), and the restart
+that then ran was given the pin from the first attempt's log
+(``TOUCHUP_REROUTE_SEED``), so that its first attempt cleared the 62 nets of the cells
+within a micron of it (58 of them had wires). A run from nothing at the same thread
+count makes the same first attempt and then this one. It ended clean:
+
+.. code-block:: text
+
+   37365 1549 906 49 26 23 23 1 1 1 1 1 1 1 1 1 1 1 0   (violations after each pass)
+   [INFO FLW-0143] touch-up route: 0 violations left
+   elapsed time = 00:46:15 (12 threads), peak memory 25.4 GB
+
+The final stage then read the touch-up's route (commit 3474a05):
+
+.. code-block:: text
+
+   [INFO FLW-0090] final: setup SS WNS -146.8 TNS -4007.9 ps, hold FF WNS -31.5 TNS -481.1 ps
+   cells 51137, SLVT 1.8% of the top's cells, utilization 66.8%
+
+Setup barely moved (-150.0 to -146.8 ps) and hold stayed short, for one cause seen
+twice. The worst setup path is again a broadcast, through a repeater that the touch-up's
+repair added:
+
+.. code-block:: text
+
+   u_dist/tile_coef[177]$_DFF_P_/QN (SDFHx1)   13.2 fF  slew 175.5  134.8 ps
+   u_dist/_3652_/Y (INVx4)                       8.6 fF  slew  70.7   67.9 ps
+   wire15684/Y (BUFx2)                           6.9 fF  slew  39.3   59.2 ps
+   wire20289/Y (BUFx2, new)                     38.9 fF  slew 193.4   65.8 ps
+   wire4778/Y (BUFx16f)                         37.1 fF  slew  34.7  216.7 ps
+   wire4777/Y (BUFx16f)                         28.8 fF  slew  35.6  160.0 ps
+   u_tile_3/in_coef[177]                                slew 118.8   37.3 ps
+   -146.8 slack (VIOLATED)
+
+and the worst hold path ends on a register that the clock slew repair moved to a new
+leaf buffer (``clock_leaf_clknet_leaf_25_u_dist_coef_clock_1``, 32 fF, 72 ps of slew
+at the clock pin at FF after the route). Both are nets that the touch-up made, and the
+repair timed them by wire load (EST-0027), since the extraction annotates only the
+nets that it knows: ``wire20289/Y`` read 26.0 ps of slew at SS during the repair. Read
+after ``estimate_parasitics -placement`` it reads 124.5 ps.
+
+A probe session showed the order that keeps both: ``estimate_parasitics -placement``
+before ``read_spef`` leaves the extracted nets annotated from the extraction (47
+drivers unannotated, as with the extraction alone), and a buffer put in afterwards is
+estimated from its placement at once (still 47 unannotated, 0 in part; with the
+extraction alone the new net is one more unannotated driver and its old net one more
+in part). Estimating after the extraction instead replaces every extracted net
+(``u_dist/_3652_/Y`` 74.3 to 51.9 ps). A second ``read_spef -name`` set was not used by
+the timer (53,610 drivers unannotated). The touch-up now estimates before it reads the
+extraction, and repairs setup to a 20 ps margin (commit 6157486). On the same edits its
+new repeaters (``wire2xxxx``) came out as 274 BUFx16f, 130 BUFx12f, 69 BUFx4f and 35 BUFx6f,
+against 261 BUFx2, 196 BUFx3 and 50 BUFx2 (SLVT) before.
+
+.. image:: pictures/top_routed_8.png
+
+Whole signoff run
+-----------------
+
+``signoff run signoff/falcon_sbc.toml -j 4 --record`` on build ``top9`` after the
+final stage (started 10:27 UTC, 5,248 s, with no detailed route beside it; recorded in
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, rtl, crossings, bench, lvs, coverage, grid,
+         placement, gatesim, parasitics, corners, constrained, exceptions, sdc, power,
+         macros, mutants, drc, levels, goals
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/SS: 208 pins over; worst wire5981/A 0.6858 ns (at most 0.32)
+         fail slew/func/TT: 116 pins over; fail slew/func/FF: 106 pins over
+         fail port_buffers: 11 ports meet logic with no buffer or pad between: scan_in[10],
+              scan_in[11], scan_in[12], scan_in[13], scan_in[14] and 6 more
+   OPEN  slack        32 of 39 items passed
+         fail setup/func/SS: -0.14675 ns, u_dist/tile_coef[177]$_DFF_P_/QN to u_tile_3/in_coef[177];
+              88 of 21025 endpoints miss
+         fail hold/func/SS: -0.027061 ns, u_job_in/stage_coef[239] to u_dist/tile_coef[1007]; 3 endpoints
+         fail hold/func/FF: -0.031526 ns, u_job_in/stage_coef[61] to u_dist/tile_coef[61]; 37 endpoints
+         fail hold/shift/SS: -0.027061 ns (the same functional path); hold/shift/FF: -0.031526 ns
+   OPEN  clocks       18 of 22 items passed
+         fail port_skew/func/SS/clk: 0.057723 ns (at most 0.04444), u_job_in/coef_0[135] at 0.8509,
+              mean 0.7932; 82 of 706 port registers over
+         fail port_skew/func/TT/clk: 0.049744 ns; 46 of 706 port registers over
+         fail slew/func/TT: 147.61 ps (at most 60), u_dist/tile_offset[194]$_DFF_P_/CLK; 116 of 6444 pins over
+   OPEN  ir           1 of 2 items passed
+         fail drop/VDD: 2.1336 % (at most 2), 14.9 mV at input275 (1.377, 163.35)
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row falcon_sbc:routing: remove the row
+   SIGNOFF FAIL falcon_sbc (not signed off): 24 passed; failed: routing; open: ir, slack, clocks, electrical
+
+The one routing failure is the pending row of the seventh pass's M2 spacing, which the
+touch-up's route removed: the routing check itself found nothing, and the row is
+taken out with this record. Against the seventh pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (signoff)
+     - seventh pass (ECO route)
+     - eighth pass (touch-up route)
+   * - setup at SS
+     - -150.0 ps, 123 endpoints
+     - -146.8 ps, 88 endpoints
+   * - hold at FF / SS
+     - -32.6 ps, 108 endpoints / -31.2 ps
+     - -31.5 ps, 37 endpoints / -27.1 ps, 3 endpoints
+   * - shift hold at SS
+     - -144.8 ps (scan_mem_in)
+     - -27.1 ps (a functional path; the scan inputs meet hold)
+   * - router violations (routing check)
+     - 1 (M2 spacing)
+     - 0
+   * - slew pins at SS / TT
+     - 250 / 76
+     - 208 / 116
+   * - port register skew at SS
+     - 51.6 ps, 8 of 706 over
+     - 57.7 ps, 82 of 706 over
+   * - clock pin slew at TT
+     - 177.1 ps on 61 pins
+     - 147.6 ps on 116 pins
+   * - IR drop on VDD
+     - 2.13%
+     - 2.13%
+
+Three of the misses come from one cause: the nets that the touch-up's repair made were
+timed by wire load. The worst setup path and 175 of the 209 slew pins at SS run through
+such repeaters (``wire5981/A``, the worst slew pin, is driven through a long wire by
+``wire20417``, a new ``BUFx2``); the worst hold path ends on a register that the clock
+slew repair moved to a new leaf buffer. The port register skew grew after the touch-up's
+trim padded the west port cluster by one buffer: the flow read 44.7 to 37.9 ps, signoff
+51.6 to 57.7 ps with the west cluster's registers now the latest. The flow's reading of
+the port registers does not match signoff's (695 registers with mean 820.3 ps at SS in
+the flow's report, 706 with mean 793.2 ps in signoff's); that is not understood yet,
+and the touch-up no longer trims (commit f69fcac). The 11 scan inputs that enter a tile
+with no buffer between were there before this pass (the tiles head their chains since
+finding 4 of the closure review); the seventh pass's electrical check failed all of its
+items too. The IR drop is unchanged: its 74 worst points lie on the M1 rails between
+x = 1.1 and 20 um and y = 160 and 170 um, where the west port input buffers and hold
+buffers crowd the edge; the grid there has not been changed.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``make flat-timing`` (3 threads, 1,341 s) on that run's netlist and parasitics and the
+signed-off tile's:
+
+.. code-block:: text
+
+   func SS: UNCLOCKED 0  SLACK setup -196.2 SLACK hold -27.1 NO RISING EDGE 0  (401 s)
+   shift SS: UNCLOCKED 0  SLACK setup 5284.1 SLACK hold -27.1 NO RISING EDGE 0  (274 s)
+   func FF: UNCLOCKED 0  SLACK setup 199.4 SLACK hold -31.5 NO RISING EDGE 0  (373 s)
+   shift FF: UNCLOCKED 0  SLACK setup 5511.6 SLACK hold -31.5 NO RISING EDGE 0  (293 s)
+   FLAT TIMING FAIL worst setup -196.2 ps (func SS), worst hold -31.5 ps (func FF) in 1341 s
+   SS late: 50077 registers 790.5 to 954.1 ps, skew 163.7 ps (top 6013 163.7, tiles 44064 108.1), 15 macro clock pins 845.2 to 915.0 ps
+   SS early: 50077 registers 680.8 to 827.2 ps, skew 146.4 ps (top 6013 142.2, tiles 44064 94.4), 15 macro clock pins 739.7 to 793.0 ps
+   SS late: 16 tiles, widest inside u_tile_3 42.0 ps, tile means 813.8 (u_tile_8) to 880.0 ps (u_tile_14)
+   FF late: 50077 registers 471.3 to 607.2 ps, skew 135.9 ps (top 6013 135.9, tiles 44064 70.9), 15 macro clock pins 487.0 to 574.2 ps
+   CLOCK SKEW FAIL across the hierarchy, limit 100 ps: 163.7 ps late at SS, 146.4 ps early at SS, 135.9 ps late at FF, 118.7 ps early at FF
+
+Shift hold in flat timing went from -105.3 to -27.1 ps at SS (the functional path).
+Skew across the hierarchy rose from 122.7 to 163.7 ps at SS: the top's own registers now
+span 790.5 to 954.1 ps (the latest ``u_job_in/stage_coef[74]``; the west port cluster's
+registers at about 908 ps after the touch-up's pad; 161 of the stack's
+``pop_rsp_record`` registers over 880 ps). The ten worst central paths at SS are all
+broadcasts from the dist unit:
+
+.. code-block:: text
+
+   rank group slack arrival launch cell wire start end
+    1 broadcast  -196.2  1788.0   844.4   681.2   262.4 u_dist/tile_coef[177]$_DFF_P_ u_tile_3/coef_q3[177]$_DFF_P_
+    2 broadcast  -184.8  1814.1   843.6   690.6   279.7 u_dist/tile_offset[1143]$_DFF_P_ u_tile_14/offset_q3[23]$_DFF_P_
+    3 broadcast  -170.5  1800.2   831.2   715.7   253.4 u_dist/tile_offset[1120]$_DFF_P_ u_tile_14/offset_q3[0]$_DFF_P_
+
+Next
+----
+
+Commits 6157486 and f69fcac change the touch-up stage for the causes above: placement
+estimates under the extraction, a 20 ps setup margin, a delay cell on every scan input
+(18 loads, 23 cells), and no port register trim. Its run on build ``top10`` (the same
+stages up to the ECO stage) reads +20.0 ps setup and +1.9 ps hold before its route;
+its route and signoff are not part of this record.

@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_7.png)
+![routed top](runs/pictures/top_routed_8.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (seventh pass's detailed
-route after the ECO stage, run [top pass 7](runs/2026-12-25-top-pass-7.rst)).
+register files on the east edge and the 4 by 4 tile array (eighth pass's detailed
+route after the touch-up stage, run [top pass 8](runs/2026-12-25-top-pass-8.rst)).
 
 ## Status
 
@@ -25,22 +25,23 @@ RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-The top is in its seventh pass ([top pass 7](runs/2026-12-25-top-pass-7.rst),
-build `top9`: the sixth pass's stages up to the detailed route, then the ECO stage
-of commit 708a8de). The ECO stage, which balances the clock, repairs clock pin slew,
-trims the port registers' skew and repairs setup and hold on the extracted wires, now
-finishes: its edits are routed again from a full global route, and that route ended
-with one router violation after 24 passes (93 minutes at 12 threads). On that route
-setup improved from -304.3 to -150.0 ps at SS, hold from -58.1 to -32.6 ps at FF,
-port register skew from 126.7 to 51.6 ps, clock slew from 379.0 ps on 119 pins to
-177.1 ps on 61, and skew across the hierarchy from 229.8 to 122.7 ps at SS; IR drop
-on VDD rose to 2.13% against the top's 2% share, and shift hold is -144.8 ps at SS.
-The remaining setup misses are broadcasts whose repeaters the repair sized on a
-wire-load estimate. A second repair on the new route (touch-up stage, on trial)
-reads +10.0 ps setup and +1.4 ps hold before its route, which had not ended when it
-was stopped. The whole signoff run of this pass was killed by the kernel's
-out-of-memory killer beside that route; its remaining checks were run on their own
-(record). Figures of the top below name their pass.
+The top is in its eighth pass ([top pass 8](runs/2026-12-25-top-pass-8.rst), build
+`top9`: the seventh pass's stages up to the ECO stage, then the touch-up stage of
+commits 91b879e and c5240b7, figures from the whole signoff run at commit 3474a05).
+The touch-up stage repairs once more on the ECO stage's extracted route, mends the
+shift-mode hold of the scan inputs in a session that sees the clocks as signoff does,
+and routes again only the nets that it touches; its route ended with no violation,
+and the final stage reads it. Against the seventh pass: setup -150.0 to -146.8 ps at SS
+(88 endpoints, dist broadcasts into the tiles), hold -32.6 to -31.5 ps at FF (37
+endpoints), shift hold -144.8 to -27.1 ps (the scan inputs now meet hold; what is left
+is a functional path), routing clean (the seventh pass's one spacing gone), slew pins
+at SS 250 to 208; port register skew 51.6 to 57.7 ps and skew across the hierarchy
+122.7 to 163.7 ps got worse, and IR drop stays at 2.13% on VDD against the top's 2%
+share. The setup, slew and hold misses that remain run through nets that the touch-up's
+repair made and timed by wire load; the touch-up now estimates such nets from their
+placement (commit 6157486), which a run of it on build `top10` is judging (not yet
+signed off). The signoff run's only failed check is a pending row that the route made
+stale, which is removed. Figures of the top below name their pass.
 
 ## Targets and results
 
@@ -63,16 +64,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | seventh pass, after the ECO stage (signoff slack): setup -150.0 ps at SS (123 endpoints, dist broadcasts into the tiles), hold -32.6 ps at FF (108 endpoints) and -31.2 ps at SS, shift hold -144.8 ps at SS; sixth pass without the ECO stage: -304.3 / -58.1 ps | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
-| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | seventh pass: 51.6 ps at SS (8 of 706 port registers over); 177.1 ps at TT on 61 pins (sixth pass: 126.7 ps; 379.0 ps on 119 pins) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
-| Top detailed route | clean | seventh pass (ECO stage's route): 1 router violation after 24 passes (M2 spacing at `u_tile_4`), signoff routing fails on it, drc and lvs pass; sixth pass's route stage: 0 after fifteen passes | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
-| Skew across the hierarchy | at most 100 ps | seventh pass: 122.7 ps at SS, 109.4 ps at FF (flat timing; the tiles' mean arrivals span 60.6 ps at SS) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | eighth pass, after the touch-up stage (signoff slack): setup -146.8 ps at SS (88 endpoints, dist broadcasts into the tiles), hold -31.5 ps at FF (37 endpoints) and -27.1 ps at SS, shift hold -27.1 ps at SS (a functional path; the scan inputs meet hold); seventh pass: -150.0 / -32.6 ps, shift -144.8 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | eighth pass: 57.7 ps at SS (82 of 706 port registers over, after the touch-up's trim); 147.6 ps at TT on 116 pins (seventh pass: 51.6 ps; 177.1 ps on 61 pins) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Top detailed route | clean | eighth pass (touch-up stage's route): 0 router violations after 19 passes, signoff routing, drc and lvs pass (routing fails only on the stale pending row of the seventh pass's one spacing); seventh pass: 1 | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Skew across the hierarchy | at most 100 ps | eighth pass: 163.7 ps at SS, 135.9 ps at FF (flat timing; the top's registers span 790.5 to 954.1 ps, the tiles' means 813.8 to 880.0 ps at SS); seventh pass: 122.7 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
-| IR drop of the top | 2% (top share) | seventh pass: 2.13% on VDD (signoff ir); sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | seventh pass: func setup -219.5 ps at SS, func hold -31.2 ps at SS and -32.6 ps at FF, shift hold -105.3 ps at SS; skew 122.7 ps at SS (`make flat-timing`) | [top pass 7](runs/2026-12-25-top-pass-7.rst) |
+| IR drop of the top | 2% (top share) | eighth pass: 2.13% on VDD (signoff ir, at the west port buffers); seventh pass 2.13%; sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | eighth pass: func setup -196.2 ps at SS, func hold -27.1 ps at SS and -31.5 ps at FF, shift hold -27.1 ps at SS; skew 163.7 ps at SS (`make flat-timing`); seventh pass: -219.5 ps, shift hold -105.3 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
 
 ### Surviving mutants
@@ -119,7 +120,7 @@ is fine). `make help` lists them.
 | Level | Targets |
 |---|---|
 | tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS), `tile-views` |
-| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-hold`, `top-route`, `top-eco`, `top-touchup` (on trial, not read by `top-final`), `top-final` (GDS), `handoff` |
+| top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-hold`, `top-route`, `top-eco`, `top-touchup` (read by `top-final`), `top-final` (GDS), `handoff` |
 | own checks | `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
 | everything | `signoff`: both levels to GDS, the command at each level, then the own checks |
 
@@ -167,31 +168,33 @@ rest of its branch alone.
 
 ## Open items
 
-Figures are from the seventh pass ([top pass 7](runs/2026-12-25-top-pass-7.rst),
-build `top9`, flow of commit 708a8de): the ECO stage's route, through the final stage
-and the signoff checks.
+Figures are from the eighth pass ([top pass 8](runs/2026-12-25-top-pass-8.rst),
+build `top9`, flow of commit 3474a05): the touch-up stage's route, through the final
+stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
 
-- Setup -150.0 ps at SS (123 endpoints), all dist broadcasts into the tiles. The ECO
-  stage repairs on the route stage's extracted wires and times the repeaters that it
-  adds by wire load; its own reading was +1.1 ps before its route. A second repair on
-  the new route (`make top-touchup`, on trial, not read by the final stage) reads
-  +10.0 ps and +1.4 ps before its route; its route's second pass ended at 1,449
-  violations, and in its third the router stopped with DRT-1231 (a pin of an
-  untouched net without an access point), which the stage does not yet handle.
-- Hold -32.6 ps at FF and -31.2 ps at SS; shift hold -144.8 ps at SS at
-  `scan_mem_in` into the fill unit: no stage repairs hold in the shift mode.
-- Port register skew 51.6 ps at SS against 44.4 (8 registers of the stack's pop
-  response late); clock slew 177.1 ps at TT on 61 pins against 60.
-- 250 pins over the slew limit at SS, 1 driver over the capacitance limit.
-- IR drop 2.13% on VDD against the top's 2% share (a west port input buffer); the
-  grid has not been strengthened there.
-- Skew across the hierarchy 122.7 ps at SS against 100: the tiles' mean arrivals
-  span 60.6 ps.
-- The ECO stage's route left one router violation (M2 spacing at `u_tile_4`'s pin
-  `in_coef`): signoff routing fails on it; drc and lvs pass.
-- The whole signoff run of this pass was killed by the out-of-memory killer; its
-  checks are in the record from that run and from a run of the rest on their own. It
-  is not in `runs/signoff.csv`, which still holds the third pass.
-- Idle-to-load power, the central paths with the tile's Liberty view (`make
-  central-paths`) and the scan checks were last run on the third pass.
+- Setup -146.8 ps at SS (88 endpoints), all dist broadcasts into the tiles, through
+  repeaters that the touch-up's repair added and timed by wire load (the worst: a new
+  `BUFx2` read 26 ps of slew in the repair and 193 ps on the route). The touch-up now
+  estimates the nets that it makes from their placement (commit 6157486); its run on
+  build `top10` has no signoff figures yet.
+- Hold -31.5 ps at FF (37 endpoints) and -27.1 ps at SS, on registers that the clock
+  slew repair moved to new leaf buffers, timed by wire load in the same way.
+- Port register skew 57.7 ps at SS against 44.4 (82 registers of the west port
+  cluster late after the touch-up's trim, which is now taken out); the flow's and
+  signoff's readings of the port registers disagree, not yet understood. Clock slew
+  147.6 ps at TT on 116 pins against 60.
+- 208 pins over the slew limit at SS (175 of them inputs of repeaters driven by a new
+  weak repeater); 11 scan inputs enter a tile with no buffer between (signoff
+  electrical, port_buffers), for which the touch-up now puts a delay cell on every scan
+  input.
+- IR drop 2.13% on VDD against the top's 2% share (the west port input buffers and
+  hold buffers at the die's edge); the grid has not been strengthened there.
+- Skew across the hierarchy 163.7 ps at SS against 100: the top's own registers span
+  790.5 to 954.1 ps, the tiles' mean arrivals 813.8 to 880.0 ps.
+- The touch-up's route was restarted once by hand with the pin that stopped the first
+  attempt (DRT-1231) given as a seed file; the stage's own loop makes the same restart
+  in a run from nothing, which has not been run.
+- The central paths with the tile's Liberty view (`make central-paths`) and the scan
+  checks were last run on the third pass; the central paths of flat timing above are
+  from this pass.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
