@@ -283,6 +283,27 @@ broadcasts from the dist unit:
     2 broadcast  -184.8  1814.1   843.6   690.6   279.7 u_dist/tile_offset[1143]$_DFF_P_ u_tile_14/offset_q3[23]$_DFF_P_
     3 broadcast  -170.5  1800.2   831.2   715.7   253.4 u_dist/tile_offset[1120]$_DFF_P_ u_tile_14/offset_q3[0]$_DFF_P_
 
+Idle-to-load power
+------------------
+
+``POWER_BUILD=build/idle_power8 THREADS=3 make idle-power`` on that run's netlists and
+TT parasitics of both levels (2,837 s, of which 1,803 s compiling):
+
+.. code-block:: text
+
+   idle window 256.0 to 2922.4 ns, simulated in 6 s
+   sustained window 767.9 to 4323.1 ns, simulated in 291 s
+   idle ANNOTATED 1811143 of 1811143 pins (100.00%)
+   idle: standard cells 4.010 mW (internal 2.216, switching 1.015, leakage 0.7788, OpenSTA's leakage 0.7746), of which the clock tree 2.372 mW and the 16 tiles 0.766 mW; macros 1.289 mW not counted
+   sustained: standard cells 380.957 mW (internal 210.258, switching 169.937, leakage 0.7619, OpenSTA's leakage 0.5268), of which the clock tree 38.798 mW and the 16 tiles 309.576 mW; macros 45.197 mW not counted
+   counted: standard cells of the top and of the 16 tiles, with the clock tree and its clock gates; not counted: the ten SRAM macros, pads and fillers
+   IDLE POWER PASS idle 4.010 mW / sustained 380.957 mW = 1.05% (limit 14%, TT, gate-level activity) in 2837 s
+
+Leakage from the Liberty state tables is about the same in both runs (0.779 and
+0.762 mW); OpenSTA's own leakage falls from 0.775 to 0.527 mW as activity rises, since it
+gives a toggling cell only part of its leakage, which is why the third pass's figures
+(taken from OpenSTA) read higher leakage in the idle run.
+
 Next
 ----
 

@@ -74,7 +74,7 @@ routing rest on estimated wires and the tile's abstract.
 | Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
 | IR drop of the top | 2% (top share) | eighth pass: 2.13% on VDD (signoff ir, at the west port buffers); seventh pass 2.13%; sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | eighth pass: func setup -196.2 ps at SS, func hold -27.1 ps at SS and -31.5 ps at FF, shift hold -27.1 ps at SS; skew 163.7 ps at SS (`make flat-timing`); seventh pass: -219.5 ps, shift hold -105.3 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Idle-to-load power | at most 14% | 0.90% (idle 3.312 mW, sustained 367.287 mW of standard cells at TT, gate-level activity of the third pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top route 3](runs/2026-12-23-top-route-3.rst), rerun with the leakage fix of commit 25f154c |
+| Idle-to-load power | at most 14% | 1.05% (idle 4.010 mW, sustained 380.957 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the eighth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 
 ### Surviving mutants
 
@@ -195,6 +195,6 @@ stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
   attempt (DRT-1231) given as a seed file; the stage's own loop makes the same restart
   in a run from nothing, which has not been run.
 - The central paths with the tile's Liberty view (`make central-paths`) and the scan
-  checks were last run on the third pass; the central paths of flat timing above are
-  from this pass.
+  checks were last run on the third pass; the central paths of flat timing and the
+  idle-to-load power are from this pass.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
