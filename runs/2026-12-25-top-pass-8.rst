@@ -304,6 +304,29 @@ Leakage from the Liberty state tables is about the same in both runs (0.779 and
 gives a toggling cell only part of its leakage, which is why the third pass's figures
 (taken from OpenSTA) read higher leakage in the idle run.
 
+Scan, SLVT and outline checks
+-----------------------------
+
+``make scan-area-checks`` on the routed top (``final.odb`` of build ``top9``) and the
+signed-off tile's ``final.odb``, each given as a file of its own so that make builds
+nothing (a first try, given the build folders' paths at the default thread count,
+started the tile's route stage again and was stopped before it wrote anything; the tile's
+databases are unchanged):
+
+.. code-block:: text
+
+   SCAN CHAINS PASS chains=1 scan_flops=2754 on_chains=2754 excluded=0 masked=0
+   SCAN CHAINS PASS chains=18 scan_flops=6440 on_chains=6440 excluded=4 masked=60, clk shares 375 to 376
+   SCAN PASS chains=18 shifted=3258 compared=8140
+   SLVT PASS falcon_sbc_own=1.83% sbc_tile=0.18% all=0.33% limit=25.0%
+   record  falcon_sbc utilization 10.96% (7702.6 um2 of cells, taps 496.0 um2 apart, 70249.7 um2 free of 186624.0 um2 core)
+   OUTLINE PASS 5 targets met
+
+The shift's own listing counts 69 masked flops where the hand-off listing counts 60,
+since ``scan_shift.sh`` does not pass the capture groups (``clk`` and ``mem_clk``
+pulsed together) and so masks the crossings between them as well; masking plays no
+part in a shift.
+
 Next
 ----
 

@@ -68,10 +68,10 @@ routing rest on estimated wires and the tile's abstract.
 | Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | eighth pass: 57.7 ps at SS (82 of 706 port registers over, after the touch-up's trim); 147.6 ps at TT on 116 pins (seventh pass: 51.6 ps; 177.1 ps on 61 pins) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Top detailed route | clean | eighth pass (touch-up stage's route): 0 router violations after 19 passes, signoff routing, drc and lvs pass (routing fails only on the stale pending row of the seventh pass's one spacing); seventh pass: 1 | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Skew across the hierarchy | at most 100 ps | eighth pass: 163.7 ps at SS, 135.9 ps at FF (flat timing; the top's registers span 790.5 to 954.1 ps, the tiles' means 813.8 to 880.0 ps at SS); seventh pass: 122.7 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| SLVT share, all levels | at most 25% | 0.31% (third pass's routed top and tile; top's own cells 1.95%) | own check `make slvt-share`, [top route 3](runs/2026-12-23-top-route-3.rst) |
-| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um | own check `make outline`, [top route 3](runs/2026-12-23-top-route-3.rst) |
+| SLVT share, all levels | at most 25% | 0.33% (eighth pass's routed top and the signed-off tile; top's own cells 1.83%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the eighth pass's route | own check `make outline`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Scan chains | balanced to one flop | top core chains 375 to 376 own flops, listing PASS (`make scan-chains` on the third pass's routed top); each tile now heads its chain, shift through all 18 chains PASS on a placement with that order | [top route 3](runs/2026-12-23-top-route-3.rst), commit 42dbc92 |
+| Scan chains | balanced to one flop | eighth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | IR drop of the top | 2% (top share) | eighth pass: 2.13% on VDD (signoff ir, at the west port buffers); seventh pass 2.13%; sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | eighth pass: func setup -196.2 ps at SS, func hold -27.1 ps at SS and -31.5 ps at FF, shift hold -27.1 ps at SS; skew 163.7 ps at SS (`make flat-timing`); seventh pass: -219.5 ps, shift hold -105.3 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 | Idle-to-load power | at most 14% | 1.05% (idle 4.010 mW, sustained 380.957 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the eighth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
@@ -194,7 +194,7 @@ stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
 - The touch-up's route was restarted once by hand with the pin that stopped the first
   attempt (DRT-1231) given as a seed file; the stage's own loop makes the same restart
   in a run from nothing, which has not been run.
-- The central paths with the tile's Liberty view (`make central-paths`) and the scan
-  checks were last run on the third pass; the central paths of flat timing and the
-  idle-to-load power are from this pass.
+- The central paths with the tile's Liberty view (`make central-paths`) were last run
+  on the third pass; the central paths of flat timing, the idle-to-load power and the
+  scan, SLVT and outline checks are from this pass.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
