@@ -327,6 +327,36 @@ since ``scan_shift.sh`` does not pass the capture groups (``clk`` and ``mem_clk`
 pulsed together) and so masks the crossings between them as well; masking plays no
 part in a shift.
 
+Central paths with the tile's Liberty view
+------------------------------------------
+
+``make central-paths CENTRAL_BUILD=build/central_paths8`` on the final stage's database
+and extraction (build ``top9``) with the signed-off tile's SS Liberty view: the ten worst
+setup paths at SS through the staging read, the broadcasts, the tile results and the
+sort into the stack write (columns: rank, group, slack, launch clock arrival, cell
+delay, wire delay, arrival, in ps):
+
+.. code-block:: text
+
+   GROUP staging   10 paths, worst slack   280.1 ps
+   GROUP broadcast 10 paths, worst slack  -146.8 ps
+   GROUP results   10 paths, worst slack   324.6 ps
+   GROUP sort      10 paths, worst slack    -6.6 ps
+   CENTRAL    1 broadcast  -146.8   844.4   481.5   260.1  1585.9  u_dist/tile_coef[177]$_DFF_P_/QN -> u_tile_3/in_coef[177]
+   CENTRAL    2 broadcast  -128.7   843.6   515.3   278.7  1637.7  u_dist/tile_offset[1143]$_DFF_P_/QN -> u_tile_14/in_offset[23]
+   CENTRAL    3 broadcast  -122.0   831.2   551.9   252.5  1635.7  u_dist/tile_offset[1120]$_DFF_P_/QN -> u_tile_14/in_offset[0]
+   CENTRAL    4 broadcast  -120.5   844.4   481.5   233.8  1559.6  u_dist/tile_coef[177]$_DFF_P_/QN -> u_tile_2/in_coef[177]
+   CENTRAL    5 broadcast  -111.4   852.7   457.1   274.3  1584.1  u_dist/tile_coef[440]$_DFF_P_/QN -> u_tile_7/in_coef[184]
+   CENTRAL    6 broadcast  -110.6   844.5   567.5   207.0  1619.1  u_dist/tile_offset[1218]$_DFF_P_/QN -> u_tile_15/in_offset[18]
+   CENTRAL    7 broadcast  -110.0   843.8   467.9   238.4  1550.1  u_dist/tile_coef[192]$_DFF_P_/QN -> u_tile_3/in_coef[192]
+   CENTRAL    8 broadcast  -107.1   848.5   462.3   259.9  1570.7  u_dist/tile_coef[679]$_DFF_P_/QN -> u_tile_11/in_coef[167]
+   CENTRAL    9 broadcast   -96.8   859.5   435.3   275.6  1570.4  u_dist/tile_coef[661]$_DFF_P_/QN -> u_tile_11/in_coef[149]
+   CENTRAL   10 broadcast   -92.2   832.9   439.2   231.4  1503.5  u_dist/tile_coef[232]$_DFF_P_/QN -> u_tile_3/in_coef[232]
+
+All ten are broadcasts, as in flat timing (where the tile's own first stage adds about
+50 ps); the sort group's worst path reads -6.6 ps, the staging and result groups meet
+with 280 and 325 ps to spare.
+
 Next
 ----
 

@@ -194,7 +194,6 @@ stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
 - The touch-up's route was restarted once by hand with the pin that stopped the first
   attempt (DRT-1231) given as a seed file; the stage's own loop makes the same restart
   in a run from nothing, which has not been run.
-- The central paths with the tile's Liberty view (`make central-paths`) were last run
-  on the third pass; the central paths of flat timing, the idle-to-load power and the
-  scan, SLVT and outline checks are from this pass.
+- The central paths (`make central-paths`, tile's Liberty view): the ten worst at SS
+  are broadcasts (-146.8 to -92.2 ps), and the sort into the stack write reads -6.6 ps.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
