@@ -357,11 +357,33 @@ All ten are broadcasts, as in flat timing (where the tile's own first stage adds
 50 ps); the sort group's worst path reads -6.6 ps, the staging and result groups meet
 with 280 and 325 ps to spare.
 
-Next
-----
+Next: the touch-up with placement estimates (build ``top10``)
+--------------------------------------------------------------
 
 Commits 6157486 and f69fcac change the touch-up stage for the causes above: placement
-estimates under the extraction, a 20 ps setup margin, a delay cell on every scan input
-(18 loads, 23 cells), and no port register trim. Its run on build ``top10`` (the same
-stages up to the ECO stage) reads +20.0 ps setup and +1.9 ps hold before its route;
-its route and signoff are not part of this record.
+estimates under the extraction, a 20 ps setup margin, a delay cell on every scan input,
+and no port register trim. It ran on build ``top10`` (the same stages up to the ECO
+stage, stamps adopted; route at 12 threads with the same seed pin), through the final
+stage; no signoff run was made on it in this session.
+
+.. code-block:: text
+
+   [INFO FLW-0192] 18 scan inputs met their first register or tile directly and get a delay cell
+   [INFO FLW-0186] 18 scan input loads get 23 delay cells
+   [INFO FLW-0090] 6_4_before: setup SS WNS -150.0 TNS -3585.2 ps, hold FF WNS -32.6 TNS -699.9 ps
+   [INFO FLW-0090] 6_4_repaired: setup SS WNS 20.0 TNS 0.0 ps, hold FF WNS 1.9 TNS 0.0 ps
+   [INFO FLW-0141] 3224 nets touched by the touch-up
+   route: 38464 1706 965 82 71 55 52 52 3 3 2 2 1 (x12) violations after each of 24 passes
+   [INFO FLW-0143] touch-up route: 1 violations left
+   final: setup_wns_ps -211.3 setup_tns_ps -2579.8 hold_wns_ps -20.7 hold_tns_ps -224.7, 51155 cells
+
+Total negative setup slack fell from -4,007.9 to -2,579.8 ps and hold from -31.5 to
+-20.7 ps (TNS -481.1 to -224.7 ps), but the worst setup path is worse, -211.3 ps, on one
+net that the route made long: ``u_dist/tile_offset[1055]`` QN drives an inverter into
+``u_tile_13/in_offset[15]`` and the scan input of the next flop, with both cells where
+they were in ``top9``; its extracted capacitance is 54.6 fF against 18.7 fF on the
+eighth pass's route (738 ps of slew at the flop's output). The route's one violation
+is again an M2 spacing at the pin of ``u_tile_4`` at (58.74, 139.20) um, now with
+``tile_offset[808]``, the place where the ECO stage's route left its one violation too.
+These are flow figures only: the run needs its signoff run, and the long net another
+repair on its extracted wires.

@@ -39,8 +39,10 @@ at SS 250 to 208; port register skew 51.6 to 57.7 ps and skew across the hierarc
 122.7 to 163.7 ps got worse, and IR drop stays at 2.13% on VDD against the top's 2%
 share. The setup, slew and hold misses that remain run through nets that the touch-up's
 repair made and timed by wire load; the touch-up now estimates such nets from their
-placement (commit 6157486), which a run of it on build `top10` is judging (not yet
-signed off). The signoff run's only failed check is a pending row that the route made
+placement (commit 6157486). Its run on build `top10` reads, in the flow's final report
+only (no signoff run yet), setup -211.3 ps at SS (TNS -2,579.8 against -4,007.9 ps, the
+worst on one net that its route made three times longer), hold -20.7 ps at FF, and one
+router violation at the pin of `u_tile_4` where the ECO stage's route left one too. The signoff run's only failed check is a pending row that the route made
 stale, which is removed. Figures of the top below name their pass.
 
 ## Targets and results
@@ -176,7 +178,8 @@ stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
   repeaters that the touch-up's repair added and timed by wire load (the worst: a new
   `BUFx2` read 26 ps of slew in the repair and 193 ps on the route). The touch-up now
   estimates the nets that it makes from their placement (commit 6157486); its run on
-  build `top10` has no signoff figures yet.
+  build `top10` has flow figures only (setup -211.3 ps, TNS -2,579.8 ps, hold -20.7 ps,
+  one router violation; record of the eighth pass).
 - Hold -31.5 ps at FF (37 endpoints) and -27.1 ps at SS, on registers that the clock
   slew repair moved to new leaf buffers, timed by wire load in the same way.
 - Port register skew 57.7 ps at SS against 44.4 (82 registers of the west port
