@@ -41,7 +41,7 @@ share. The setup, slew and hold misses that remain run through nets that the tou
 repair made and timed by wire load; the touch-up now estimates such nets from their
 placement (commit 6157486). Its run on build `top10` reads, in the flow's final report
 only (no signoff run yet), setup -211.3 ps at SS (TNS -2,579.8 against -4,007.9 ps, the
-worst on one net that its route made three times longer), hold -20.7 ps at FF, and one
+worst on one net whose routed capacitance tripled, 18.7 to 54.6 fF), hold -20.7 ps at FF, and one
 router violation at the pin of `u_tile_4` where the ECO stage's route left one too. The signoff run's only failed check is a pending row that the route made
 stale, which is removed. Figures of the top below name their pass.
 
