@@ -3,7 +3,7 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/clock.tcl
-read_db $build/6_4_touchup.odb
+read_db $build/6_5_touchup.odb
 source flow/falcon_sbc/names.tcl
 flatten_path_names
 

@@ -24,7 +24,7 @@ top-grt: $(TOP_BUILD)/6_1_grt.odb
 top-hold: $(TOP_BUILD)/6_2_hold.odb
 top-route: $(TOP_BUILD)/6_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
-top-touchup: $(TOP_BUILD)/6_4_touchup.odb
+top-touchup: $(TOP_BUILD)/6_5_touchup.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # SYNTHESIS
@@ -130,25 +130,45 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 	$(stamp_done)
 
 # A second repair on the extracted wires of the ECO stage's route, with the shift-mode
-# hold of the scan inputs, and only the nets that it touches routed again. The edits
-# and the route are stamped apart, so that a route can start again from the edits. The
-# final stage reads its route.
-$(TOP_BUILD)/6_4_edits.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOP_BACKEND) constraints/falcon_sbc.shift.sdc $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl mend.tcl names.tcl) FORCE | $(TOP_BUILD)/6_3_eco.odb
+# hold of the scan inputs, and only the nets that it touches routed again, in two rounds:
+# round 2 (6_5) repairs on round 1's route (6_4). The edits and the route of a round are
+# stamped apart, so that a route can start again from the edits. The final stage reads
+# round 2's route.
+TOUCHUP_EDIT_SCRIPTS = $(TOP_BACKEND) constraints/falcon_sbc.shift.sdc \
+  $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl touchup_round.tcl rails.tcl clock_siblings.tcl mend.tcl names.tcl)
+TOUCHUP_ROUTE_SCRIPTS = $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,touchup_route.tcl touchup_route.sh touchup_round.tcl)
+
+$(TOP_BUILD)/6_4_edits.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOUCHUP_EDIT_SCRIPTS) FORCE | $(TOP_BUILD)/6_3_eco.odb
 	$(call stamp_check,$(TOP_BUILD)/6_4_edits.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_4_edits.odb: $(TOP_BUILD)/6_4_edits.stamp
-	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_4_touchup.log)
-	grep -E "FLW-01(4[145]|8[56])|shift_|6_4_before|6_4_repaired" $(TOP_BUILD)/logs/6_4_touchup.log $(TOP_BUILD)/logs/6_4_touchup_shift.log
+	$(call run,$(TOP_ENV) TOUCHUP_ROUND=1 $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_4_touchup.log)
+	grep -E "FLW-01(4[145]|8[56]|94)|shift_|6_4_before|6_4_repaired" $(TOP_BUILD)/logs/6_4_touchup.log $(TOP_BUILD)/logs/6_4_touchup_shift.log
 	$(stamp_done)
 
-$(TOP_BUILD)/6_4_touchup.stamp: $(TOP_BUILD)/6_4_edits.stamp $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,touchup_route.tcl touchup_route.sh) FORCE | $(TOP_BUILD)/6_4_edits.odb
+$(TOP_BUILD)/6_4_touchup.stamp: $(TOP_BUILD)/6_4_edits.stamp $(TOUCHUP_ROUTE_SCRIPTS) FORCE | $(TOP_BUILD)/6_4_edits.odb
 	$(call stamp_check,$(TOP_BUILD)/6_4_touchup.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_4_touchup.odb: $(TOP_BUILD)/6_4_touchup.stamp
-	$(TOP_ENV) flow/falcon_sbc/touchup_route.sh $(TOP_BUILD) $(OPENROAD)
+	$(TOP_ENV) TOUCHUP_ROUND=1 flow/falcon_sbc/touchup_route.sh $(TOP_BUILD) $(OPENROAD)
 	$(stamp_done)
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_4_touchup.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_4_touchup.odb
+$(TOP_BUILD)/6_5_edits.stamp: $(TOP_BUILD)/6_4_touchup.stamp $(TOUCHUP_EDIT_SCRIPTS) FORCE | $(TOP_BUILD)/6_4_touchup.odb
+	$(call stamp_check,$(TOP_BUILD)/6_5_edits.odb,$(ROUTE_VARIABLES))
+
+$(TOP_BUILD)/6_5_edits.odb: $(TOP_BUILD)/6_5_edits.stamp
+	$(call run,$(TOP_ENV) TOUCHUP_ROUND=2 $(OPENROAD) flow/falcon_sbc/touchup.tcl,$(TOP_BUILD)/logs/6_5_touchup.log)
+	grep -E "FLW-01(4[145]|8[56]|94)|shift_|6_5_before|6_5_repaired" $(TOP_BUILD)/logs/6_5_touchup.log $(TOP_BUILD)/logs/6_5_touchup_shift.log
+	$(stamp_done)
+
+$(TOP_BUILD)/6_5_touchup.stamp: $(TOP_BUILD)/6_5_edits.stamp $(TOUCHUP_ROUTE_SCRIPTS) FORCE | $(TOP_BUILD)/6_5_edits.odb
+	$(call stamp_check,$(TOP_BUILD)/6_5_touchup.odb,$(ROUTE_VARIABLES))
+
+$(TOP_BUILD)/6_5_touchup.odb: $(TOP_BUILD)/6_5_touchup.stamp
+	$(TOP_ENV) TOUCHUP_ROUND=2 flow/falcon_sbc/touchup_route.sh $(TOP_BUILD) $(OPENROAD)
+	$(stamp_done)
+
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_5_touchup.stamp $(TOP_BACKEND) flow/falcon_sbc/final.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_5_touchup.odb
 	$(call stamp_check,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/6_final.stamp

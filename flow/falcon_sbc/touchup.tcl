@@ -5,6 +5,9 @@ source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/array.tcl
 source flow/falcon_sbc/clock.tcl
 source flow/falcon_sbc/mend.tcl
+source flow/falcon_sbc/rails.tcl
+source flow/falcon_sbc/clock_siblings.tcl
+source flow/falcon_sbc/touchup_round.tcl
 
 # TOUCH-UP OF THE ECO ROUTE
 # The ECO stage repairs on the extracted wires of the route stage and then routes every
@@ -14,7 +17,8 @@ source flow/falcon_sbc/mend.tcl
 # repair placed as a repeater drives 43 fF of a broadcast into u_tile_11). This stage
 # repairs once more on the extracted wires of that route, and routes again only the
 # nets that its edits touch, with the rest of the route and its guides kept, as is the
-# usual form of an ECO on a routed block.
+# usual form of an ECO on a routed block. It runs in two rounds (touchup_round.tcl),
+# the second on the first one's route.
 # On the eighth pass its route ended clean after a restart that cleared the nets around
 # one pin without access point, and the final stage reads it.
 # The extraction runs in a session of its own (touchup_rc.tcl), since this session keeps
@@ -22,10 +26,10 @@ source flow/falcon_sbc/mend.tcl
 # another (touchup_shift.tcl), which reads the shift constraints and counts the delay
 # cells that each scan input's first load needs; this session puts them in.
 exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_rc.tcl \
-  >& $build/logs/6_4_touchup_rc.log
+  >& $build/logs/${touchup_stage}_touchup_rc.log
 exec openroad -no_init -exit -threads $::env(NUM_CORES) flow/falcon_sbc/touchup_shift.tcl \
-  >& $build/logs/6_4_touchup_shift.log
-read_db $build/6_3_eco.odb
+  >& $build/logs/${touchup_stage}_touchup_shift.log
+read_db $build/${touchup_input}.odb
 source flow/falcon_sbc/names.tcl
 flatten_path_names
 set block [ord::get_db_block]
@@ -40,25 +44,27 @@ read_top_corners
 setup_parasitics
 top_wire_estimates
 set_dont_use $dont_use
-# Placement estimates first, then the extraction over them: the nets that the
-# extraction holds keep their extracted wires, and every net that the edits below make
-# or change is estimated from its placement. Without the estimates such a net was timed
-# by wire load (EST-0027): on the eighth pass a repeater that the repair sized as BUFx2
-# (wire20289 into u_tile_3) read 26 ps of slew at SS during the repair, 124.5 ps on its
-# placement estimate, and 193.4 ps on the final route, where setup missed by 146.8 ps;
-# and a clock leaf buffer added for slew moved 11 registers later by wire load only,
-# which left hold 31.5 ps short at FF after the route.
-estimate_parasitics -placement
+# The extraction alone, with no placement estimates under it. With placement estimates
+# read first (commit 6157486), the first repair command estimated every net again from
+# its placement, the extracted ones too (build top11, a leaf clock net's wire went from
+# its extracted 31.3 fF to 12.1 fF once repair_design had run), so round 1 on build top10
+# repaired on estimates, and its route missed by -211.3 ps on a net whose extracted
+# capacitance (56.7 fF) its estimate put at 18.7 fF. Nets that the edits make are timed
+# by wire load (EST-0027), which reads their wires as free: on the eighth pass a BUFx2
+# that the repair placed as a repeater read 26 ps of slew at SS and 193.4 ps routed.
+# So the repair here may not use the two smallest buffers: a new repeater is a BUFx4
+# at least.
+set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_4_touchup.spef
+  read_spef -corner $corner $build/${touchup_stage}_touchup.spef
 }
-check_annotation $build/6_4_touchup.spef
+check_annotation $build/${touchup_stage}_touchup.spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
-report_corners 6_4_before SS FF
+report_corners ${touchup_stage}_before SS FF
 set port_skew_limit [expr {0.05 * $clock_period}]
 utl::info FLW 175 [format "port register skew before the touch-up: %.1f ps at most from the mean" \
-  [port_skew_report $build/reports/6_4_port_skew_before.rpt {SS FF} $port_skew_limit]]
+  [port_skew_report $build/reports/${touchup_stage}_port_skew_before.rpt {SS FF} $port_skew_limit]]
 
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
@@ -71,12 +77,12 @@ foreach inst [$block getInsts] {
 # The delay cells that the shift session counted, in front of each scan input's first
 # load; the functional constraints hold the scan inputs at 0, so no functional path
 # changes.
-set handle [open $build/6_4_shift_mends.txt]
+set handle [open $build/${touchup_stage}_shift_mends.txt]
 set shift_cells 0
 foreach {pin count shift_hold_cell} [read $handle] {
   for {set i 0} {$i < $count} {incr i} {
     set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    set name shift_hold_$shift_cells
+    set name shift_hold_${touchup_prefix}$shift_cells
     insert_buffer -buffer_cell $shift_hold_cell -net $net -load_pins $pin -buffer_name $name -net_name ${name}_net
     incr shift_cells
   }
@@ -88,13 +94,14 @@ foreach net [$block getNets] {
 }
 
 # CLOCK PINS AND PORT REGISTERS
-# As in the ECO stage, now on the extracted wires of its route: the clock pins over
-# 75 ps at SS get leaf buffers, since the ECO stage's route left 61 clock pins over the
-# slew limit at TT (seventh pass). The new cells are legalized with the rest below.
+# On the extracted wires of the input's route, the clock pins over 75 ps at SS get a
+# copy of their leaf buffer beside them (clock_siblings.tcl), since the ECO stage's route
+# left 61 clock pins over the slew limit at TT (seventh pass) and the ECO stage's leaf
+# buffers add a level to the tree. The new cells are legalized with the rest below.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {}
 set clock_slew_threshold 75.0                 ;# ps at SS
-repair_clock_slew $clock_slew_threshold 16 $clock_buffer ICGx3
+repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
 # No port skew trim here: on the eighth pass the trim padded the west port cluster by one
 # buffer, the flow's reading went from 44.7 to 37.9 ps, and signoff's from 51.6 (seventh
 # pass, same tree) to 57.7 ps at SS with 82 of 706 port registers over, the west
@@ -112,16 +119,28 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -m
   utl::warn FLW 140 "hold repair stopped: $message"
 }
 mend_hold 6 HB4xp67_ASAP7_75t_R 100.0
-report_corners 6_4_repaired SS FF
+report_corners ${touchup_stage}_repaired SS FF
 
 # PLACEMENT
 # Cells that the edits left as they were are locked while the new and resized ones are
-# legalized, so that the fewest nets lose their wires.
+# legalized, so that the fewest nets lose their wires. Cells on a rail stretch farther
+# than rail_via_limit from the grid's vias (rails.tcl) are moved off it: that stretch
+# of both rows beside the rail is blocked while they are legalized. The limit is three
+# times the distance between a cell and the nearest via that the M5 straps' 5.4 um pitch
+# gives at most (2.7 um).
+set rail_via_limit 8.0                        ;# um
+set far_rail [far_rail_cells $rail_via_limit]
+set rail_blockages [block_far_rails $far_rail]
+set far_cells [dict create]
+foreach item $far_rail {
+  dict set far_cells [[lindex $item 0] getName] 1
+}
+utl::info FLW 194 "[dict size $far_cells] cells on [llength $rail_blockages] rail stretches farther than $rail_via_limit um from a supply via are moved off them"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 1] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+      [$inst getPlacementStatus] eq "PLACED" && ![dict exists $far_cells $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -134,8 +153,15 @@ if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
   detailed_placement -max_displacement $max_displacement
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach blockage $rail_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+set far_left [llength [far_rail_cells $rail_via_limit]]
+if {$far_left > 0} {
+  utl::warn FLW 195 "$far_left cells still lie on rail stretches farther than $rail_via_limit um from a supply via"
+}
 utl::info FLW 175 [format "port register skew after the touch-up: %.1f ps at most from the mean" \
-  [port_skew_report $build/reports/6_4_port_skew.rpt {SS FF} $port_skew_limit]]
+  [port_skew_report $build/reports/${touchup_stage}_port_skew.rpt {SS FF} $port_skew_limit]]
 
 # NETS TO ROUTE AGAIN
 # Nets whose pins changed, nets of new, resized or moved cells, and the nets that the
@@ -157,7 +183,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set handle [open $build/reports/6_3_eco_drc.rpt]
+set handle [open $touchup_input_drc]
 foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
   set net [$block findNet [string map {\\ {}} $name]]
   if {$net eq "NULL"} {
@@ -206,7 +232,7 @@ foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/6_4_congestion.rpt
+  -congestion_report_file $build/reports/${touchup_stage}_congestion.rpt
 dict for {name list} $saved {
   set net [$block findNet $name]
   foreach guide [$net getGuides] {
@@ -224,4 +250,4 @@ global_connect
 
 # The detailed route runs in sessions of its own (touchup_route.tcl), started again
 # when the router stops on a pin without an access point.
-save_stage 6_4_edits
+save_stage ${touchup_stage}_edits

@@ -3,7 +3,8 @@
 # first pass at 873,371 violations at 10% of the die (seventh pass).
 source flow/common/flow.tcl
 source flow/common/backend.tcl
-read_db $build/6_3_eco.odb
+source flow/falcon_sbc/touchup_round.tcl
+read_db $build/${touchup_input}.odb
 source flow/falcon_sbc/names.tcl
 flatten_path_names
 set block [ord::get_db_block]
@@ -14,4 +15,4 @@ foreach net [$block getNets] {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_4_touchup.spef
+write_spef $build/${touchup_stage}_touchup.spef

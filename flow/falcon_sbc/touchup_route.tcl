@@ -1,17 +1,18 @@
 # Detailed route of the touch-up, in a session of its own
-# Reads the touch-up's edits (6_4_edits.odb: touched nets without wires, every net with
+# Reads a touch-up round's edits (6_4_edits.odb or 6_5_edits.odb: touched nets without wires, every net with
 # guides). The router computes access points only for the pins that it has to reach;
 # when it later rips up a kept net beside a violation whose pin has none, it stops with
 # DRT-1231 (seventh pass: u_sort/tag_q12[10] D, third pass). touchup_route.sh then
-# names that pin in 6_4_reroute.txt and starts this session again, which clears the
+# names that pin in the round's reroute file (6_4_reroute.txt) and starts this session again, which clears the
 # wires of the nets of each named pin's cell and of the cells beside it, so that the
 # router routes them, in the guides they had.
 source flow/common/flow.tcl
-read_db $build/6_4_edits.odb
+source flow/falcon_sbc/touchup_round.tcl
+read_db $build/${touchup_stage}_edits.odb
 set block [ord::get_db_block]
 set cleared 0
-if {[file exists $build/6_4_reroute.txt]} {
-  set handle [open $build/6_4_reroute.txt]
+if {[file exists $build/${touchup_stage}_reroute.txt]} {
+  set handle [open $build/${touchup_stage}_reroute.txt]
   foreach pin [split [string trim [read $handle]] \n] {
     # The router prints the name as the database holds it (brackets escaped); the
     # plain form is tried as well.
@@ -61,10 +62,10 @@ if {[file exists $build/6_4_reroute.txt]} {
 utl::info FLW 189 "touch-up route: wires of $cleared kept nets cleared after earlier attempts"
 # The router takes its layers from set_routing_layers, as in the route stage.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-detailed_route -output_drc $build/reports/6_4_touchup_drc.rpt \
+detailed_route -output_drc $build/reports/${touchup_stage}_touchup_drc.rpt \
   -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
-set handle [open $build/reports/6_4_touchup_drc.rpt]
+set handle [open $build/reports/${touchup_stage}_touchup_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 utl::info FLW 143 "touch-up route: $violations violations left"
-save_stage 6_4_touchup
+save_stage ${touchup_stage}_touchup

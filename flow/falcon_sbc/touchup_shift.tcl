@@ -13,7 +13,8 @@ source flow/common/flow.tcl
 source flow/common/backend.tcl
 source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/mend.tcl
-read_db $build/6_3_eco.odb
+source flow/falcon_sbc/touchup_round.tcl
+read_db $build/${touchup_input}.odb
 source flow/falcon_sbc/names.tcl
 flatten_path_names
 set block [ord::get_db_block]
@@ -27,9 +28,9 @@ setup_parasitics
 top_wire_estimates
 set_dont_use $dont_use
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_4_touchup.spef
+  read_spef -corner $corner $build/${touchup_stage}_touchup.spef
 }
-check_annotation $build/6_4_touchup.spef
+check_annotation $build/${touchup_stage}_touchup.spef
 set ::clock_tree_built 1
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, and the shift
@@ -134,7 +135,7 @@ foreach corner {SS FF} {
     utl::error FLW 184 "shift hold: scan input loads still short at $corner after ten passes: $left"
   }
 }
-set handle [open $build/6_4_shift_mends.txt w]
+set handle [open $build/${touchup_stage}_shift_mends.txt w]
 dict for {pin count} $added {
   puts $handle [list $pin $count $shift_hold_cell]
 }
