@@ -1,5 +1,6 @@
 source flow/common/flow.tcl
 source flow/falcon_sbc/views.tcl
+source flow/falcon_sbc/rails.tcl
 open_top_stage 2_floorplan
 
 # SUPPLY NETS
@@ -30,10 +31,20 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name tile -macro -cells sbc_tile -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid tile -layers {M5 M6}
 
+# MACRO GRIDS
+# The rows stop at macro_halo from each macro. The macro grids' halo is 0.3 um less, so
+# that the top grid's M5 straps reach over the rail of the first row beside a macro: with
+# both halos equal, pdngen stopped the straps a few nanometres short of that rail, which
+# then had no via up along the macro's side, and its cells drew their current along the
+# rail from the first strap past the macro (eighth pass: the drop's 74 worst points, 2.13%
+# of VDD, on the rail above a staging SRAM; eight such rails in all, beside the staging
+# SRAMs and the register files).
+set grid_halo [expr {$macro_halo - 0.3}]
+
 # STAGING SRAMS
 # The SRAM rails are on M4, so M5 straps cross the macro to take them up to M6.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+  -halo [lrepeat 4 $grid_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
@@ -43,7 +54,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # SRAM. The column gets M5 straps at twice the density, full-width M6 straps of its own,
 # and a second pair of top M7 straps between the regular ones.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+  -halo [lrepeat 4 $grid_halo] -grid_over_boundary
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.4
 add_pdn_stripe -grid regfile -layer M6 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid regfile -layers {M4 M5}
@@ -62,6 +73,18 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.736 -pitch 5.4 \
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every stretch of a row's rails lies within 8 um of a via from M2 up (rails.tcl); the
+# M5 straps' 5.4 um pitch gives 2.7 um at most.
+set gaps [rail_gaps 8.0]
+foreach gap [lrange $gaps 0 9] {
+  lassign $gap row y x0 x1
+  utl::warn FLW 198 [format "%s: rail at y = %.3f um has no via from M2 up between x = %.3f and %.3f um" \
+    [$row getName] [ord::dbu_to_microns $y] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+}
+if {[llength $gaps]} {
+  utl::error FLW 198 "[llength $gaps] rail stretches farther than 8 um from a via from M2 up"
+}
 
 # SUPPLY SOURCES
 # The parent's M8 straps run east to west on a 40 um pitch for each net, VDD at 20 um

@@ -44,7 +44,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	$(call run,$(TOP_ENV) $(OPENROAD) flow/falcon_sbc/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 	$(stamp_done)
 
-$(TOP_BUILD)/3_power.stamp: $(TOP_BUILD)/2_floorplan.stamp $(TOP_SCRIPTS) flow/falcon_sbc/power.tcl FORCE | $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/3_power.stamp: $(TOP_BUILD)/2_floorplan.stamp $(TOP_SCRIPTS) flow/falcon_sbc/power.tcl flow/falcon_sbc/rails.tcl FORCE | $(TOP_BUILD)/2_floorplan.odb
 	$(call stamp_check,$(TOP_BUILD)/3_power.odb $(TOP_BUILD)/power_sources.toml)
 
 $(TOP_BUILD)/3_power.odb $(TOP_BUILD)/power_sources.toml &: $(TOP_BUILD)/3_power.stamp
