@@ -123,24 +123,12 @@ report_corners ${touchup_stage}_repaired SS FF
 
 # PLACEMENT
 # Cells that the edits left as they were are locked while the new and resized ones are
-# legalized, so that the fewest nets lose their wires. Cells on a rail stretch farther
-# than rail_via_limit from the grid's vias (rails.tcl) are moved off it: that stretch
-# of both rows beside the rail is blocked while they are legalized. The limit is three
-# times the distance between a cell and the nearest via that the M5 straps' 5.4 um pitch
-# gives at most (2.7 um).
-set rail_via_limit 8.0                        ;# um
-set far_rail [far_rail_cells $rail_via_limit]
-set rail_blockages [block_far_rails $far_rail]
-set far_cells [dict create]
-foreach item $far_rail {
-  dict set far_cells [[lindex $item 0] getName] 1
-}
-utl::info FLW 194 "[dict size $far_cells] cells on [llength $rail_blockages] rail stretches farther than $rail_via_limit um from a supply via are moved off them"
+# legalized, so that the fewest nets lose their wires.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 1] &&
-      [$inst getPlacementStatus] eq "PLACED" && ![dict exists $far_cells $name]} {
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -153,8 +141,32 @@ if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
   detailed_placement -max_displacement $max_displacement
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach blockage $rail_blockages {
-  odb::dbBlockage_destroy $blockage
+
+# Cells on a rail stretch farther than rail_via_limit from the grid's vias (rails.tcl)
+# are then moved off it, all others locked: that stretch of both rows beside the rail is
+# blocked while they are legalized again. The limit is three times the distance from a
+# cell to the nearest via that the M5 straps' 5.4 um pitch gives at most (2.7 um).
+set rail_via_limit 8.0                        ;# um
+set far_rail [far_rail_cells $rail_via_limit]
+if {[llength $far_rail]} {
+  set rail_blockages [block_far_rails $far_rail]
+  set far_cells [dict create]
+  foreach item $far_rail {
+    dict set far_cells [[lindex $item 0] getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $far_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach blockage $rail_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  utl::info FLW 194 "[dict size $far_cells] cells on [llength $rail_blockages] rail stretches farther than $rail_via_limit um from a supply via moved off them"
 }
 set far_left [llength [far_rail_cells $rail_via_limit]]
 if {$far_left > 0} {
