@@ -477,6 +477,16 @@ M7 straps across the whole die. Its grid stops at M7. Power comes from M8
 straps of the parent, assumed to cross our M7 every 40 um, and the IR analysis
 uses those crossings as its sources.
 
+Every stretch of a row's rails lies within 8 um of a via stack up to M5; the M5
+straps' 5.4 um pitch gives 2.7 um at most. Around the SRAMs and register files the
+macro grids stop the top's M5 straps 1.7 um from the macro, 0.3 um inside the rows'
+2 um halo, so that the first rail beside a macro is crossed by them. With both halos at
+2 um the straps stopped a few nanometres short of that rail, the grid generator
+dropped the via stacks there, and eight rails beside the macros fed their cells from
+the first strap past the macro's edge, up to 38 um away; on the eighth pass the worst
+points of the drop analysis (2.13% of VDD) lay on one of them. The power stage stops if
+any rail stretch is farther than 8 um from a via.
+
 Because the drops of the two levels add, the 3% static limit per rail is
 divided, 1% to the tile and 2% to the top. At 0.7 V that is 7 mV and 14 mV.
 
