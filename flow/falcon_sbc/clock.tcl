@@ -591,8 +591,14 @@ proc clock_names {iterm} {
 
 # PORT REGISTER SKEW
 # Sign-off holds the clock arrival of every register on a port path to within 5% of the
-# period of the mean of them all, at each corner. port_arrivals gives the registers that
-# port_registers finds on clk with their entry and arrivals: {name entry {corner ps ...}}.
+# period of the mean arrival of all the top's registers on clk, at each corner: the mean
+# that the constraints' reference pin stands at (mean_clock_arrival), not the mean of the
+# port registers alone. Measured against the port registers' own mean, the flow read the
+# seventh and eighth passes 16 to 27 ps off signoff (eighth pass, build top10: port
+# registers' mean 808.5 ps at SS, all registers' 792.1 ps, which signoff reports as its
+# mean; the latest register, 849.9 ps, reads the same in both).
+# port_arrivals gives the registers that port_registers finds on clk with their entry and
+# arrivals: {name entry {corner ps ...}}.
 proc port_arrivals {} {
   set owner [dict create]
   foreach {entry kind sinks} [clock_entries] {
@@ -620,7 +626,7 @@ proc port_skew_worst {arrivals corners} {
   set worst [list 0.0 none 0 none]
   foreach corner $corners {
     set values [lmap item $arrivals { dict get [lindex $item 2] $corner }]
-    set mean [mean $values]
+    set mean [mean_clock_arrival clk $corner]
     set by_entry [dict create]
     foreach item $arrivals value $values {
       dict lappend by_entry [lindex $item 1] $value
@@ -641,7 +647,7 @@ proc port_skew_report {file corners limit} {
   set handle [open $file w]
   foreach corner $corners {
     set values [lmap item $arrivals { dict get [lindex $item 2] $corner }]
-    set mean [mean $values]
+    set mean [mean_clock_arrival clk $corner]
     set over 0
     set by_entry [dict create]
     foreach item $arrivals value $values {
@@ -650,8 +656,8 @@ proc port_skew_report {file corners limit} {
       }
       dict lappend by_entry [lindex $item 1] $value
     }
-    puts $handle [format "%s: %d port registers, mean %.1f ps, %d further than %.1f ps from it" \
-      $corner [llength $values] $mean $over $limit]
+    puts $handle [format "%s: %d port registers, mean of all registers %.1f ps (of the port registers %.1f ps), %d further than %.1f ps from it" \
+      $corner [llength $values] $mean [mean $values] $over $limit]
     dict for {entry list} $by_entry {
       set label [expr {$entry eq "none" ? "none" : [pin_name $entry]}]
       puts $handle [format "  %-50s %4d  mean %+6.1f  from %+6.1f to %+6.1f ps" $label [llength $list] \
@@ -664,17 +670,18 @@ proc port_skew_report {file corners limit} {
 }
 
 # After the balance of the entries, the port registers' arrivals can still stand further
-# from their mean than sign-off allows, since an entry's padding is set by the mean of
+# from the mean than sign-off allows, since an entry's padding is set by the mean of
 # all its sinks and the registers of one entry spread (the west port cluster over 70 ps
 # on the sixth pass). Each pass pads by one buffer the entry of the worst register if it
-# is early, or the entry whose port registers are earliest if it is late, which raises
-# the mean; a pass that makes the worst distance larger is taken back, and the trim ends.
-# Padding only, as in the balance.
+# is early; a pass that makes the worst distance larger is taken back, and the trim ends.
+# Padding only, as in the balance, so a late worst register ends the trim: padding the
+# port entries barely moves the mean of all registers, which the port registers are a
+# ninth of.
 proc trim_port_skew {corners target passes} {
   set worst [lindex [port_skew_worst [port_arrivals] $corners] 0]
   for {set pass 1} {$pass <= $passes && $worst > $target} {incr pass} {
     lassign [port_skew_worst [port_arrivals] $corners] worst entry late earliest
-    set chosen [expr {$late ? $earliest : $entry}]
+    set chosen [expr {$late ? "none" : $entry}]
     if {$chosen eq "none"} break
     clock_edit_begin
     pad_entry $chosen 1
