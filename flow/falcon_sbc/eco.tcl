@@ -4,6 +4,7 @@ source flow/common/backend.tcl
 source flow/falcon_sbc/views.tcl
 source flow/falcon_sbc/array.tcl
 source flow/falcon_sbc/clock.tcl
+source flow/falcon_sbc/clock_siblings.tcl
 source flow/falcon_sbc/mend.tcl
 read_db $build/6_route.odb
 source flow/falcon_sbc/names.tcl
@@ -25,7 +26,10 @@ top_wire_estimates
 set_dont_use $dont_use
 # Nets that repair adds have no parasitics and are timed by wire load (EST-0027). An
 # estimate of the placement made before the extraction stopped repair with EST-0104, and
-# one made after it would replace the extracted wires.
+# one made after it would replace the extracted wires. Wire load reads a new net's wire
+# as free, so the repair here may not use the two smallest buffers: on the eighth pass a
+# BUFx2 placed as a repeater read 26 ps of slew at SS during the repair and 193.4 ps routed.
+set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 extract_kit_parasitics {SS FF} $build/6_3_eco.spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -55,11 +59,14 @@ proc clock_edit_end {} {
   detailed_placement -max_displacement $max_displacement
 }
 # CLOCK PIN SLEW
-# Before the balance, so that the balance sees the new leaf buffers. 75 ps at the slow
+# Before the balance, so that the balance sees the new buffers. 75 ps at the slow
 # corner stands for the 60 ps at the typical corner that sign-off allows: the cloned
-# gate's pins read 579 ps at SS and 379 at TT on the sixth pass.
+# gate's pins read 579 ps at SS and 379 at TT on the sixth pass. Slow pins get a copy of
+# their leaf buffer beside them (clock_siblings.tcl), which keeps their depth in the tree;
+# a buffer below the leaf net put its registers about 20 ps later than their neighbours
+# (eighth pass).
 set clock_slew_threshold 75.0                 ;# ps at SS
-repair_clock_slew $clock_slew_threshold 16 $clock_buffer ICGx3
+repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
 detailed_placement -max_displacement $max_displacement
 
 # A padding buffer (BUFx2) gives about 20 ps at the slow corner; a pass takes no less

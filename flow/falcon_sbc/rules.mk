@@ -121,7 +121,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
 	$(stamp_done)
 
 # The last repairs on extracted wires, routed as an ECO on the routed database
-$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl flow/falcon_sbc/mend.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_route.odb
+$(TOP_BUILD)/6_3_eco.stamp: $(TOP_BUILD)/6_route.stamp $(TOP_BACKEND) flow/falcon_sbc/eco.tcl flow/falcon_sbc/clock_siblings.tcl flow/falcon_sbc/mend.tcl flow/falcon_sbc/names.tcl FORCE | $(TOP_BUILD)/6_route.odb
 	$(call stamp_check,$(TOP_BUILD)/6_3_eco.odb,$(ROUTE_VARIABLES))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
