@@ -3,9 +3,7 @@
 # router stops on a pin without an access point (DRT-1231), the pin is added to the
 # round's reroute file (6_4_reroute.txt in round 1, 6_5_reroute.txt in round 2), whose
 # nets the next attempt clears and routes. Any other failure, or a fourth stop, fails
-# the stage. A route that ends with violations left is followed by up to two sessions of
-# touchup_clean.tcl, which route the nets around them again. TOUCHUP_ROUND (1 or 2) names
-# the round, as in touchup_round.tcl.
+# the stage. TOUCHUP_ROUND (1 or 2) names the round, as in touchup_round.tcl.
 # A file named by TOUCHUP_REROUTE_SEED gives pins that an earlier run of the same edits
 # stopped on, so that the first attempt clears their nets already.
 # Usage: touchup_route.sh BUILD_FOLDER OPENROAD_COMMAND...
@@ -30,26 +28,6 @@ while [ $attempt -le 4 ]; do
   if "$@" flow/falcon_sbc/touchup_route.tcl > "$log" 2>&1; then
     cp "$log" "$build/logs/${stage}_route.log"
     grep -E "FLW-01(43|89)" "$log"
-    # Violations left: up to two sessions of touchup_clean.tcl clear the nets around
-    # them and route those again. The report of each earlier route is kept.
-    clean=1
-    while [ $clean -le 2 ]; do
-      left=$(sed -n 's/.*\[INFO FLW-0143\] touch-up route: \([0-9]*\) violations left.*/\1/p' "$log" | tail -n 1)
-      if [ -z "$left" ]; then
-        echo "touch-up route: no count of violations in $log" >&2
-        exit 1
-      fi
-      [ "$left" -eq 0 ] && break
-      cp "$build/reports/${stage}_touchup_drc.rpt" "$build/reports/${stage}_touchup_drc_before_clean_$clean.rpt"
-      log=$build/logs/${stage}_clean_$clean.log
-      if ! "$@" flow/falcon_sbc/touchup_clean.tcl > "$log" 2>&1; then
-        tail -n 40 "$log"
-        echo "touch-up route: clean session $clean failed, see $log" >&2
-        exit 1
-      fi
-      grep -E "FLW-0(143|200)" "$log"
-      clean=$((clean + 1))
-    done
     exit 0
   fi
   pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
