@@ -100,8 +100,18 @@ foreach net [$block getNets] {
 # buffers add a level to the tree. The new cells are legalized with the rest below.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {}
+# Round 1 only: the repair times a changed clock net by wire load, and only the next
+# round's extraction shows what its route made of it, so the last round leaves the tree
+# alone. (On build top11 round 2 added four sibling buffers, two of them on leaf nets of
+# the dist unit's offset branch; its repair read hold +0.2 ps at FF and its route
+# -38.9 ps, 90 of the 96 endpoints on registers of that branch, though on other leaf
+# nets than the two. What moved their clock has not been found.)
 set clock_slew_threshold 75.0                 ;# ps at SS
-repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
+if {$touchup_round == 1} {
+  repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
+} else {
+  utl::info FLW 201 "round $touchup_round: the clock tree is left as round 1 made it"
+}
 # No port skew trim here: on the eighth pass the trim padded the west port cluster by one
 # buffer, the flow's reading went from 44.7 to 37.9 ps, and signoff's from 51.6 (seventh
 # pass, same tree) to 57.7 ps at SS with 82 of 706 port registers over, the west
