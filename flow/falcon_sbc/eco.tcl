@@ -105,6 +105,20 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -m
 # it, pass by pass, unless its setup slack at SS is under the reserve. The kit's delay
 # cells are barred from repair (dont_use *xp*) and are placed here by name only.
 mend_hold $eco_mend_passes $hold_mend_cell $hold_mend_setup_reserve
+# SLEW OF THE NEW NETS
+# The repair above timed the nets that it made by wire load, which reads their wires as
+# free: on build top11 most of signoff's slew misses were such nets (a BUFx4 that the
+# touch-up's repair put in drives an 85 um wire with 523 ps of slew at SS), and the nets
+# of the scan inputs, which the functional constraints hold at 0 and so hide from the
+# repair (a shift-hold delay cell's input at 761 ps), though signoff checks slew in shift
+# mode too. Here every net is estimated from its placement, the scan inputs are let
+# free, and repair_design runs once more for slew and capacitance alone; setup and hold
+# were repaired on the extraction above.
+set scan_inputs [get_ports {scan_in[*] scan_mem_in scan_ring_in}]
+unset_case_analysis $scan_inputs
+estimate_parasitics -placement
+repair_all_nets -max_wire_length $max_wire_length
+set_case_analysis 0 $scan_inputs
 report_corners 6_3_repaired SS FF
 
 move_off_tiles

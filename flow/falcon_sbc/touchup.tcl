@@ -129,6 +129,20 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -m
   utl::warn FLW 140 "hold repair stopped: $message"
 }
 mend_hold 6 HB4xp67_ASAP7_75t_R 100.0
+# SLEW OF THE NEW NETS
+# The repair above timed the nets that it made by wire load, which reads their wires as
+# free: on build top11 most of signoff's slew misses were such nets (a BUFx4 that the
+# touch-up's repair put in drives an 85 um wire with 523 ps of slew at SS), and the nets
+# of the scan inputs, which the functional constraints hold at 0 and so hide from the
+# repair (a shift-hold delay cell's input at 761 ps), though signoff checks slew in shift
+# mode too. Here every net is estimated from its placement, the scan inputs are let
+# free, and repair_design runs once more for slew and capacitance alone; setup and hold
+# were repaired on the extraction above.
+set scan_inputs [get_ports {scan_in[*] scan_mem_in scan_ring_in}]
+unset_case_analysis $scan_inputs
+estimate_parasitics -placement
+repair_all_nets -max_wire_length $max_wire_length
+set_case_analysis 0 $scan_inputs
 report_corners ${touchup_stage}_repaired SS FF
 
 # PLACEMENT
