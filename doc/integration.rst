@@ -252,30 +252,33 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. The figures are from the eighth pass's route, made by the
-touch-up stage (shift-mode hold of the scan inputs, clock pin slew and repair on the
-ECO stage's extracted wires, only the touched nets routed again), taken through the
-final stage, the whole signoff run and flat timing (record "Top, eighth pass"), with
-the signed-off tile.
+sign-off configuration. The figures are from the ninth pass's route, made by the
+second round of the touch-up stage (repair on the extraction of the first round's
+route, clock pin slew by copies of leaf buffers, cells moved off supply rail stretches
+without a via up, only the touched nets routed again), taken through the final stage,
+the whole signoff run and flat timing (record "Top, ninth pass"), with the signed-off
+tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -146.8 ps, 88 endpoints (dist broadcasts)            0
-hold, func, FF             -31.5 ps, 37 endpoints                               0
-hold, func, SS             -27.1 ps, 3 endpoints                                0
-hold, shift, SS            -27.1 ps (the functional path above; the scan         0
-                           inputs meet hold)
-flat timing, both levels   func setup -196.2 ps at SS, func hold -31.5 ps at    0
-                           FF, shift hold -27.1 ps at SS
-clock skew across levels   163.7 ps at SS, 135.9 ps at FF                       100 ps
-port register skew         57.7 ps at SS (82 of 706 registers)                  44.4 ps
-clock slew                 147.6 ps at TT on 116 pins                           60 ps
-slew                       208 pins over the slew limit at SS (worst            Liberty limits
-                           0.686 ns)
-port buffers               11 scan inputs enter a tile with no buffer between   a buffer
-IR drop, VDD               2.13%                                                2% (top share)
+setup, func, SS            -142.6 ps, 39 endpoints (dist broadcasts)            0
+hold, func, FF             -38.9 ps, 96 endpoints                               0
+hold, func, SS             -12.3 ps, 2 endpoints                                0
+hold, shift                the functional paths above                           0
+flat timing, both levels   func setup -195.0 ps at SS, func hold -38.9 ps at    0
+                           FF
+clock skew across levels   121.1 ps at SS, 112.8 ps at FF                       100 ps
+port register skew         55.4 ps at SS (7 of 706 registers)                   44.4 ps
+clock slew                 168.2 ps at TT on 80 pins                            60 ps
+slew                       132 pins over the slew limit at SS (worst            Liberty limits
+                           0.761 ns)
+routing                    2 M2 spacings at a tile's west pins (the DRC deck    clean
+                           passes the GDS)
 ========================== ==================================================== ==============
+
+IR drop (1.71% on VDD, 1.81% on VSS against the top's 2%), DRC, LVS and the port
+buffers pass on that route.
 
 Equivalence with the RTL and with the synthesized netlist passes on that route.
 

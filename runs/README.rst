@@ -208,3 +208,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 0 router violations after 19 passes (second attempt)
      - die 188,495; 51,137 cells
      - `top pass 8 <2026-12-25-top-pass-8.rst>`_
+   * - top, ninth pass (second touch-up round on build top10's route: repair on the extraction alone, sibling clock buffers, cells off rails without a via)
+     - top
+     - whole signoff run (``--record``), flat timing
+     - -142.6 (signoff)
+     - -1,877
+     - -38.9 (FF, signoff), -12.3 (SS)
+     - 0
+     - 2 router violations after 24 passes (M2 spacing at u_tile_4's west pins); signoff drc and lvs pass, routing fails on the 2
+     - die 188,495; 51,456 cells
+     - `top pass 9 <2026-12-25-top-pass-9.rst>`_

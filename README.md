@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_8.png)
+![routed top](runs/pictures/top_routed_9.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (eighth pass's detailed
-route after the touch-up stage, run [top pass 8](runs/2026-12-25-top-pass-8.rst)).
+register files on the east edge and the 4 by 4 tile array (ninth pass's detailed
+route after the second touch-up round, run [top pass 9](runs/2026-12-25-top-pass-9.rst)).
 
 ## Status
 
@@ -25,25 +25,24 @@ RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-The top is in its eighth pass ([top pass 8](runs/2026-12-25-top-pass-8.rst), build
-`top9`: the seventh pass's stages up to the ECO stage, then the touch-up stage of
-commits 91b879e and c5240b7, figures from the whole signoff run at commit 3474a05).
-The touch-up stage repairs once more on the ECO stage's extracted route, mends the
-shift-mode hold of the scan inputs in a session that sees the clocks as signoff does,
-and routes again only the nets that it touches; its route ended with no violation,
-and the final stage reads it. Against the seventh pass: setup -150.0 to -146.8 ps at SS
-(88 endpoints, dist broadcasts into the tiles), hold -32.6 to -31.5 ps at FF (37
-endpoints), shift hold -144.8 to -27.1 ps (the scan inputs now meet hold; what is left
-is a functional path), routing clean (the seventh pass's one spacing gone), slew pins
-at SS 250 to 208; port register skew 51.6 to 57.7 ps and skew across the hierarchy
-122.7 to 163.7 ps got worse, and IR drop stays at 2.13% on VDD against the top's 2%
-share. The setup, slew and hold misses that remain run through nets that the touch-up's
-repair made and timed by wire load; the touch-up now estimates such nets from their
-placement (commit 6157486). Its run on build `top10` reads, in the flow's final report
-only (no signoff run yet), setup -211.3 ps at SS (TNS -2,579.8 against -4,007.9 ps, the
-worst on one net whose routed capacitance tripled, 18.7 to 54.6 fF), hold -20.7 ps at FF, and one
-router violation at the pin of `u_tile_4` where the ECO stage's route left one too. The signoff run's only failed check is a pending row that the route made
-stale, which is removed. Figures of the top below name their pass.
+The top is in its ninth pass ([top pass 9](runs/2026-12-25-top-pass-9.rst), build
+`top11`: the eighth pass's stages through the touch-up's first round as run on build
+`top10`, then a second round on that round's route with the touch-up of commit 015defa,
+and the final stage of commit 758db60; figures from the whole signoff run). The second
+round repairs on the extraction of the first round's route alone (an earlier form
+estimated every net from its placement at its first repair command, which hid the
+routed detours), adds copies of slow leaf clock buffers beside their pins instead of a
+new tree level, and moves the cells off supply rail stretches that have no via up.
+Against the eighth pass: IR drop now passes (1.71% on VDD, 1.81% on VSS, the worst rail
+of the eighth pass having no via up over a staging SRAM's width), setup -146.8 to
+-142.6 ps at SS (TNS -4.0 to -1.9 ns), slew pins at SS 208 to 132, port register skew
+57.7 to 55.4 ps; hold at FF -31.5 to -38.9 ps and clock pin slew at TT 147.6 to
+168.2 ps got worse, both on the dist unit's offset branch, and the route left two M2
+spacings at `u_tile_4`'s west pins (signoff routing fails on them; the DRC deck passes).
+The flow now measures port register skew from the mean of all registers, as signoff
+does, and the power stage builds the grid without those rail stretches; a full pass
+with these changes, from the power stage on, is the next step and has no record yet.
+Figures of the top below name their pass.
 
 ## Targets and results
 
@@ -66,16 +65,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | eighth pass, after the touch-up stage (signoff slack): setup -146.8 ps at SS (88 endpoints, dist broadcasts into the tiles), hold -31.5 ps at FF (37 endpoints) and -27.1 ps at SS, shift hold -27.1 ps at SS (a functional path; the scan inputs meet hold); seventh pass: -150.0 / -32.6 ps, shift -144.8 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | eighth pass: 57.7 ps at SS (82 of 706 port registers over, after the touch-up's trim); 147.6 ps at TT on 116 pins (seventh pass: 51.6 ps; 177.1 ps on 61 pins) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Top detailed route | clean | eighth pass (touch-up stage's route): 0 router violations after 19 passes, signoff routing, drc and lvs pass (routing fails only on the stale pending row of the seventh pass's one spacing); seventh pass: 1 | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Skew across the hierarchy | at most 100 ps | eighth pass: 163.7 ps at SS, 135.9 ps at FF (flat timing; the top's registers span 790.5 to 954.1 ps, the tiles' means 813.8 to 880.0 ps at SS); seventh pass: 122.7 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| SLVT share, all levels | at most 25% | 0.33% (eighth pass's routed top and the signed-off tile; top's own cells 1.83%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the eighth pass's route | own check `make outline`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | ninth pass, after the second touch-up round (signoff slack): setup -142.6 ps at SS (39 endpoints, dist broadcasts into the tiles), hold -38.9 ps at FF (96 endpoints, the dist unit's offset registers) and -12.3 ps at SS; eighth pass: -146.8 / -31.5 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | ninth pass: 55.4 ps at SS (7 of 706 port registers over, the stack's gated branch late); 168.2 ps at TT on 80 pins (eighth pass: 57.7 ps; 147.6 ps on 116 pins) | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Top detailed route | clean | ninth pass (second touch-up round's route): 2 router violations after 24 passes, M2 spacings at `u_tile_4`'s west pins; signoff routing fails on them, drc and lvs pass; eighth pass: clean | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Skew across the hierarchy | at most 100 ps | ninth pass: 121.1 ps at SS, 112.8 ps at FF (flat timing; the top's registers span 789.9 to 911.0 ps, the tiles' means 814.1 to 878.5 ps at SS); eighth pass: 163.7 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| SLVT share, all levels | at most 25% | 0.35% (ninth pass's routed top and the signed-off tile; top's own cells 1.95%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the ninth pass's route | own check `make outline`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Scan chains | balanced to one flop | eighth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| IR drop of the top | 2% (top share) | eighth pass: 2.13% on VDD (signoff ir, at the west port buffers); seventh pass 2.13%; sixth pass without the ECO stage: 1.89% on VDD, 0.94% on VSS | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | eighth pass: func setup -196.2 ps at SS, func hold -27.1 ps at SS and -31.5 ps at FF, shift hold -27.1 ps at SS; skew 163.7 ps at SS (`make flat-timing`); seventh pass: -219.5 ps, shift hold -105.3 ps | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Scan chains | balanced to one flop | ninth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| IR drop of the top | 2% (top share) | ninth pass: 1.71% on VDD, 1.81% on VSS (signoff ir; the cells moved off eight rail stretches without a via up); eighth pass 2.13% on VDD | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | ninth pass: func setup -195.0 ps at SS, func hold -12.3 ps at SS and -38.9 ps at FF, shift hold the same paths; skew 121.1 ps at SS (`make flat-timing`); eighth pass: -196.2 ps, hold -31.5 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
 | Idle-to-load power | at most 14% | 1.05% (idle 4.010 mW, sustained 380.957 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the eighth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 
 ### Surviving mutants
@@ -170,33 +169,38 @@ rest of its branch alone.
 
 ## Open items
 
-Figures are from the eighth pass ([top pass 8](runs/2026-12-25-top-pass-8.rst),
-build `top9`, flow of commit 3474a05): the touch-up stage's route, through the final
-stage, the whole signoff run (recorded in `runs/signoff.csv`) and flat timing.
+Figures are from the ninth pass ([top pass 9](runs/2026-12-25-top-pass-9.rst), build
+`top11`, touch-up round 2 of commit 015defa, final stage of commit 758db60): the whole
+signoff run (recorded in `runs/signoff.csv`), flat timing and the central paths.
 
-- Setup -146.8 ps at SS (88 endpoints), all dist broadcasts into the tiles, through
-  repeaters that the touch-up's repair added and timed by wire load (the worst: a new
-  `BUFx2` read 26 ps of slew in the repair and 193 ps on the route). The touch-up now
-  estimates the nets that it makes from their placement (commit 6157486); its run on
-  build `top10` has flow figures only (setup -211.3 ps, TNS -2,579.8 ps, hold -20.7 ps,
-  one router violation; record of the eighth pass).
-- Hold -31.5 ps at FF (37 endpoints) and -27.1 ps at SS, on registers that the clock
-  slew repair moved to new leaf buffers, timed by wire load in the same way.
-- Port register skew 57.7 ps at SS against 44.4 (82 registers of the west port
-  cluster late after the touch-up's trim, which is now taken out); the flow's and
-  signoff's readings of the port registers disagree, not yet understood. Clock slew
-  147.6 ps at TT on 116 pins against 60.
-- 208 pins over the slew limit at SS (175 of them inputs of repeaters driven by a new
-  weak repeater); 11 scan inputs enter a tile with no buffer between (signoff
-  electrical, port_buffers), for which the touch-up now puts a delay cell on every scan
-  input.
-- IR drop 2.13% on VDD against the top's 2% share (the west port input buffers and
-  hold buffers at the die's edge); the grid has not been strengthened there.
-- Skew across the hierarchy 163.7 ps at SS against 100: the top's own registers span
-  790.5 to 954.1 ps, the tiles' mean arrivals 813.8 to 880.0 ps.
-- The touch-up's route was restarted once by hand with the pin that stopped the first
-  attempt (DRT-1231) given as a seed file; the stage's own loop makes the same restart
-  in a run from nothing, which has not been run.
-- The central paths (`make central-paths`, tile's Liberty view): the ten worst at SS
-  are broadcasts (-146.8 to -92.2 ps), and the sort into the stack write reads -6.6 ps.
-- The whole flow has not been rebuilt from a clean build folder since the fifth pass.
+- Setup -142.6 ps at SS (39 endpoints, TNS -1.9 ns), all dist broadcasts into the
+  tiles; flat -195.0 ps with the tile's first stage. The ten worst central paths are
+  broadcasts (-142.6 to -55.5 ps); the sort meets (+17.5 ps).
+- Hold -38.9 ps at FF (96 endpoints, 90 of them on the dist unit's offset registers)
+  and -12.3 ps at SS. The second round's repair read +0.2 ps at FF; what moved that
+  branch's clocks later after it is not found. The touch-up now edits the tree in its
+  first round only.
+- Port register skew 55.4 ps at SS against 44.4 (7 registers of the stack's gated
+  branch late against the mean of all registers, which is what signoff measures and
+  the flow now measures too). Clock pin slew 168.2 ps at TT on 80 pins against 60, on
+  leaf nets of the dist unit's offset branch with 35 to 41 loads.
+- 132 pins over the slew limit at SS: repeaters that the repairs added and timed by
+  wire load, and the scan inputs' nets, which the functional constraints hide from the
+  repair. The ECO stage and the touch-up now repair slew once more on placement
+  estimates with the scan inputs free (commit c121478), not yet run.
+- Two M2 spacings at `u_tile_4`'s west pins after the second round's route (signoff
+  routing fails on them; the DRC deck passes). A session that cleared and rerouted
+  the nets around them made five and was taken back.
+- Skew across the hierarchy 121.1 ps at SS against 100 (the tiles' means span 64 ps).
+- IR drop passes on this route because the touch-up moved the cells off rail stretches
+  with no via up; the power stage now builds the grid without such stretches, which
+  only a full pass from the power stage shows.
+- The west strip between the staging SRAMs and the array, where the dist unit's
+  registers and repeaters crowd, carries the broadcast detours, the offset branch's
+  slow clocks and the `u_tile_4` spacings: its floorplan, or the register stage of the
+  review's finding 9, is the next lever.
+- The touch-up's first round on this build ran with placement estimates under the
+  extraction (commit 6157486), before the findings of this pass; its stamps were adopted
+  for the second round. The whole flow has not been rebuilt from a clean build folder
+  since the fifth pass.
+- The idle power figure (1.05%) is the eighth pass's; it was not run again.
