@@ -40,7 +40,16 @@ proc repair_clock_slew_siblings {threshold max_loads cell gate_cell} {
     set base ${kind}_[string map {/ _ . _ [ _ ] _ \\ {}} $name]
     set number 0
     set index 0
+    set made 0
+    # Where every load of the net is slow, the first group stays on the buffer itself, so
+    # that it keeps a load (a buffer that drives nothing left its net without a route guide:
+    # DRT-0222 in the ECO stage's route of build top12).
+    set keep_first [expr {$input ne "NULL" && [llength $iterms] == [llength $loads]}]
     foreach group [split_groups $iterms $size] {
+      if {$keep_first && $index == 0} {
+        incr index
+        continue
+      }
       while {[$block findInst ${base}_$number] ne "NULL" || [$block findNet ${base}_${number}_net] ne "NULL"} {
         incr number
       }
@@ -60,8 +69,9 @@ proc repair_clock_slew_siblings {threshold max_loads cell gate_cell} {
         move_iterm $iterm $leaf
       }
       incr index
+      incr made
     }
-    utl::info FLW 196 "$name: [llength $iterms] of [llength $loads] clock pins over $threshold ps at SS, on $index new [expr {$input eq "NULL" ? "leaf" : "sibling"}] buffers"
+    utl::info FLW 196 "$name: [llength $iterms] of [llength $loads] clock pins over $threshold ps at SS, on $made new [expr {$input eq "NULL" ? "leaf" : "sibling"}] buffers"
   }
   utl::info FLW 197 "clock slew: $pins pins over $threshold ps at SS, $siblings sibling and $buffers leaf buffers added, $gates gates sized up"
   return $pins
