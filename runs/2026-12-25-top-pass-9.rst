@@ -327,3 +327,24 @@ this pass shows have causes that an ECO does not reach:
   of that strip, or the register stage of the review's finding 9, is the next lever.
 * The stack's gated branch is about 30 ps later than the mean of all registers, which
   port register skew sees; it needs balancing at the tree.
+
+Next full pass, started (build ``top12``)
+-----------------------------------------
+
+A pass from the power stage on with the flow of this pass's commits (floorplan and
+synthesis of build ``top11`` hard-linked, ``NUM_CORES=3`` to the hold stage, 8 from the
+route on) has these stage figures so far; it has no signoff run and is not recorded
+above:
+
+.. code-block:: text
+
+   3_power: 3 PDN-0195 warnings (38 on the earlier grid), no rail stretch farther than 8 um from a via
+   5_cts: setup SS WNS -17.4 TNS -21.6 ps, hold FF WNS -50.1 TNS -230.3 ps (the same as build top11's)
+   6_2_hold: setup SS WNS -212.4 TNS -9421.9 ps, hold FF WNS -66.7 TNS -4907.2 ps (global-route wires)
+   route: 28349 9932 8258 1070 436 202 124 119 115 42 9 4 4 0 (violations after each pass, 84 minutes at 8 threads)
+
+Its ECO stage stopped in its route with ``[ERROR DRT-0222] Pin
+clkbuf_leaf_2_u_stack\/g_rf\[0\].u_rf.rclk/Y is not visited by any guide``: all 15 loads
+of that leaf net were slow, the sibling repair moved them all to two copies, and the
+leaf buffer was left driving nothing. Since commit ab09f9d the first group stays on the
+leaf buffer; the ECO stage was started again from the route.
