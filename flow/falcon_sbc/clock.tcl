@@ -742,9 +742,12 @@ proc balance_clocks {file insertion {given_target ""} {removal 1}} {
       set latency [dict get $latencies $entry]
       set unit [dict get $units $entry]
       set count [dict get $counts $entry]
-      set change [expr {int(($target - $latency) / $unit)}]
+      # To the nearest whole buffer, early or late: a floor left entries up to one
+      # buffer late unchanged (build top11, touch-up test: a tile 16 ps late kept its
+      # four buffers).
+      set change [expr {int(round(($target - $latency) / $unit))}]
       if {$change < 0} {
-        set change [expr {$latency > $target + $unit / 2 && $removal ? max(-$count, -int(ceil(($latency - $target) / $unit))) : 0}]
+        set change [expr {$removal ? max(-$count, $change) : 0}]
       }
       dict set changes $entry $change
       puts $handle [format "pass %d  %-56s %-9s %7.1f ps  %3d padding %+d" \

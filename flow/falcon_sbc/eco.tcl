@@ -105,6 +105,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -m
 # it, pass by pass, unless its setup slack at SS is under the reserve. The kit's delay
 # cells are barred from repair (dont_use *xp*) and are placed here by name only.
 mend_hold $eco_mend_passes $hold_mend_cell $hold_mend_setup_reserve
+# Figures on the extraction, with the nets that the repair made timed by wire load
+report_corners 6_3_repaired SS FF
 # SLEW OF THE NEW NETS
 # The repair above timed the nets that it made by wire load, which reads their wires as
 # free: on build top11 most of signoff's slew misses were such nets (a BUFx4 that the
@@ -119,7 +121,9 @@ unset_case_analysis $scan_inputs
 estimate_parasitics -placement
 repair_all_nets -max_wire_length $max_wire_length
 set_case_analysis 0 $scan_inputs
-report_corners 6_3_repaired SS FF
+# On placement estimates of every net from here on, so this report and the port skew
+# and clock pin counts below read estimates, not the extraction.
+report_corners 6_3_slew SS FF
 
 move_off_tiles
 detailed_placement -max_displacement $max_displacement

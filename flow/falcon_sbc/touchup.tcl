@@ -109,6 +109,25 @@ proc clock_edit_end {} {}
 set clock_slew_threshold 75.0                 ;# ps at SS
 if {$touchup_round == 1} {
   repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
+  # CLOCK BALANCE
+  # The ECO stage balances the entries on the route stage's extraction and then routes
+  # every net again, which moves them: on build top11 the tile entries read 784.6 to
+  # 836.8 ps on the ECO route's extraction against the ECO's target of 794.6 ps, and the
+  # tiles' clock pins spread 61 ps in the final clock report. Round 1 balances every
+  # entry once more on this extraction, padding and removing, to the mean of the tile
+  # entries. Only the short nets of the padding chains change, so the rest of the tree
+  # keeps its extracted wires; a test on build top11's ECO route read the tile entries
+  # at 799.3 to 814.4 ps and all entries at 798.0 to 814.5 ps after it.
+  set ::clock_unit_floor 15.0
+  set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
+  set tile_latencies [lmap {entry kind sinks} [clock_entries] {
+    expr {$kind eq "tile" ? [entry_latency $kind $sinks $insertion] : [continue]}
+  }]
+  set balance_target [mean $tile_latencies]
+  balance_clocks $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target 1
+  report_corners ${touchup_stage}_balanced SS FF
+  utl::info FLW 175 [format "port register skew after the balance: %.1f ps at most from the mean" \
+    [port_skew_report $build/reports/${touchup_stage}_port_skew_balanced.rpt {SS FF} $port_skew_limit]]
 } else {
   utl::info FLW 201 "round $touchup_round: the clock tree is left as round 1 made it"
 }
@@ -129,6 +148,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -m
   utl::warn FLW 140 "hold repair stopped: $message"
 }
 mend_hold 6 HB4xp67_ASAP7_75t_R 100.0
+# Figures on the extraction, with the nets that the repair made timed by wire load
+report_corners ${touchup_stage}_repaired SS FF
 # SLEW OF THE NEW NETS
 # The repair above timed the nets that it made by wire load, which reads their wires as
 # free: on build top11 most of signoff's slew misses were such nets (a BUFx4 that the
@@ -143,7 +164,9 @@ unset_case_analysis $scan_inputs
 estimate_parasitics -placement
 repair_all_nets -max_wire_length $max_wire_length
 set_case_analysis 0 $scan_inputs
-report_corners ${touchup_stage}_repaired SS FF
+# On placement estimates of every net from here on, so this report and the port skew
+# and clock pin counts below read estimates, not the extraction.
+report_corners ${touchup_stage}_slew SS FF
 
 # PLACEMENT
 # Cells that the edits left as they were are locked while the new and resized ones are
