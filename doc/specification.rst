@@ -328,6 +328,18 @@ its cells stay sparse. The south strip holds the ring node and registers, the
 counters, the reset synchronizers and the test logic. During global placement
 each unit is held to its strip by a placement region.
 
+The staging output register and the coefficient copies are placed by tile
+row: after global placement, the registers that drive one tile row (the
+offsets of its four tiles and its coefficient and interval copy), with the
+inverter on each output, move into the stretch of the west strip beside that
+row, keeping their order, before the scan chains are stitched. Left to the
+placer, they sat between their five staging SRAMs and their tiles, up to
+150 um away from their row, and the broadcasts ran along the strip before
+they crossed the array. A placement region for each row made the global
+placer diverge. On global-route wires this moves the worst broadcast from
+-237.4 to -56.0 ps at SS and the worst staging read into these registers from
++354.9 to +78.0 ps (builds top13 and top14, runs/2026-12-25-top-pass-10.rst).
+
 The macros stand in two columns at the edges of the core.
 
 * The five staging SRAMs (33.25 by 46.8 um) are flush with the west core edge
@@ -402,7 +414,11 @@ east branch buffer 86.4 um apart, and each branch feeds two final buffers,
 one beside each tile's ``clk`` pin, just west of its keep-out. Every stage is
 a ``BUFx16f``. The root hangs on the clock spine, a chain of repeaters every
 100 um along the strips around the array, which also carries the roots of the
-top's own register clusters and gate trees.
+top's own register clusters and gate trees. Below each cluster root and gate,
+the tree builder makes the leaf trees with leaf clusters of at most 12
+registers within 20 um: with its own choice the dist unit's offset gate drove
+37 leaves of about 35 registers each along the west strip, whose clock pins
+read 168 ps of slew at TT against the 60 ps limit.
 
 The top's registers are balanced to the tiles' registers, whose clock arrives
 at the pin plus the tile's own insertion delay (146 ps at SS). The port

@@ -203,13 +203,20 @@ foreach clock {clk mem_clk} {
 # The tree builder sees only the nets of the clusters and gates, so the ring, the tile
 # clocks and the padding stay as built here. Its repair of long clock wires is left off,
 # because it would cut the tile wires with buffers that have no place over the tiles.
+# Leaf clusters are kept small: with the builder's own choice (20 registers and 50 um,
+# then merged by the buffers' capacitance limit) the dist unit's offset gate drove 37
+# leaves of about 35 registers along a 244 um strip, whose clock pins read 168 ps of
+# slew at TT on the ninth pass against 60 ps.
+set leaf_cluster_size 12
+set leaf_cluster_diameter 20                  ;# um
 lappend tree_nets [[$block findBTerm ring_clk] getNet]
 move_off_tiles
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] \
   -buf_list $clock_tree_buffers -root_buf $clock_buffer \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $leaf_cluster_size \
+  -sink_clustering_max_diameter $leaf_cluster_diameter -dont_use_dummy_load
 
 # A macro clock pin that shared its gate with registers joins the leaf net nearest to it,
 # so it is clocked with those registers.

@@ -44,5 +44,14 @@ check_supplies
 estimate_parasitics -global_routing
 clock_report $build/reports/6_clock.rpt [list SS $tile_lib(slow) FF $tile_lib(fast)]
 report_corners 6_2_grt SS FF
+# The dist unit's registers between the staging reads and the broadcasts into the tiles
+foreach {group from to} [list \
+  into_dist [get_cells u_job_in/*] [get_cells u_dist/tile_*] \
+  broadcast [get_cells u_dist/tile_*] [get_pins u_tile_*/in_*]] {
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay max -corner SS] 0]
+  utl::info FLW 203 [format "%s: worst setup %.1f ps at SS, %s to %s" $group \
+    [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 write_stage_summary 6_grt SS FF
 save_stage 6_1_grt

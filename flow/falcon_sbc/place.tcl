@@ -14,6 +14,76 @@ check_supplies 0
 global_placement -skip_io -density $place_density -pad_left $place_padding -pad_right $place_padding
 source flow/falcon_sbc/pins.tcl
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+set block [ord::get_db_block]
+# DIST ROW BANDS
+# The dist unit's output registers of each tile row (the offsets of its four tiles, its
+# copy of the coefficients and distance interval) drive that row's tiles. The placer
+# sets them between their five staging memories and their tiles: on the ninth pass the
+# offset registers of row 3's tiles lay at y 69 to 396 um (mean 273 um, the row's centre
+# at 377 um), so a broadcast ran up to 150 um along the crowded west strip before it
+# crossed the array (-142.6 ps at SS into u_tile_15), while the staging reads into those
+# registers had 246 ps of slack. Each row's registers, with the inverters and buffers
+# on their outputs, are moved into the strip beside their row, keeping their order in y
+# and their x; the detailed placer legalizes them. (Placement regions for them made the
+# global placer diverge, GPL-0305, with the bands inside the west region and beside it.)
+proc dist_register_row {name} {
+  if {[regexp {^u_dist/tile_offset\\?\[(\d+)\\?\]} $name -> index]} {
+    return [expr {$index / 320}]
+  } elseif {[regexp {^u_dist/tile_coef\\?\[(\d+)\\?\]} $name -> index]} {
+    return [expr {$index / 256}]
+  } elseif {[regexp {^u_dist/tile_(?:tmin|tmax)\\?\[(\d+)\\?\]} $name -> index]} {
+    return [expr {$index / 32}]
+  }
+  return ""
+}
+proc output_chain {inst} {
+  set chain {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+      lappend chain $next {*}[output_chain $next]
+    }
+  }
+  return $chain
+}
+set tile_rows {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tile_(\d+)$} [$inst getName] -> index]} {
+    set box [$inst getBBox]
+    dict lappend tile_rows [expr {$index / 4}] [$box yMin] [$box yMax]
+  }
+}
+set band_registers {}
+foreach inst [$block getInsts] {
+  set row [dist_register_row [$inst getName]]
+  if {$row ne ""} {
+    dict lappend band_registers $row $inst
+  }
+}
+dict for {row registers} $band_registers {
+  set edges [dict get $tile_rows $row]
+  set band_y0 [tcl::mathfunc::min {*}$edges]
+  set band_y1 [expr {[tcl::mathfunc::max {*}$edges] - [[[lindex $registers 0] getBBox] getDY]}]
+  set ys [lmap inst $registers { [$inst getBBox] yMin }]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set span [expr {max(1, $high - $low)}]
+  set moved 0
+  foreach inst $registers y $ys {
+    set new_y [expr {$band_y0 + int(double($y - $low) / $span * ($band_y1 - $band_y0))}]
+    foreach cell [concat $inst [output_chain $inst]] {
+      $cell setLocation [[$cell getBBox] xMin] $new_y
+      incr moved
+    }
+  }
+  utl::info FLW 202 [format "dist row %d: %d registers from y %.1f-%.1f um to %.1f-%.1f um, %d cells moved" \
+    $row [llength $registers] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] \
+    [ord::dbu_to_microns $band_y0] [ord::dbu_to_microns $band_y1] $moved]
+}
+
 source flow/falcon_sbc/chains.tcl
 
 # The unit regions serve global placement only. The detailed placer treats them as fences
