@@ -44,6 +44,14 @@ does, and the power stage builds the grid without those rail stretches; a full p
 with these changes, from the power stage on, is the next step and has no record yet.
 Figures of the top below name their pass.
 
+That full pass is the tenth ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
+`top12`, GDS written): on the flow's final extraction it reads setup -138.9 ps at SS
+(TNS -0.73 ns), hold -31.0 ps at FF and one router spacing at `u_tile_4`'s west edge;
+its whole signoff run has not ended, so the table below still gives the ninth pass.
+The same record judges two changes before the tree at global route, now in the flow
+for the next pass: dist row bands (worst broadcast -237.4 to -24.2 ps, at a cost in
+clock skew in the west strip) and smaller leaf clusters.
+
 ## Targets and results
 
 Each row names the run that its figure comes from. Figures of the top before
