@@ -252,33 +252,30 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. The figures are from the ninth pass's route, made by the
-second round of the touch-up stage (repair on the extraction of the first round's
-route, clock pin slew by copies of leaf buffers, cells moved off supply rail stretches
-without a via up, only the touched nets routed again), taken through the final stage,
-the whole signoff run and flat timing (record "Top, ninth pass"), with the signed-off
-tile.
+sign-off configuration. The figures are from the tenth pass's route, a full pass from
+the power stage on, made by the ECO stage and two rounds of the touch-up stage (the
+first of them balancing the clock entries again on the extraction), taken through the
+final stage, the whole signoff run and flat timing (record "Top, tenth pass"), with the
+signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -142.6 ps, 39 endpoints (dist broadcasts)            0
-hold, func, FF             -38.9 ps, 96 endpoints                               0
-hold, func, SS             -12.3 ps, 2 endpoints                                0
+setup, func, SS            -138.9 ps, 24 endpoints (dist broadcasts)            0
+hold, func, FF             -31.0 ps, 17 endpoints                               0
 hold, shift                the functional paths above                           0
-flat timing, both levels   func setup -195.0 ps at SS, func hold -38.9 ps at    0
+flat timing, both levels   func setup -184.3 ps at SS, func hold -36.6 ps at    0
                            FF
-clock skew across levels   121.1 ps at SS, 112.8 ps at FF                       100 ps
-port register skew         55.4 ps at SS (7 of 706 registers)                   44.4 ps
-clock slew                 168.2 ps at TT on 80 pins                            60 ps
-slew                       132 pins over the slew limit at SS (worst            Liberty limits
-                           0.761 ns)
-routing                    2 M2 spacings at a tile's west pins (the DRC deck    clean
+clock skew across levels   153.2 ps at SS, 141.3 ps at FF                       100 ps
+clock slew                 246.5 ps at TT on 73 pins                            60 ps
+slew                       142 pins over the slew limit at SS (worst            Liberty limits
+                           0.551 ns)
+routing                    1 M2 spacing at a tile's west pins (the DRC deck     clean
                            passes the GDS)
 ========================== ==================================================== ==============
 
-IR drop (1.71% on VDD, 1.81% on VSS against the top's 2%), DRC, LVS and the port
-buffers pass on that route.
+Port register skew (34.0 ps against 44.4 ps), hold at SS, IR drop (1.71% on VDD, 1.81%
+on VSS against the top's 2%), DRC, LVS and the port buffers pass on that route.
 
 Equivalence with the RTL and with the synthesized netlist passes on that route.
 

@@ -107,12 +107,13 @@ worst broadcast went from -237.4 to -24.2 ps and the staging reads into the regi
 from +354.9 to +109.6 ps; the worst setup path is now a clock gate enable of the
 staging SRAMs (-131.0 ps).
 
-The bands cost clock skew at global route: 244.2 ps at SS against 139.7, with the
+The bands cost clock skew and hold at global route: skew 244.2 ps at SS against 139.7
+and hold -114.4 ps at FF against -33.8, with the
 latest leaves all in the west strip (the job unit's ``pipe_clock`` leaves at 907.9 to
 971.4 ps, the west port cluster at 890.2 to 937.3 ps, two leaves of the offset gate at
-892.3 and 931.3 ps, on global-route wires; the tile pins at 575.4 ps). The registers
-that moved crowd the strip's rows beside the array, and the clock nets there take
-longer routes. The ECO stage and the touch-up balance the entries on the extraction,
+892.3 and 931.3 ps, on global-route wires; the tile pins at 575.4 ps). A likely cause,
+not yet checked, is that the registers that moved crowd the strip's rows beside the
+array and the clock nets there take longer routes. The ECO stage and the touch-up balance the entries on the extraction,
 but not the spread inside one entry's tree, so whether the bands pay off is for the
 route of the next pass to show; it was started as build ``top14`` (route at 3 threads).
 
@@ -137,6 +138,89 @@ one buffer more in the last pass, which no pass after it measured.
 Whole signoff run
 -----------------
 
-``signoff run signoff/falcon_sbc.toml -j 10 --record`` on build ``top12`` was started at
-23:38 UTC and had not ended when this record was first committed; its figures are not
-in this record yet.
+.. image:: pictures/top_routed_10.png
+
+``signoff run signoff/falcon_sbc.toml -j 10 --record`` on build ``top12`` (3,608 s), with
+the pending list of the ninth pass:
+
+.. code-block:: text
+
+   PASS  lock size design equiv structure rtl bench gatesim coverage lvs placement power mutants
+         crossings drc grid parasitics corners exceptions constrained sdc ir macros levels goals
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 142 pins over; worst wire6045/A 0.5508 ns (at most 0.32), wire6007/A 0.5475 ns (at most 0.32)
+   OPEN  slack        36 of 39 items passed
+         fail setup/func/SS: -0.13888 ns (at least 0), u_dist/tile_offset[615]$_DFF_P_/QN to u_tile_7/in_offset[55]; 24 of 21025 endpoints miss, by 0.7313 ns in all
+         fail hold/func/FF: -0.030951 ns (at least 0), u_dist/tile_coef[750]$_DFF_P_/QN to u_tile_8/in_coef[238]; 17 of 21018 endpoints miss, by 0.1029 ns in all
+   OPEN  clocks       20 of 22 items passed
+         fail slew/func/TT: 246.54 ps (at most 60), u_dist/tile_offset[505]$_DFF_P_/CLK; 73 of 6444 pins over
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_tile_4 and tile_offset[590] at 58.745 132.147 um
+   SIGNOFF OPEN falcon_sbc (not signed off): 25 passed; open: routing, slack, clocks, electrical
+
+Against the ninth pass (build ``top11``):
+
+* Port register skew passes: 34.0 ps at SS against 44.4 (ninth pass 55.4 ps, 7 over).
+  This is the touch-up's balance: port register skew read 40.9 ps on the ECO route's
+  extraction and 35.0 ps on round 1's.
+* Hold at SS passes (ninth pass -12.3 ps); hold at FF -38.9 to -31.0 ps (96 to 17
+  endpoints), now on broadcasts into ``u_tile_8``, the latest tile.
+* Setup -142.6 to -138.9 ps at SS, 39 to 24 endpoints, TNS -1.9 to -0.73 ns. The ten
+  worst central paths (``make central-paths``, ``build/central_paths10``) are broadcasts
+  at -138.9 to -34.2 ps; only two are beyond -50 ps, both from offset registers of
+  ``u_tile_7`` (row 1) whose register drives its wire from away from the row
+  (``SDFHx1``, 222.5 ps clock to output, 80 ps of wire to its inverter). The sort's
+  worst is +4.8 ps, the staging reads +273.2 ps, the tile results +237.1 ps.
+* IR drop passes: 1.71% on VDD, 1.81% on VSS, on the full pass's grid, whose power
+  stage stops on any rail stretch farther than 8 um from a via (touch-up round 1 still
+  moved one cell off one such stretch, FLW-0194).
+* Clock pin slew 168.2 to 246.5 ps at TT (80 to 73 pins), on the dist unit's offset
+  branch, whose leaves were built with the old clusters (about 35 registers each).
+* Slew pins 132 to 142 at SS; the worst are repeaters and register pins of the dist unit
+  in the west strip. The slew pass on placement estimates (commit c121478) did not
+  catch them: their routed nets are longer than their estimates.
+* Router violations 2 to 1, at the same place on ``u_tile_4``'s west edge.
+
+Flat timing, scan and other own checks
+--------------------------------------
+
+``FLAT_BUILD=build/flat_timing10 THREADS=8 make flat-timing`` (1,027 s) on the signoff
+run's netlists and parasitics:
+
+.. code-block:: text
+
+   func SS:  setup -184.3  hold   7.9
+   shift SS: setup 5238.5  hold   7.9
+   func FF:  setup  176.6  hold -36.6
+   shift FF: setup 5544.7  hold -36.6
+   FLAT TIMING FAIL worst setup -184.3 ps (func SS), worst hold -36.6 ps (func FF)
+   SS late: 50077 registers 802.8 to 956.0 ps, skew 153.2 ps (top 6013 107.6, tiles 44064 133.9)
+   SS late: 16 tiles, widest inside u_tile_14 42.0 ps, tile means 838.1 (u_tile_5) to 930.1 ps (u_tile_8)
+   FF late: 50077 registers 488.2 to 629.5 ps, skew 141.3 ps
+   CLOCK SKEW FAIL across the hierarchy, limit 100 ps: 153.2 ps late at SS, 124.5 ps early at SS, 141.3 ps late at FF, 117.2 ps early at FF
+
+Skew across the hierarchy got worse (121.1 to 153.2 ps at SS): the tiles' means now span
+92 ps, with the two column-0 tiles of rows 1 and 2 (``u_tile_4``, ``u_tile_8``) late, as
+the final clock report showed. The balance that brought the port registers within the
+limit timed its new padding buffers by wire load, and the padding of those two tiles
+stands in the crowded west strip beside their clock pins; the next balance has to
+measure on the route of its own edits, or keep those chains short.
+
+``make scan-area-checks`` on the routed top with the signed-off tile (``build/scan10``):
+SCAN CHAINS PASS (18 chains, 6,440 scan flops on chains, 4 left out, clk shares 375 to
+376), SCAN PASS (shift through 18 chains, 3,258 shifted, 8,140 compared), SLVT PASS
+(0.31% of all cells, the top's own 1.60%, the tile's 0.18%), OUTLINE PASS (5 targets).
+Idle power was not run again on this pass.
+
+What the pass leaves
+--------------------
+
+* The broadcasts (-138.9 ps) and the hold and clock pin slew of the dist unit's branch
+  are the next pass's: it carries the dist row bands and the small leaf clusters, with
+  the cost in west-strip clock skew that the global route showed. Build ``top14`` is that
+  pass (floorplan to hold stage with the flow of commit 54a08b5, route at 3 threads
+  started).
+* The touch-up balance: the column-0 tiles' late clocks after it (skew across the
+  hierarchy 153.2 ps), and a row gate that moved in its last pass.
+* The slew pins of the west strip's long routed nets, which no repair reads routed.
+* The spacing at ``u_tile_4``'s west edge, left by every route since the seventh pass.

@@ -218,3 +218,14 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 2 router violations after 24 passes (M2 spacing at u_tile_4's west pins); signoff drc and lvs pass, routing fails on the 2
      - die 188,495; 51,456 cells
      - `top pass 9 <2026-12-25-top-pass-9.rst>`_
+   * - top, tenth pass (full pass from the power stage with the ninth pass's flow; ECO stage and touch-up of commit 8bf421b, with the clock balance in touch-up round 1)
+     - top
+     - top
+     - whole signoff run (``--record``), flat timing
+     - -138.9 (signoff)
+     - -731
+     - -31.0 (FF, signoff); SS passes
+     - 0
+     - 1 router violation after the second touch-up round (M2 spacing at u_tile_4's west pins); signoff drc, lvs and ir pass, routing open on the 1
+     - die 188,495; 51,124 cells
+     - `top pass 10 <2026-12-25-top-pass-10.rst>`_

@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_9.png)
+![routed top](runs/pictures/top_routed_10.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (ninth pass's detailed
-route after the second touch-up round, run [top pass 9](runs/2026-12-25-top-pass-9.rst)).
+register files on the east edge and the 4 by 4 tile array (tenth pass's detailed
+route after the second touch-up round, run [top pass 10](runs/2026-12-25-top-pass-10.rst)).
 
 ## Status
 
@@ -25,32 +25,21 @@ RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-The top is in its ninth pass ([top pass 9](runs/2026-12-25-top-pass-9.rst), build
-`top11`: the eighth pass's stages through the touch-up's first round as run on build
-`top10`, then a second round on that round's route with the touch-up of commit 015defa,
-and the final stage of commit 758db60; figures from the whole signoff run). The second
-round repairs on the extraction of the first round's route alone (an earlier form
-estimated every net from its placement at its first repair command, which hid the
-routed detours), adds copies of slow leaf clock buffers beside their pins instead of a
-new tree level, and moves the cells off supply rail stretches that have no via up.
-Against the eighth pass: IR drop now passes (1.71% on VDD, 1.81% on VSS, the worst rail
-of the eighth pass having no via up over a staging SRAM's width), setup -146.8 to
--142.6 ps at SS (TNS -4.0 to -1.9 ns), slew pins at SS 208 to 132, port register skew
-57.7 to 55.4 ps; hold at FF -31.5 to -38.9 ps and clock pin slew at TT 147.6 to
-168.2 ps got worse, both on the dist unit's offset branch, and the route left two M2
-spacings at `u_tile_4`'s west pins (signoff routing fails on them; the DRC deck passes).
-The flow now measures port register skew from the mean of all registers, as signoff
-does, and the power stage builds the grid without those rail stretches; a full pass
-with these changes, from the power stage on, is the next step and has no record yet.
-Figures of the top below name their pass.
-
-That full pass is the tenth ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
-`top12`, GDS written): on the flow's final extraction it reads setup -138.9 ps at SS
-(TNS -0.73 ns), hold -31.0 ps at FF and one router spacing at `u_tile_4`'s west edge;
-its whole signoff run has not ended, so the table below still gives the ninth pass.
-The same record judges two changes before the tree at global route, now in the flow
-for the next pass: dist row bands (worst broadcast -237.4 to -24.2 ps, at a cost in
-clock skew in the west strip) and smaller leaf clusters.
+The top is in its tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
+`top12`: a full pass from the power stage with the ninth pass's flow, the ECO stage and
+both touch-up rounds with the flow of commit 8bf421b, figures from the whole signoff
+run made at commit 9a5402c). Its whole signoff run gives SIGNOFF OPEN with 25 checks
+passing and four open under pending rows: slack (setup -138.9 ps at SS, 24 endpoints,
+TNS -0.73 ns, dist broadcasts; hold -31.0 ps at FF, 17 endpoints), clocks (clock pin
+slew 246.5 ps at TT on the dist unit's offset branch; port register skew now passes at
+34.0 ps), electrical (142 slew pins at SS) and routing (one M2 spacing at `u_tile_4`'s
+west edge). IR drop passes (1.81%). The touch-up now balances every clock entry again
+on the ECO route's extraction, which brought port register skew within its limit, but
+left the two column-0 tiles of rows 1 and 2 late, so skew across the hierarchy went
+from 121.1 to 153.2 ps. The same record judges two changes before the tree at global
+route, now in the flow for the next pass: dist row bands (worst broadcast -237.4 to
+-24.2 ps on global-route wires, at a cost in clock skew and hold in the west strip) and
+smaller leaf clusters. Figures of the top below name their pass.
 
 ## Targets and results
 
@@ -73,16 +62,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | ninth pass, after the second touch-up round (signoff slack): setup -142.6 ps at SS (39 endpoints, dist broadcasts into the tiles), hold -38.9 ps at FF (96 endpoints, the dist unit's offset registers) and -12.3 ps at SS; eighth pass: -146.8 / -31.5 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | ninth pass: 55.4 ps at SS (7 of 706 port registers over, the stack's gated branch late); 168.2 ps at TT on 80 pins (eighth pass: 57.7 ps; 147.6 ps on 116 pins) | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| Top detailed route | clean | ninth pass (second touch-up round's route): 2 router violations after 24 passes, M2 spacings at `u_tile_4`'s west pins; signoff routing fails on them, drc and lvs pass; eighth pass: clean | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| Skew across the hierarchy | at most 100 ps | ninth pass: 121.1 ps at SS, 112.8 ps at FF (flat timing; the top's registers span 789.9 to 911.0 ps, the tiles' means 814.1 to 878.5 ps at SS); eighth pass: 163.7 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| SLVT share, all levels | at most 25% | 0.35% (ninth pass's routed top and the signed-off tile; top's own cells 1.95%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the ninth pass's route | own check `make outline`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | tenth pass (signoff slack): setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns, dist broadcasts into the tiles), hold -31.0 ps at FF (17 endpoints, broadcasts into the latest tile), hold at SS passes; ninth pass: -142.6 / -38.9 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | tenth pass: port register skew 34.0 ps at SS (passes); clock pin slew 246.5 ps at TT on 73 pins, the dist unit's offset branch (ninth pass: 55.4 ps; 168.2 ps on 80 pins) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Top detailed route | clean | tenth pass (second touch-up round's route): 1 router violation, an M2 spacing at `u_tile_4`'s west pins; signoff routing open on it, drc and lvs pass; ninth pass: 2 | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Skew across the hierarchy | at most 100 ps | tenth pass: 153.2 ps at SS, 141.3 ps at FF (flat timing; the tiles' means 838.1 to 930.1 ps at SS, column-0 tiles late after the touch-up's balance); ninth pass: 121.1 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| SLVT share, all levels | at most 25% | 0.31% (tenth pass's routed top and the signed-off tile; top's own cells 1.60%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the tenth pass's route | own check `make outline`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Scan chains | balanced to one flop | ninth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| IR drop of the top | 2% (top share) | ninth pass: 1.71% on VDD, 1.81% on VSS (signoff ir; the cells moved off eight rail stretches without a via up); eighth pass 2.13% on VDD | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | ninth pass: func setup -195.0 ps at SS, func hold -12.3 ps at SS and -38.9 ps at FF, shift hold the same paths; skew 121.1 ps at SS (`make flat-timing`); eighth pass: -196.2 ps, hold -31.5 ps | [top pass 9](runs/2026-12-25-top-pass-9.rst) |
+| Scan chains | balanced to one flop | tenth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| IR drop of the top | 2% (top share) | tenth pass: 1.71% on VDD, 1.81% on VSS (signoff ir, on the power stage's grid without rail stretches far from a via) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | tenth pass: func setup -184.3 ps at SS, func hold -36.6 ps at FF and +7.9 ps at SS, shift hold the same paths; skew 153.2 ps at SS (`make flat-timing`); ninth pass: -195.0 ps, hold -38.9 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 | Idle-to-load power | at most 14% | 1.05% (idle 4.010 mW, sustained 380.957 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the eighth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
 
 ### Surviving mutants
@@ -177,38 +166,34 @@ rest of its branch alone.
 
 ## Open items
 
-Figures are from the ninth pass ([top pass 9](runs/2026-12-25-top-pass-9.rst), build
-`top11`, touch-up round 2 of commit 015defa, final stage of commit 758db60): the whole
-signoff run (recorded in `runs/signoff.csv`), flat timing and the central paths.
+Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
+`top12`, ECO stage, touch-up and final stage of commit 8bf421b): the whole signoff run
+(recorded in `runs/signoff.csv`), flat timing and the central paths.
 
-- Setup -142.6 ps at SS (39 endpoints, TNS -1.9 ns), all dist broadcasts into the
-  tiles; flat -195.0 ps with the tile's first stage. The ten worst central paths are
-  broadcasts (-142.6 to -55.5 ps); the sort meets (+17.5 ps).
-- Hold -38.9 ps at FF (96 endpoints, 90 of them on the dist unit's offset registers)
-  and -12.3 ps at SS. The second round's repair read +0.2 ps at FF; what moved that
-  branch's clocks later after it is not found. The touch-up now edits the tree in its
-  first round only.
-- Port register skew 55.4 ps at SS against 44.4 (7 registers of the stack's gated
-  branch late against the mean of all registers, which is what signoff measures and
-  the flow now measures too). Clock pin slew 168.2 ps at TT on 80 pins against 60, on
-  leaf nets of the dist unit's offset branch with 35 to 41 loads.
-- 132 pins over the slew limit at SS: repeaters that the repairs added and timed by
-  wire load, and the scan inputs' nets, which the functional constraints hide from the
-  repair. The ECO stage and the touch-up now repair slew once more on placement
-  estimates with the scan inputs free (commit c121478), not yet run.
-- Two M2 spacings at `u_tile_4`'s west pins after the second round's route (signoff
-  routing fails on them; the DRC deck passes). A session that cleared and rerouted
-  the nets around them made five and was taken back.
-- Skew across the hierarchy 121.1 ps at SS against 100 (the tiles' means span 64 ps).
-- IR drop passes on this route because the touch-up moved the cells off rail stretches
-  with no via up; the power stage now builds the grid without such stretches, which
-  only a full pass from the power stage shows.
-- The west strip between the staging SRAMs and the array, where the dist unit's
-  registers and repeaters crowd, carries the broadcast detours, the offset branch's
-  slow clocks and the `u_tile_4` spacings: its floorplan, or the register stage of the
-  review's finding 9, is the next lever.
-- The touch-up's first round on this build ran with placement estimates under the
-  extraction (commit 6157486), before the findings of this pass; its stamps were adopted
-  for the second round. The whole flow has not been rebuilt from a clean build folder
-  since the fifth pass.
+- Setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns), all dist broadcasts into the
+  tiles; flat -184.3 ps with the tile's first stage. Of the ten worst central paths
+  only two are beyond -50 ps, both from offset registers of `u_tile_7` placed away from
+  its row; the sort meets (+4.8 ps). The dist row bands (commit 54a08b5) move these
+  registers beside their rows; they are judged at global route only (worst broadcast
+  -237.4 to -24.2 ps), not yet routed.
+- Hold -31.0 ps at FF (17 endpoints, broadcasts into `u_tile_8`, the latest tile); hold
+  at SS passes.
+- Clock pin slew 246.5 ps at TT on 73 pins against 60, on leaf nets of the dist unit's
+  offset branch with about 35 loads; the leaf clusters of at most 12 registers (commit
+  54a08b5) are not yet in a routed pass.
+- Skew across the hierarchy 153.2 ps at SS against 100: the touch-up's balance, which
+  brought port register skew within its limit (34.0 ps), timed its new padding by wire
+  load, and the two column-0 tiles of rows 1 and 2 came out late (tile means 838.1 to
+  930.1 ps).
+- 142 pins over the slew limit at SS: repeaters and register pins of the dist unit in
+  the west strip whose routed nets are longer than the placement estimates that the
+  last slew repair reads.
+- One M2 spacing at `u_tile_4`'s west pins after the second round's route (signoff
+  routing open on it; the DRC deck passes), at the place where every route since the
+  seventh pass left one or two.
+- The dist row bands cost clock skew and hold in the west strip at global route (skew
+  139.7 to 244.2 ps at SS, hold -33.8 to -114.4 ps at FF); the next full pass (build
+  `top14`, in its detailed route at the end of the session of 2026-12-25) shows what the
+  ECO stage and the touch-up make of it.
+- The whole flow has not been rebuilt from a clean build folder since the fifth pass.
 - The idle power figure (1.05%) is the eighth pass's; it was not run again.
