@@ -206,6 +206,17 @@ limit timed its new padding buffers by wire load, and the padding of those two t
 stands in the crowded west strip beside their clock pins; the next balance has to
 measure on the route of its own edits, or keep those chains short.
 
+A probe on the final database (flow's extraction, SS) follows ``u_tile_8``'s clock:
+root 279.2 ps, five padding buffers in front of row gate 2 (to 380.6 ps), the gate,
+row driver and west branch (486.0 ps), then the tile's four padding buffers, the first
+of which takes 79.3 ps (the others 16.6 to 20.3 ps), because the branch's wire to the
+final buffer beside the tile now ends at the first padding buffer, and the pin at
+641.4 ps. ``u_tile_5`` has one padding buffer in front of row gate 1 (341.9 ps at its
+gate). A padding buffer put on an extracted net is not in that net's extraction, so
+the balance read that wire at the old pin, and it read ``u_tile_8``'s entry at
+788.9 ps; this is the likely cause of the 76 ps, not yet shown by a test. Row gate 1
+also took one buffer in the balance's last pass, which nothing measured after it.
+
 ``make scan-area-checks`` on the routed top with the signed-off tile (``build/scan10``):
 SCAN CHAINS PASS (18 chains, 6,440 scan flops on chains, 4 left out, clk shares 375 to
 376), SCAN PASS (shift through 18 chains, 3,258 shifted, 8,140 compared), SLVT PASS
