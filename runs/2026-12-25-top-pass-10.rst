@@ -214,8 +214,18 @@ final buffer beside the tile now ends at the first padding buffer, and the pin a
 641.4 ps. ``u_tile_5`` has one padding buffer in front of row gate 1 (341.9 ps at its
 gate). A padding buffer put on an extracted net is not in that net's extraction, so
 the balance read that wire at the old pin, and it read ``u_tile_8``'s entry at
-788.9 ps; this is the likely cause of the 76 ps, not yet shown by a test. Row gate 1
-also took one buffer in the balance's last pass, which nothing measured after it.
+788.9 ps. Row gate 1 also took one buffer in the balance's last pass, which nothing
+measured after it.
+
+A test on ``top12``'s ECO route and its extraction (the touch-up's input) shows the
+reading: with the entries measured once and each change counted at 20 ps a buffer
+(``balance_counted``, commit after this record), ``u_tile_14`` (736.5 ps, no padding)
+gets three buffers and ``u_tile_8`` (749.2 ps) two, and a timing update after the edit
+reads ``u_tile_14`` at 718.4 ps, earlier than before three buffers were added: the wire
+from its branch to the old pin is gone from the reading. Counted, the tile entries are
+expected at 783.4 to 801.1 ps; read after the edit, they span 718.4 to 801.4 ps. The
+touch-up's round 1 now uses the counted balance, and keeps the row gates' padding as it
+is, so that no tile depends on a row change made after it was counted.
 
 ``make scan-area-checks`` on the routed top with the signed-off tile (``build/scan10``):
 SCAN CHAINS PASS (18 chains, 6,440 scan flops on chains, 4 left out, clk shares 375 to

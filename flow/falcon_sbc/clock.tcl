@@ -800,3 +800,57 @@ proc balance_clocks {file insertion {given_target ""} {removal 1}} {
   close $handle
   return $target
 }
+
+# BALANCE ON A ROUTED DATABASE
+# A padding buffer put on an extracted net is not in that net's extraction, so a timing
+# update after the edit reads the wire up to the old pin as gone. On the tenth pass the
+# touch-up's balance (balance_clocks) read u_tile_8's entry at 788.9 ps against its
+# target of 791.6 ps, and the route put it about 76 ps later: its first padding buffer
+# took 79.3 ps on the branch's wire, and the balance had added four. Here every entry is
+# measured once, on the extraction, before any edit, and its change is counted from the
+# padding buffer's delay, rounded to the nearest buffer. The row gates keep their
+# padding, so that each tile's change stands alone; a tile can lose its own padding at
+# most. Returns the number of entries that cannot reach the target.
+proc balance_counted {file insertion target} {
+  global clock_pad_delay
+  set unit $clock_pad_delay
+  set entries [clock_entries]
+  set plan {}
+  foreach {entry kind sinks} $entries {
+    if {$kind eq "row"} continue
+    set latency [entry_latency $kind $sinks $insertion]
+    set count [pad_count $entry]
+    set change [expr {int(round(($target - $latency) / $unit))}]
+    set short [expr {$change < -$count}]
+    set change [expr {max(-$count, $change)}]
+    lappend plan $entry $kind $latency $count $change $short
+  }
+  set handle [open $file w]
+  set added 0
+  set removed 0
+  set unreachable 0
+  foreach {entry kind latency count change short} $plan {
+    puts $handle [format "%-56s %-9s %7.1f ps  %3d padding %+d  expected %7.1f ps%s" \
+      [pin_name $entry] $kind $latency $count $change [expr {$latency + $change * $unit}] \
+      [expr {$short ? "  (all padding removed, still late)" : ""}]]
+    incr unreachable $short
+  }
+  close $handle
+  clock_edit_begin
+  foreach {entry kind latency count change short} $plan {
+    if {$change < 0} {
+      unpad_entry $entry [expr {-$change}]
+      incr removed [expr {-$change}]
+    }
+  }
+  foreach {entry kind latency count change short} $plan {
+    if {$change > 0} {
+      pad_entry $entry $change
+      incr added $change
+    }
+  }
+  clock_edit_end
+  utl::info FLW 204 [format "counted balance: target %.1f ps, %d padding buffers added, %d removed, %d entries late with no padding left" \
+    $target $added $removed $unreachable]
+  return $unreachable
+}

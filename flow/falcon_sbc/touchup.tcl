@@ -115,19 +115,19 @@ if {$touchup_round == 1} {
   # 836.8 ps on the ECO route's extraction against the ECO's target of 794.6 ps, and the
   # tiles' clock pins spread 61 ps in the final clock report. Round 1 balances every
   # entry once more on this extraction, padding and removing, to the mean of the tile
-  # entries. Only the short nets of the padding chains change, so the rest of the tree
-  # keeps its extracted wires; a test on build top11's ECO route read the tile entries
-  # at 799.3 to 814.4 ps and all entries at 798.0 to 814.5 ps after it.
+  # entries. On the tenth pass this brought port register skew from 55.4 to 34.0 ps in
+  # signoff.
   set ::clock_unit_floor 15.0
   set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
   set tile_latencies [lmap {entry kind sinks} [clock_entries] {
     expr {$kind eq "tile" ? [entry_latency $kind $sinks $insertion] : [continue]}
   }]
   set balance_target [mean $tile_latencies]
-  balance_clocks $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target 1
-  report_corners ${touchup_stage}_balanced SS FF
-  utl::info FLW 175 [format "port register skew after the balance: %.1f ps at most from the mean" \
-    [port_skew_report $build/reports/${touchup_stage}_port_skew_balanced.rpt {SS FF} $port_skew_limit]]
+  # Counted once from the extraction, not measured again after each edit (clock.tcl,
+  # balance_counted): on the tenth pass the measured form left u_tile_8 about 76 ps late.
+  # The timing after it reads the new padding without the wires that it now drives, so
+  # no port register skew is reported here.
+  balance_counted $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target
 } else {
   utl::info FLW 201 "round $touchup_round: the clock tree is left as round 1 made it"
 }
