@@ -219,11 +219,12 @@ measured after it.
 
 A test on ``top12``'s ECO route and its extraction (the touch-up's input) shows the
 reading: with the entries measured once and each change counted at 20 ps a buffer
-(``balance_counted``, commit after this record), ``u_tile_14`` (736.5 ps, no padding)
-gets three buffers and ``u_tile_8`` (749.2 ps) two, and a timing update after the edit
-reads ``u_tile_14`` at 718.4 ps, earlier than before three buffers were added: the wire
-from its branch to the old pin is gone from the reading. Counted, the tile entries are
-expected at 783.4 to 801.1 ps; read after the edit, they span 718.4 to 801.4 ps. The
+(``balance_counted``, commit b236477), ``u_tile_4`` (774.9 ps, no padding) gets one
+buffer, ``u_tile_8`` (749.2 ps) two and ``u_tile_14`` (736.5 ps) three, and a timing
+update after the edit reads them at 718.4, 756.2 and 771.1 ps: 56.5 ps earlier for one
+buffer added, and 33 and 25 ps short of two and three buffers. The wire from each
+branch to the old pin is gone from the reading. Counted, the tile entries are expected
+at 783.4 to 801.1 ps; read after the edit, they span 718.4 to 801.4 ps. The
 touch-up's round 1 now uses the counted balance, and keeps the row gates' padding as it
 is, so that no tile depends on a row change made after it was counted.
 
