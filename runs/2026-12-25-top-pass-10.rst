@@ -232,7 +232,18 @@ is, so that no tile depends on a row change made after it was counted.
 SCAN CHAINS PASS (18 chains, 6,440 scan flops on chains, 4 left out, clk shares 375 to
 376), SCAN PASS (shift through 18 chains, 3,258 shifted, 8,140 compared), SLVT PASS
 (0.31% of all cells, the top's own 1.60%, the tile's 0.18%), OUTLINE PASS (5 targets).
-Idle power was not run again on this pass.
+
+``POWER_BUILD=build/idle_power10 THREADS=8 make idle-power`` on the signoff run's
+netlists and TT parasitics of both levels (1,827 s, of which 1,050 s compiling):
+
+.. code-block:: text
+
+   idle: standard cells 3.998 mW (internal 2.190, switching 1.021, leakage 0.7872, OpenSTA's leakage 0.7828), of which the clock tree 2.350 mW and the 16 tiles 0.766 mW; macros 1.289 mW not counted
+   sustained: standard cells 382.006 mW (internal 211.252, switching 169.985, leakage 0.7702, OpenSTA's leakage 0.5324), of which the clock tree 38.781 mW and the 16 tiles 309.559 mW; macros 45.197 mW not counted
+   IDLE POWER PASS idle 3.998 mW / sustained 382.006 mW = 1.05% (limit 14%, TT, gate-level activity) in 1827 s
+
+The windows are those of the eighth pass (idle 256.0 to 2922.4 ns, sustained 767.9 to
+4323.1 ns).
 
 What the pass leaves
 --------------------

@@ -72,7 +72,7 @@ routing rest on estimated wires and the tile's abstract.
 | Scan chains | balanced to one flop | tenth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 | IR drop of the top | 2% (top share) | tenth pass: 1.71% on VDD, 1.81% on VSS (signoff ir, on the power stage's grid without rail stretches far from a via) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | tenth pass: func setup -184.3 ps at SS, func hold -36.6 ps at FF and +7.9 ps at SS, shift hold the same paths; skew 153.2 ps at SS (`make flat-timing`); ninth pass: -195.0 ps, hold -38.9 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Idle-to-load power | at most 14% | 1.05% (idle 4.010 mW, sustained 380.957 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the eighth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 8](runs/2026-12-25-top-pass-8.rst) |
+| Idle-to-load power | at most 14% | 1.05% (idle 3.998 mW, sustained 382.006 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the tenth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 
 ### Surviving mutants
 
@@ -196,4 +196,3 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   `top14`, in its detailed route at the end of the session of 2026-12-25) shows what the
   ECO stage and the touch-up make of it.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
-- The idle power figure (1.05%) is the eighth pass's; it was not run again.
