@@ -251,8 +251,14 @@ What the pass leaves
 * The broadcasts (-138.9 ps) and the hold and clock pin slew of the dist unit's branch
   are the next pass's: it carries the dist row bands and the small leaf clusters, with
   the cost in west-strip clock skew that the global route showed. Build ``top14`` is that
-  pass (floorplan to hold stage with the flow of commit 54a08b5, route at 3 threads
-  started).
+  pass (floorplan to hold stage with the flow of commit 54a08b5, route at 3 threads).
+  Its route ended with 4 violations after 25 passes (28270 12153 11516 1980 883 601 396
+  227 ... 6 6 4 4 4; 3 hours 51 minutes, peak 20.5 GB), all M3 spacings to a VSS wire
+  at x = 39.225 um, y = 376.4 to 379.1 um, in the west strip beside tile row 3, where
+  the bands put that row's registers. The ECO stage and the touch-up come next (at 12
+  threads, with ``-o build/top14/6_route.stamp``, since the stamps record the route's 3
+  threads and commit b236477 changed ``clock.tcl`` by a procedure that the stages up to
+  the route do not use).
 * The touch-up balance: the column-0 tiles' late clocks after it (skew across the
   hierarchy 153.2 ps), and a row gate that moved in its last pass.
 * The slew pins of the west strip's long routed nets, which no repair reads routed.

@@ -193,6 +193,6 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   seventh pass left one or two.
 - The dist row bands cost clock skew and hold in the west strip at global route (skew
   139.7 to 244.2 ps at SS, hold -33.8 to -114.4 ps at FF); the next full pass (build
-  `top14`, in its detailed route at the end of the session of 2026-12-25) shows what the
-  ECO stage and the touch-up make of it.
+  `top14`, routed with 4 violations left, M3 spacings to a VSS wire beside tile row 3's
+  band; its ECO stage has not run) shows what the ECO stage and the touch-up make of it.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
