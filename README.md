@@ -36,7 +36,9 @@ slew 246.5 ps at TT on the dist unit's offset branch; port register skew now pas
 west edge). IR drop passes (1.81%). The touch-up now balances every clock entry again
 on the ECO route's extraction, which brought port register skew within its limit, but
 left the two column-0 tiles of rows 1 and 2 late, so skew across the hierarchy went
-from 121.1 to 153.2 ps. The same record judges two changes before the tree at global
+from 121.1 to 153.2 ps: the balance re-read its padded nets without their extracted
+wires, and since commit b236477 it counts each change from one measurement instead (not
+yet run in a pass). The same record judges two changes before the tree at global
 route, now in the flow for the next pass: dist row bands (worst broadcast -237.4 to
 -24.2 ps on global-route wires, at a cost in clock skew and hold in the west strip) and
 smaller leaf clusters. Figures of the top below name their pass.
