@@ -1,0 +1,94 @@
+Top, eleventh pass: the dist row bands and small leaf clusters through the ECO stage, the counted balance and the whole signoff run
+==================================================================================================================================
+
+The tenth pass (``runs/2026-12-25-top-pass-10.rst``) ended with signoff open on setup
+(-138.9 ps at SS, dist broadcasts into the tiles), hold (-31.0 ps at FF), clock pin
+slew (246.5 ps at TT), 142 slew pins and one router spacing, and with build ``top14``
+routed: the pass that carries the dist row bands and the leaf clusters of at most 12
+registers within 20 um (commit 54a08b5). This pass takes ``top14`` through the ECO
+stage, the two touch-up rounds (round 1 now with the counted balance of commit
+b236477, run here for the first time) and the final stage, and judges it by the whole
+signoff run.
+
+Flow and inputs
+---------------
+
+* Build ``top14``: synthesis and floorplan as in build ``top12``; power grid,
+  placement, tree, global route and hold stage at ``NUM_CORES=3`` and the route at 3
+  with the flow of commit 54a08b5 (recorded in the tenth pass's record); the ECO
+  stage, both touch-up rounds and the final stage at ``NUM_CORES=12`` with the flow of
+  commit 4e695f9 (``make top-final ... NUM_CORES=12 -o build/top14/6_route.stamp``).
+* The signed-off tile's views (``build/sbc_tile_s4``, equal to the signed-off copy).
+
+ECO stage
+---------
+
+.. code-block:: text
+
+   6_3_before:    setup SS WNS -219.1 TNS -27440.1 ps, hold FF WNS -113.6 TNS -18753.7 ps  (route stage's extraction)
+   clock slew:    171 pins over 75.0 ps at SS, 21 sibling and 4 leaf buffers added, 10 gates sized up
+   balance:       target 798.6 ps, 171 + 43 + 17 + 17 padding buffers added in five passes
+   port register skew after the balance: 82.2 ps, trim 66.5 ps (one buffer at u_stack/u_stack_gate)
+   6_3_balanced:  setup SS WNS -172.2 TNS -18596.7 ps, hold FF WNS -79.6 TNS -20575.0 ps
+   6_3_repaired:  setup SS WNS 1.8 TNS 0.0 ps, hold FF WNS -6.0 TNS -8.3 ps              (extraction, new nets by wire load)
+   6_3_slew:      setup SS WNS -156.8 TNS -2395.9 ps, hold FF WNS -78.1 TNS -49482.9 ps (placement estimates of every net)
+   ECO route:     41352 21258 21591 8071 5546 4024 3406 2978 2491 2047 1294 879 678 380 317 247 234
+                  1144 228 167 154 144 140 137 130 (25 passes, about 2 h 40 min at 12 threads, peak 28.4 GB): 130 left
+
+Against the tenth pass (build ``top12``), the route stage's extraction read setup
+-219.1 ps against -286.5 ps and TNS -27.4 ns against -59.5 ns: the bands halved the
+broadcasts' total. Hold at FF read -113.6 against -53.3 ps, as at global route.
+
+The ECO route converged far more slowly than the tenth pass's (27657 11090 10348 1304
+479 ... 1 in 21 passes, 57.5 minutes) and stopped at its limit of 24 passes after the
+first with 130 violations: 111 in the west strip, 98 of them beside tile row 3 (x = 25
+to 50 um, y = 350 to 400 um: shorts and spacings on M2 and M3 between staging data, the
+fill unit's nets and the job unit's repeaters), and 19 beside the sort's registers in
+the east strip (x = 400 to 425 um, y = 200 to 250 um). At the fifth pass 4,024 violations
+were left, 1,132 of them beside row 3's band and 2,201 beside the sort. Row 3's band is
+where the route stage also left its 4.
+
+Touch-up round 1: the counted balance
+-------------------------------------
+
+.. code-block:: text
+
+   6_4_before:    setup SS WNS -109.6 TNS -10015.5 ps, hold FF WNS -80.6 TNS -5823.3 ps  (ECO route's extraction)
+   port register skew before the touch-up: 110.0 ps at most from the mean (u_stack/u_stack_gate branch +3.5 to +110.0 ps)
+   clock slew:    20 pins over 75.0 ps at SS, 4 sibling buffers
+   counted balance: target 765.1 ps (mean of the tile entries), 14 padding buffers added, 58 removed, 0 entries late with no padding left
+   6_4_repaired:  setup SS WNS 2.9 TNS 0.0 ps, hold FF WNS 0.3 TNS 0.0 ps
+   touch-up route, round 1: 20237 2110 1366 184 97 36 36 0 (8 passes, 52 minutes at 12 threads, peak 24.3 GB): clean
+
+The ECO stage's balance (target 798.6 ps on the route stage's extraction) again did not
+hold through the ECO route: on its extraction the tile entries read 693.4 ps
+(``u_tile_7``) to 809.8 ps (``u_tile_4``), 116 ps apart. The counted balance (every
+entry measured once, each change counted at 20 ps a buffer, row gates kept) moved them
+to an expected 756.9 to 774.3 ps (``build/top14/reports/6_4_balance.rpt``): two tiles
+of row 1 took three and four buffers, eleven entries gave up one to four. The route of
+round 1 came out clean.
+
+Touch-up round 2
+----------------
+
+.. code-block:: text
+
+   6_5_before:    setup SS WNS -216.7 TNS -3428.8 ps, hold FF WNS -61.8 TNS -2944.7 ps  (round 1 route's extraction)
+   port register skew before round 2: 103.0 ps at most from the mean
+   6_5_repaired:  setup SS WNS 0.1 TNS 0.0 ps, hold FF WNS 1.1 TNS 0.0 ps
+
+Port register skew on round 1's extraction is 103.0 ps against the limit of 44.4 ps
+(tenth pass: 35.0 ps). It is not the balance's entries: the west and east port
+clusters read -2.7 and +8.4 ps from the mean on average, but the 290 port registers of
+the stack's gate spread from -45.2 to +103.0 ps inside their own tree
+(``build/top14/reports/6_5_port_skew_before.rpt``). The worst setup path on that
+extraction (-216.7 ps) is a write-data path from the fill unit into staging SRAM 0,
+where a hold buffer (``BUFx4``, 215 ps) drives a 42 fF wire ahead of four repeaters;
+round 2's repair reads it met on the extraction.
+
+Not yet done
+------------
+
+At the time of this record round 2's route, the final stage, the whole signoff run and
+the own checks of this pass were still to run; their figures follow in this record
+when they have run.
