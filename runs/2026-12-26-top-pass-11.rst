@@ -86,9 +86,29 @@ extraction (-216.7 ps) is a write-data path from the fill unit into staging SRAM
 where a hold buffer (``BUFx4``, 215 ps) drives a 42 fF wire ahead of four repeaters;
 round 2's repair reads it met on the extraction.
 
-Not yet done
-------------
+Where the stack's clock arrives late
+------------------------------------
 
-At the time of this record round 2's route, the final stage, the whole signoff run and
-the own checks of this pass were still to run; their figures follow in this record
-when they have run.
+A probe on round 1's route with its extraction (OpenSTA, SS, the clock's late arrival at
+every register's clock pin) finds the stack's tree spread from 778.0 to 952.9 ps. Its
+latest leaves stand in the east strip beside the sort, at x = 397 to 425 um and y = 244
+to 316 um: the leaves ``clknet_leaf_4``, ``_5`` and ``_19`` of the stack gate's tree
+(12 registers each, 934.8 to 939.1 ps) and the sibling buffers that the ECO stage's
+clock slew pass hung beside ``clknet_leaf_3`` and ``_4`` (912.5 to 952.9 ps), while the
+same tree's leaves at y = 116 to 147 um read 838 to 845 ps and those at y = 312 to
+321 um 796 to 804 ps. That stretch of the east strip is where the ECO route left 2,201
+of its 4,024 violations at the fifth pass and 19 at its end: the clock wires there are
+long or detoured in a crowded region. The west strip shows the same: the dist unit's
+offset registers read 800.6 to 942.0 ps and the job unit's 780.2 to 918.6 ps, against
+the tiles' clock pins balanced near 765 ps. Neither balance (ECO stage or touch-up)
+acts inside a gate's tree, so this spread reaches the port register skew and hold.
+
+Round 2's route
+---------------
+
+Round 2's first route attempt stopped at its third pass on ``DRT-1231`` (no access
+point for ``u_sort/out_tag[24]$_DFF_P_/D``, 12613 and 1306 violations after its first
+two passes), and the stage started its second attempt with that net cleared, as
+``touchup_route.sh`` does. At the time of this record that attempt, the final stage,
+the whole signoff run and the own checks of this pass were still to run; their figures
+follow in this record when they have run.

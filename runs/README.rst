@@ -220,7 +220,6 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 9 <2026-12-25-top-pass-9.rst>`_
    * - top, tenth pass (full pass from the power stage with the ninth pass's flow; ECO stage and touch-up of commit 8bf421b, with the clock balance in touch-up round 1)
      - top
-     - top
      - whole signoff run (``--record``), flat timing
      - -138.9 (signoff)
      - -731
@@ -229,3 +228,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - 1 router violation after the second touch-up round (M2 spacing at u_tile_4's west pins); signoff drc, lvs and ir pass, routing open on the 1
      - die 188,495; 51,124 cells
      - `top pass 10 <2026-12-25-top-pass-10.rst>`_
+   * - top, eleventh pass (build top14: dist row bands and leaf clusters of 12 within 20 um; ECO stage and the counted balance of touch-up round 1)
+     - top
+     - touch-up round 1's route (round 2, final stage and signoff not yet run)
+     - -216.7 (round 1 route's extraction, before round 2's repair)
+     - -3,429
+     - -61.8 (FF, same extraction)
+     - 0
+     - ECO route 130 violations after 24 passes; touch-up round 1's route clean
+     - die 188,495
+     - `top pass 11 <2026-12-26-top-pass-11.rst>`_

@@ -194,7 +194,16 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   routing open on it; the DRC deck passes), at the place where every route since the
   seventh pass left one or two.
 - The dist row bands cost clock skew and hold in the west strip at global route (skew
-  139.7 to 244.2 ps at SS, hold -33.8 to -114.4 ps at FF); the next full pass (build
-  `top14`, routed with 4 violations left, M3 spacings to a VSS wire beside tile row 3's
-  band; its ECO stage has not run) shows what the ECO stage and the touch-up make of it.
+  139.7 to 244.2 ps at SS, hold -33.8 to -114.4 ps at FF). The eleventh pass (build
+  `top14`, [top pass 11](runs/2026-12-26-top-pass-11.rst)) carries them: on the route
+  stage's extraction setup read -219.1 ps (TNS -27.4 ns, against -286.5 ps and -59.5 ns
+  on the tenth pass) and hold -113.6 ps at FF. Its ECO route stopped at its pass limit
+  with 130 violations, 111 of them in the west strip beside row 3's band; touch-up
+  round 1, the first run of the counted balance (tile entries 693.4 to 809.8 ps read
+  on the ECO route, 756.9 to 774.3 ps expected), routed clean. On that route port
+  register skew reads 103.0 ps: the stack's 290 port registers spread -45.2 to
+  +103.0 ps inside their own tree, whose latest leaves stand in the crowded east strip
+  beside the sort (x 397 to 425 um, y 244 to 316 um), where the ECO route also left
+  violations. Round 2's route, the final stage and the whole signoff run of this pass
+  have not yet run to their end.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
