@@ -1,5 +1,5 @@
 Top, eleventh pass: the dist row bands and small leaf clusters through the ECO stage, the counted balance and the whole signoff run
-==================================================================================================================================
+===================================================================================================================================
 
 The tenth pass (``runs/2026-12-25-top-pass-10.rst``) ended with signoff open on setup
 (-138.9 ps at SS, dist broadcasts into the tiles), hold (-31.0 ps at FF), clock pin
@@ -96,8 +96,8 @@ to 316 um: the leaves ``clknet_leaf_4``, ``_5`` and ``_19`` of the stack gate's 
 (12 registers each, 934.8 to 939.1 ps) and the sibling buffers that the ECO stage's
 clock slew pass hung beside ``clknet_leaf_3`` and ``_4`` (912.5 to 952.9 ps), while the
 same tree's leaves at y = 116 to 147 um read 838 to 845 ps and those at y = 312 to
-321 um 796 to 804 ps. That stretch of the east strip is where the ECO route left 2,201
-of its 4,024 violations at the fifth pass and 19 at its end: the clock wires there are
+321 um 796 to 804 ps. The east strip beside the sort (x = 400 to 425 um, y = 200 to 300 um) is where the ECO
+route left 2,201 of its 4,024 violations at the fifth pass and 19 at its end: the clock wires there are
 long or detoured in a crowded region. The west strip shows the same: the dist unit's
 offset registers read 800.6 to 942.0 ps and the job unit's 780.2 to 918.6 ps, against
 the tiles' clock pins balanced near 765 ps. Neither balance (ECO stage or touch-up)
