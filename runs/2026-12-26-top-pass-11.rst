@@ -103,12 +103,41 @@ offset registers read 800.6 to 942.0 ps and the job unit's 780.2 to 918.6 ps, ag
 the tiles' clock pins balanced near 765 ps. Neither balance (ECO stage or touch-up)
 acts inside a gate's tree, so this spread reaches the port register skew and hold.
 
-Round 2's route
----------------
+Round 2's route and the final stage
+-----------------------------------
 
-Round 2's first route attempt stopped at its third pass on ``DRT-1231`` (no access
-point for ``u_sort/out_tag[24]$_DFF_P_/D``, 12613 and 1306 violations after its first
-two passes), and the stage started its second attempt with that net cleared, as
-``touchup_route.sh`` does. At the time of this record that attempt, the final stage,
-the whole signoff run and the own checks of this pass were still to run; their figures
-follow in this record when they have run.
+.. code-block:: text
+
+   touch-up route, round 2, attempt 1: 12613 1306, stopped at the third pass on DRT-1231
+                                       (no access point for u_sort/out_tag[24]$_DFF_P_/D)
+   touch-up route, round 2, attempt 2: 12667 1295 730 113 28 10 10 0 (that net cleared; 40 minutes, peak 24.4 GB): clean
+   final:         setup SS WNS -151.9 TNS -1445.5 ps, hold FF WNS -77.6 TNS -246.7 ps  (final extraction)
+   GDS VIAS PASS; 52,691 cells, utilization 67.1%, SLVT 3.0% of the top's cells
+
+The final clock report (flow's extraction, SS, ``build/top14/reports/final_clock.rpt``)
+puts the tiles' clock pins at 559.6 (``u_tile_3``) to 593.3 ps (``u_tile_12``), 33.7 ps
+apart, against 603.3 to 690.1 ps (87 ps) on the tenth pass: the counted balance of
+round 1 held through both routes. The top's registers read 717.1 to 881.4 ps (164.3 ps,
+tenth pass 99.8 ps) and the stack's register files' read clocks 775.3 to 893.7 ps: the
+spread inside the gates' trees described above.
+
+The two worst setup paths of the final report:
+
+* ``u_fill/held_data[26]`` (``mem_clk``) to the write data of staging SRAM 0, -151.9
+  ps: a hold buffer ``u_job_in/hold9323`` (``BUFx4``) drives 38.1 fF with 190.7 ps,
+  followed by four ``BUFx16f`` repeaters of 93 to 140 ps each. Hold repair of the
+  ``mem_clk`` to ``clk`` crossing put a small buffer at the head of a long wire; the
+  touch-up's repair read the path met on its extraction with the new nets timed by wire
+  load, and the route gave it back.
+* ``u_dist/tile_offset[1201]`` to ``u_tile_15/in_offset[1]``, -106.3 ps: the register's
+  clock pin reads 298.8 ps of slew and 99.4 ps of wire from its leaf buffer
+  (``clkbuf_leaf_50_u_dist/offset_clock``, 12 loads, 48.9 fF), so it launches at
+  944.0 ps, against the tile's clock pin at 593 ps plus the tile's own tree. The leaf
+  clusters of 12 within 20 um were made before the ECO stage and the touch-ups moved
+  cells in the west strip.
+
+Hold at FF (-77.6 ps) is on job-unit registers into the dist unit's offset registers
+(``u_job_in/stage_tmin[19]`` to ``u_dist/tile_offset[1201]``): the same late offset
+leaves, now on the capture side.
+
+.. image:: pictures/top_routed_11.png
