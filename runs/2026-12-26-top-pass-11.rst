@@ -141,3 +141,56 @@ Hold at FF (-77.6 ps) is on job-unit registers into the dist unit's offset regis
 leaves, now on the capture side.
 
 .. image:: pictures/top_routed_11.png
+
+Signoff checks run on it
+------------------------
+
+For lack of session time the whole signoff run was not made on this pass. With
+``build/falcon_sbc`` pointing at ``top14``, ``signoff run signoff/falcon_sbc.toml --only
+slack,clocks,electrical,routing -j 12 --out build/signoff_top14_partial`` gave (lines
+shortened; the pending text of the tenth pass follows each in the tool's output):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1156 s
+         fail slew/func/SS: 37 pins over; worst wire6383/A 0.5364 ns (at most 0.32), u_dist/tile_coef[930]$_DFF_P_/D 0.4481 ns
+   OPEN  slack        32 of 39 items passed, 1156 s
+         fail setup/func/SS: -0.15189 ns (at least 0), u_fill/held_data[26]$_DFF_P_/QN to u_job_in/g_staging[0].u_ram.u_macro/wd_in[26]; 70 of 21025 endpoints miss, by 1.445 ns in all
+         fail hold/func/SS: -0.017369 ns, u_dist/tile_offset[1098]$_DFF_P_/QN to u_dist/tile_offset[1174]$_DFF_P_/SI; 1 of 21018 endpoints miss
+         fail hold/func/TT: -0.050101 ns, u_job_in/stage_tmin[19]$_DFF_P_/QN to u_dist/tile_offset[1201]$_DFF_P_/SI; 4 of 21018 endpoints miss
+         fail hold/func/FF: -0.077623 ns, u_job_in/stage_tmin[19]$_DFF_P_/QN to u_dist/tile_offset[1201]$_DFF_P_/SI; 10 of 21018 endpoints miss, by 0.2467 ns in all
+         (the same hold paths in shift mode)
+   OPEN  clocks       17 of 22 items passed, 1910 s
+         fail port_skew/func/SS/clk: 0.10792 ns (at most 0.04444), u_stack/pop_rsp_record[223]$_SDFFCE_PN0P_/CLK at 0.8811, mean 0.7732; 53 of 706 port registers over
+         fail slew/func/TT: 292.46 ps (at most 60), u_dist/tile_offset[1201]$_DFF_P_/CLK; 22 of 6444 pins over
+         fail port_skew/func/TT/clk: 0.10182 ns; 46 of 706 over.   fail port_skew/func/FF/clk: 0.099476 ns; 46 of 706 over
+
+The routing check had not ended when this record was written.
+
+Against the tenth pass (build ``top12``, whole signoff run):
+
+* Better: slew pins 142 to 37 at SS; clock pin slew 73 to 22 pins over (but the worst
+  246.5 to 292.5 ps, on the dist offset leaf above); the tiles' clock pins 87 to 33.7
+  ps apart (counted balance); detailed route clean after both touch-up rounds (tenth
+  pass: 1 spacing at ``u_tile_4``).
+* Worse: setup -138.9 to -151.9 ps (24 to 70 endpoints, TNS -0.73 to -1.45 ns), now led
+  by the fill-to-staging write data behind a hold buffer, the broadcasts second
+  (-106.3 ps); hold at FF -31.0 to -77.6 ps and new misses at SS and TT, all on scan
+  inputs of late dist offset registers; port register skew 34.0 to 107.9 ps, from the
+  stack's tree in the east strip.
+* Not run on this pass: drc, lvs, ir and the rest of the whole run, flat timing and
+  skew across the hierarchy, scan checks, central paths, idle power. The tenth pass
+  stays the one whose whole signoff run is recorded in ``runs/signoff.csv`` and named
+  in the pending list.
+
+What the pass leaves
+--------------------
+
+* The spread inside a gate's tree in the two crowded strips: the stack's tree in the
+  east strip (port register skew), the dist offset leaves in the west strip (clock pin
+  slew, broadcasts, hold). Neither balance acts there; the leaf clusters are fixed
+  before the ECO stage and the touch-ups move cells around them.
+* Hold buffers put at the head of a long wire on the ``mem_clk`` to ``clk`` write data
+  into the staging SRAMs.
+* The ECO route's slow convergence with the bands (130 violations at its pass limit);
+  both touch-up routes ended clean.

@@ -204,6 +204,10 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   register skew reads 103.0 ps: the stack's 290 port registers spread -45.2 to
   +103.0 ps inside their own tree, whose latest leaves stand in the crowded east strip
   beside the sort (x 397 to 425 um, y 244 to 316 um), where the ECO route also left
-  violations. Round 2's route, the final stage and the whole signoff run of this pass
-  have not yet run to their end.
+  violations. The pass reached GDS with both touch-up routes clean; on it, signoff's
+  slack, clocks and electrical checks (not the whole run) give setup -151.9 ps at SS
+  (70 endpoints), hold -77.6 ps at FF, port register skew 107.9 ps, clock pin slew
+  292.5 ps on 22 pins and 37 slew pins: better on slew and on the tiles' clock
+  balance (33.7 ps), worse on setup, hold and port register skew than the tenth pass,
+  which stays the recorded one.
 - The whole flow has not been rebuilt from a clean build folder since the fifth pass.
