@@ -230,11 +230,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 10 <2026-12-25-top-pass-10.rst>`_
    * - top, eleventh pass (build top14: dist row bands and leaf clusters of 12 within 20 um; ECO stage and the counted balance of touch-up round 1)
      - top
-     - touch-up round 1's route (round 2, final stage and signoff not yet run)
-     - -216.7 (round 1 route's extraction, before round 2's repair)
-     - -3,429
-     - -61.8 (FF, same extraction)
+     - GDS; signoff slack, clocks and electrical (``--only``, not the whole run)
+     - -151.9 (signoff)
+     - -1,445
+     - -77.6 (FF, signoff), -17.4 (SS)
      - 0
-     - ECO route 130 violations after 24 passes; touch-up round 1's route clean
-     - die 188,495
+     - ECO route 130 violations after 24 passes; both touch-up routes clean
+     - die 188,495; 52,691 cells
      - `top pass 11 <2026-12-26-top-pass-11.rst>`_
