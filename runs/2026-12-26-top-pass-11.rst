@@ -165,14 +165,21 @@ shortened; the pending text of the tenth pass follows each in the tool's output)
          fail slew/func/TT: 292.46 ps (at most 60), u_dist/tile_offset[1201]$_DFF_P_/CLK; 22 of 6444 pins over
          fail port_skew/func/TT/clk: 0.10182 ns; 46 of 706 over.   fail port_skew/func/FF/clk: 0.099476 ns; 46 of 706 over
 
-The routing check had not ended when this record was written.
+   FAIL  routing      6 of 7 items passed, 2238 s
+         fail pending/*: nothing fails under the pending row falcon_sbc:routing: remove the row
+   SIGNOFF FAIL falcon_sbc (not signed off): 0 passed; failed: routing; open: slack, clocks, electrical; not run: (the rest)
+
+The routing check's rule items all pass on this route; it fails only because the
+pending row for the tenth pass's one spacing has nothing under it here. The row stays
+while the tenth pass is the recorded one, and goes once a recorded whole run passes
+routing.
 
 Against the tenth pass (build ``top12``, whole signoff run):
 
 * Better: slew pins 142 to 37 at SS; clock pin slew 73 to 22 pins over (but the worst
   246.5 to 292.5 ps, on the dist offset leaf above); the tiles' clock pins 87 to 33.7
-  ps apart (counted balance); detailed route clean after both touch-up rounds (tenth
-  pass: 1 spacing at ``u_tile_4``).
+  ps apart (counted balance); detailed route clean after both touch-up rounds and
+  signoff's routing rules all pass (tenth pass: 1 spacing at ``u_tile_4``).
 * Worse: setup -138.9 to -151.9 ps (24 to 70 endpoints, TNS -0.73 to -1.45 ns), now led
   by the fill-to-staging write data behind a hold buffer, the broadcasts second
   (-106.3 ps); hold at FF -31.0 to -77.6 ps and new misses at SS and TT, all on scan
