@@ -468,9 +468,13 @@ every job sees one consistent set, taken at its accept edge.
 * A write during a handshake is carried by the next one.
 * SNAPSHOT bit 1 (update pending) is 1 from a write of CONTROL, TILE_ENABLE or
   SURVIVOR_LIMIT until the core has acknowledged a handshake started after it.
-* A cleared job enable makes ``job_ready`` 0, and a cleared fill enable makes
-  ``fill_ready`` 0 from the next ``mem_clk`` edge on. Jobs and fills already
-  accepted complete.
+  It is also 1 after either reset until the core has acknowledged the resend.
+  While the core is out of reset it returns to 0 within 8 ``ring_clk`` periods
+  of the last write, and within 16 of the release of either reset.
+* ``job_ready`` is 0 at every ``clk`` edge, and ``fill_ready`` at every
+  ``mem_clk`` edge, more than 8 ``ring_clk`` periods after the write edge of a
+  cleared enable, and a set enable takes effect within the same bound. Jobs
+  and fills already accepted complete.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -483,7 +487,8 @@ A write of SNAPSHOT clears snapshot ready and requests a snapshot through a
 second handshake. At one edge S the core takes a snapshot of all five
 counters, and each held value counts the events at edges before S. The
 holding registers load one edge after S. After that the ring raises snapshot
-ready, and 0x04 to 0x08 read the held values.
+ready, and 0x04 to 0x08 read the held values. While the core is out of reset,
+snapshot ready is 1 within 8 ``ring_clk`` periods of the SNAPSHOT write edge.
 While snapshot ready is 0 these reads return 0. A SNAPSHOT write while a
 snapshot is in progress is ignored, and the one in progress completes.
 
@@ -565,10 +570,12 @@ What each reset does
 After a core reset the ring sends its register values to the core again, and
 after a ring reset it sends the reset values. In both cases the values are in
 force for jobs accepted more than 16 ``ring_clk`` periods after ``rst_n`` or
-``ring_rst_n`` rises. Until then the core uses its reset values after a core reset. Note that
-a block whose job or fill enable is held at 0 by the ring is open during that
-window, so a sender that wants it closed across a core reset must hold
-``job_valid`` and ``fill_valid`` low until then.
+``ring_rst_n`` rises. After a core reset the core uses its reset values until
+the resend arrives, and a write made in that window is in force 8 ``ring_clk``
+periods after its write edge, as any write. Note that a block whose job or
+fill enable is held at 0 by the ring is open during that window, so a sender
+that wants it closed across a core reset must hold ``job_valid`` and
+``fill_valid`` low until then.
 
 The staging memories are not initialized. A job on a slot whose planes have
 not been filled since power-up gives an undefined record. After the minimum
