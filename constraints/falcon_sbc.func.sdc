@@ -15,8 +15,23 @@ create_clock -name mem_clk -period $memory_period [get_ports mem_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # MARGINS
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_margin 27
+set hold_margin 8
+set_clock_uncertainty -setup $setup_margin [all_clocks]
+set_clock_uncertainty -hold $hold_margin [all_clocks]
+
+# CORE TO MEMORY CLOCK OFFSET
+# The block tolerates mem_clk arriving at its pin up to 50 ps before or after clk. The
+# fill word and its handshake cross between the two clocks as one-cycle paths inside the
+# block, which the parent cannot time from the port arcs of the timing models, so the
+# offset is added to the uncertainty of every path between them, in both directions.
+set pin_offset 50.0
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks mem_clk] -setup [expr {$setup_margin + $pin_offset}]
+set_clock_uncertainty -from [get_clocks mem_clk] -to [get_clocks clk] -setup [expr {$setup_margin + $pin_offset}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks mem_clk] -hold [expr {$hold_margin + $pin_offset}]
+set_clock_uncertainty -from [get_clocks mem_clk] -to [get_clocks clk] -hold [expr {$hold_margin + $pin_offset}]
+
+# DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -73,6 +73,7 @@
       "+test=fill_phase",
       "+test=stack",
       "+test=reset_core",
+      "+test=reset_fill",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=ring",

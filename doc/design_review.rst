@@ -59,10 +59,14 @@ First review
        core reset begins.
      - high
      - Readies fall with their domain's reset, and ``fill_ready`` also falls
-       while the core is in reset. The interface states the last edge at which
-       a transfer can still complete and what is lost.
-     - bench runs test=reset_core and test=reset_both (all eight ``clk``
-       phases, all valids high)
+       while the core is in reset. Since ``fill_ready`` changes only at
+       ``mem_clk`` edges, the fill register and the staging write stay out of
+       reset until it has fallen, so a fill accepted after the core has
+       entered reset is still written. The interface states the last edge at
+       which a job or pop can still complete and what is lost.
+     - bench runs test=reset_core, test=reset_both (all eight ``clk``
+       phases, all valids high) and test=reset_fill (a fill at every
+       ``mem_clk`` edge, read back after the reset)
    * - 5
      - ``job_ready`` low for the write cycle still lets the job accepted one
        cycle earlier read the single-port SRAM on the write edge.
@@ -162,9 +166,11 @@ Second review
        enables with it changes ``job_ready`` in the sender's setup window and
        an ICG enable inside its setup window, which can clip a clock pulse.
      - high
-     - A further two-flop plain stage after each synchronizer. Only its output
-       drives resets, ready registers and gate enables, so they change only at
-       clock edges.
+     - A further plain stage after each synchronizer, of three flops in the
+       core and two in the ring. Its first flop drives only the second, beside
+       it. Only the second and the flops loaded from it drive resets, ready
+       registers and gate enables, so they change only at clock edges and
+       never read a flop that may still be settling.
      - bench runs test=reset_core, test=reset_ring and test=reset_both,
        signoff crossings check
    * - 17

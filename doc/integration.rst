@@ -45,11 +45,13 @@ Port         Period       Relation
 word crosses from ``mem_clk`` to ``clk``, and ``fill_ready`` back, as ordinary
 single-cycle paths with no synchronizer. This only holds when ``mem_clk`` is
 derived from the source of ``clk`` by a divide-by-eight, and every rising edge
-of ``mem_clk`` coincides with a rising edge of ``clk``. The block's constraints
-create both clocks at their ports with edges at time zero. Any offset between
-the two clocks at the block's pins is therefore not covered by the block's
-own timing and must be accounted for in the parent's timing of the fill
-paths. A free-running ``mem_clk`` from another source is not supported.
+of ``mem_clk`` coincides with a rising edge of ``clk``. The parent must deliver
+the two clocks to the block's pins within 50 ps of each other, in either
+direction. The block's functional constraints add that offset to the setup
+and hold uncertainty of every path between the two clocks, and the block is
+signed off with it, so the parent needs no timing of its own for the fill
+paths inside the block. A free-running ``mem_clk`` from another source is not
+supported.
 
 ``ring_clk`` meets the core only through four-phase handshakes with two-flop
 synchronizers, so it needs no relation to the other two clocks.

@@ -314,9 +314,12 @@ The staging memory holds one 256-bit word for each plane (0 to 4) and slot
 ``fill_plane`` 5 to 7 completes its transfer and has no other effect. It writes
 nothing, is not counted in FILLS and takes no job cycle.
 
-``fill_ready`` is 1 except while the ``mem_clk`` domain or the core is in reset
-and while the fill enable (CONTROL bit 1) in force is 0. It never waits for
-jobs, so a fill can be accepted at every ``mem_clk`` edge.
+``fill_ready`` is 1 except while the ``mem_clk`` domain is in reset and while
+the fill enable (CONTROL bit 1) in force is 0. It never waits for jobs, so a
+fill can be accepted at every ``mem_clk`` edge. Every fill that the port
+accepts is written. The fill register and the staging write stay out of reset
+until ``fill_ready`` has fallen, so this holds also for a fill accepted after
+the core has entered reset (section Entering reset).
 
 Write edge
 ~~~~~~~~~~
@@ -506,19 +509,20 @@ because the bypass skips the two clearing flops of their synchronizers.
 Entering reset
 ~~~~~~~~~~~~~~
 
-* ``job_ready`` and ``pop_ready`` are 0 at every ``clk`` edge from the third
+* ``job_ready`` and ``pop_ready`` are 0 at every ``clk`` edge from the fourth
   after ``rst_n`` falls. ``pop_rsp_valid``, ``job_credit_valid`` and
-  ``pop_avail`` are 0 at every ``clk`` edge from the fourth.
+  ``pop_avail`` are 0 at every ``clk`` edge from the fifth.
 * ``fill_ready`` is 0 at every ``mem_clk`` edge from the third after ``rst_n``
   falls.
 * ``ring_out_frame`` is 0 at every ``ring_clk`` edge from the fourth after
   ``ring_rst_n`` falls.
 
-A job or pop accepted at the first two ``clk`` edges after ``rst_n`` falls is
-lost in the reset, with no record, response or credit. A fill accepted at the
-last ``mem_clk`` edge before ``rst_n`` falls, or later, is either written whole
-or not at all, so the sender must send it again. Fills accepted earlier are
-written.
+A job or pop accepted at the first three ``clk`` edges after ``rst_n`` falls
+is lost in the reset, with no record, response or credit. The core is in reset
+from the fourth ``clk`` edge after the fall, and ``fill_ready`` can still be 1
+at the first ``mem_clk`` edge after that. A fill accepted then is written like
+any other, and the staging memories keep it through the reset. FILLS does not
+count a fill that is written while the core is in reset.
 
 Leaving reset
 ~~~~~~~~~~~~~
@@ -551,8 +555,8 @@ What each reset does
      - Keeps
    * - ``rst_n`` alone
      - Jobs in flight, every stack, ``pop_avail``, pending credits and
-       responses, the five counters, the fill in transit (rule above) and the
-       reuse state of the staging output register. The core's copies of
+       responses, the five counters and the reuse state of the staging output
+       register. The core's copies of
        CONTROL, TILE_ENABLE and SURVIVOR_LIMIT return to their reset values.
      - Staging memory contents, the ring registers, frames on the ring, the
        held snapshot values. A snapshot in progress completes after the reset

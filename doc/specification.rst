@@ -151,7 +151,11 @@ scan shift  every clock  10 ns       ``shift`` mode only
 launched at a ``mem_clk`` edge and used by the core from the next ``clk`` edge,
 and the core's inputs to ``fill_ready`` are captured at the next ``mem_clk``
 edge, so both directions are ordinary one-cycle paths with no exception. The
-ring and the core exchange values only through four-phase handshakes with
+parent may deliver ``mem_clk`` up to 50 ps before or after ``clk`` at the pins,
+half of the 100 ps that skew may reach across the hierarchy. The functional
+constraints add that offset to the setup and hold uncertainty of every path
+between the two clocks (77 ps and 58 ps), so the crossing is signed off with
+it. The ring and the core exchange values only through four-phase handshakes with
 ``sbc_sync`` on request and acknowledge. The clocks are asynchronous groups,
 and each held value is constrained with a data-path maximum delay of 888.8 ps,
 because it is stable for at least two destination cycles before the
@@ -160,13 +164,27 @@ synchronized request or acknowledge uses it.
 Two synchronizers (``sbc_reset_sync``) bring the resets in: ``rst_n`` into
 ``clk`` and ``ring_rst_n`` into ``ring_clk``. Each is two
 ``DFFASRHQNx1_ASAP7_75t_R`` flops with asynchronous assertion and synchronous
-release, followed by two plain scan flops. The ``mem_clk`` domain takes the
-core's registered reset through one ``mem_clk`` flop. That path is timed like
-any other between the two related clocks, so it needs no synchronizer of its
-own, and ``fill_ready`` is released within 2.5 ``mem_clk`` periods. Only the output of the plain stage
-drives synchronous resets, ready registers and clock gate enables, so none of
-them changes except at a clock edge. ``test_mode`` bypasses the synchronizers
-in ``shift``. The reset inputs are false paths into the asynchronous clear
+release. Three plain scan flops follow the core's synchronizer and two the
+ring's. The synchronizer's output asserts asynchronously, so the first plain
+flop can go metastable when ``rst_n`` falls in its setup window. It therefore
+drives only the second plain flop, which is placed beside it. Only the second
+plain flop and the registers loaded from it drive synchronous resets, ready
+registers and clock gate enables, so none of them changes except at a clock
+edge or reads a flop that may still be settling. ``test_mode`` bypasses the
+synchronizers in ``shift``.
+
+The ``mem_clk`` domain takes the core's registered reset through one
+``mem_clk`` flop. That path is timed like any other between the two related
+clocks, so it needs no synchronizer of its own, and ``fill_ready`` is 1 within
+21 ``clk`` cycles of the rise of ``rst_n``. ``fill_ready`` is loaded only at ``mem_clk``
+edges, so it can still accept a fill at the first ``mem_clk`` edge after the
+core has entered reset. The fill tracking of ``sbc_job_in`` (the seen, done and
+age registers) is therefore reset by a ``clk`` flop that follows the
+``mem_clk`` reset flop, not by the core's reset. The fill accepted at that
+edge is written at the second ``clk`` edge after it, which is also the first
+edge at which the tracking is in reset, and the ``mem_clk`` reset flop clears
+the toggle six ``clk`` edges later. Every fill that the port accepts is thus
+written. The reset inputs are false paths into the asynchronous clear
 pins, because the synchronizer is built to absorb them. Every other register
 that needs a reset value has a synchronous reset, because the kit's scan flops
 have no asynchronous clear. Data registers that are qualified by a valid bit
@@ -174,15 +192,16 @@ have no reset. The five holding registers of the counter snapshot have none
 either. They keep their values through ``rst_n`` because the ring may read
 them at any time while snapshot ready is set.
 
-The second plain flop of the core is repeated once for each of ``sbc_job_in``,
+The third plain flop of the core is repeated once for each of ``sbc_job_in``,
 ``sbc_fill``, ``sbc_dist``, ``sbc_sort``, ``sbc_stack`` and ``sbc_counters``
 once for the root gate enables and once for each row of four tiles. Every
-copy is loaded from the first plain flop at the same edge as the second, so no
-reset edge moves, and each copy can be placed next to its unit or its row. A
+copy is loaded from the second plain flop at the same edge as the third, so
+every unit enters and leaves reset at the same edge, and each copy can be
+placed next to its unit or its row. A
 single flop for the whole core gave -202 ps at the first placement, into the
 enables of the staging SRAM gates, and a single flop for the 16 tile reset
 pins gave -135 ps, because no repeater can stand over the array. The tiles
-register their reset once more. The second plain flop itself drives only the
+register their reset once more. The third plain flop itself drives only the
 ring's synchronizer. The plain stage and the copies carry a keep attribute so
 that synthesis does not merge them.
 
@@ -190,11 +209,12 @@ The minimum reset lengths cover the longest chain that each reset must clear.
 
 * ``rst_n``, 32 ``clk`` cycles. The ``mem_clk`` domain needs the core's reset,
   its own reset flop and one clearing edge, under three ``mem_clk`` edges, and
-  we add one period for the phase at which ``rst_n`` falls. The core's chain
-  (two plain stages, the tile's reset register, the gate latch and the
-  clearing edge) is five ``clk`` edges. The unit copies of the reset sit beside
-  the second plain stage, and every register added for placed timing is
-  cleared by its copy directly, so the chain is still five edges. The 28.4 ns
+  we add one period for the phase at which ``rst_n`` falls. The fill
+  tracking's reset flop adds one ``clk`` edge to that chain. The core's chain
+  (three plain stages, the tile's reset register, the gate latch and the
+  clearing edge) is six ``clk`` edges. The unit copies of the reset sit beside
+  the third plain stage, and every register added for placed timing is
+  cleared by its copy directly, so the chain is still six edges. The 28.4 ns
   is also seven ``ring_clk`` periods, long enough for the ring to see the core
   reset through its synchronizer.
 * ``ring_rst_n``, 8 ``ring_clk`` cycles. The ring's own chain is three edges
@@ -620,6 +640,12 @@ model are kept in ``tests/cases/``.
        mid-traffic and at each of the eight ``clk`` phases of a ``mem_clk``
        period while every valid is high, then an access at the first ready
        edge.
+   * - ``+test=reset_fill``
+     - A fill offered at every ``mem_clk`` edge while ``rst_n`` falls in each
+       of the eight ``clk`` phases of a ``mem_clk`` period, at its minimum
+       length. After each reset a job reads back every slot and plane that a
+       fill accepted since the last ``mem_clk`` edge before the fall
+       addressed.
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone, in mid-frame and during both handshakes.
    * - ``+test=reset_both``

@@ -261,8 +261,8 @@ module falcon_sbc_tb;
   endfunction
 
   // STAGING MODEL
-  logic [255:0] stage_value [PLANES][SLOTS][4];
-  int           stage_choices [PLANES][SLOTS];
+  logic [255:0] stage_value [PLANES][SLOTS];
+  logic         stage_filled [PLANES][SLOTS];
   logic         register_valid = 1'b0;    // staging output register holds a slot
   logic [5:0]   register_slot = '0;
   logic         register_dirty = 1'b0;
@@ -276,19 +276,11 @@ module falcon_sbc_tb;
   logic [255:0] fill_word = '0;
   logic         fill_written = 1'b0;
   longint       fill_write_edge = 0;
-  logic [255:0] fill_old_value [4];
-  int           fill_old_count = 0;
   longint       last_fill_write_edge = 0;
 
-  function automatic void add_choice(input int plane, input int slot, input logic [255:0] value);
-    for (int i = 0; i < stage_choices[plane][slot]; i++)
-      if (stage_value[plane][slot][i] == value)
-        return;
-    if (stage_choices[plane][slot] < 4) begin
-      stage_value[plane][slot][stage_choices[plane][slot]] = value;
-      stage_choices[plane][slot]++;
-    end
-  endfunction
+  // accepted fills, for tests that read them back
+  logic          fill_log_on = 1'b0;
+  fill_request_t fill_log [$];
 
   // STACK MODEL
   job_t      inflight [$];
@@ -396,23 +388,16 @@ module falcon_sbc_tb;
     core_resets++;
     sender_reset();
 
-    // A fill accepted at the last mem_clk edge before the fall may or may not be written.
-    if (fill_active && fill_accepted >= core_fall_edge - (core_fall_edge % 8)) begin
-      if (fill_written) begin
-        stage_choices[fill_word_plane][fill_word_slot] = 0;
-        for (int i = 0; i < fill_old_count; i++)
-          add_choice(fill_word_plane, fill_word_slot, fill_old_value[i]);
-      end
-      add_choice(fill_word_plane, fill_word_slot, fill_word);
+    // The fill in transit is still written. FILLS does not show it, because the reset clears the counters after it.
+    if (fill_active && !fill_written) begin
+      stage_value[fill_word_plane][fill_word_slot] = fill_word;
+      stage_filled[fill_word_plane][fill_word_slot] = 1'b1;
     end
     fill_active = 1'b0;
   endtask
 
   task automatic accept_job(input longint k);
     job_t        job;
-    int          radix [PLANES];
-    int          combos;
-    int          index;
     logic [1279:0] planes;
     logic [260:0] sorted;
     int          count;
@@ -425,29 +410,14 @@ module falcon_sbc_tb;
     job.reference = job_ref;
     job.loaded = 0;
 
-    combos = 1;
     for (int p = 0; p < PLANES; p++) begin
-      radix[p] = stage_choices[p][job_slot];
-      if (radix[p] == 0) begin
+      if (!stage_filled[p][job_slot]) begin
         fail($sformatf("stimulus: job on slot %0d whose plane %0d was never filled", job_slot, p));
-        radix[p] = 1;
-        stage_value[p][job_slot][0] = '0;
+        stage_value[p][job_slot] = '0;
       end
-      combos *= radix[p];
+      planes[256*p +: 256] = stage_value[p][job_slot];
     end
-    if (combos > 8) begin
-      fail($sformatf("stimulus: job on slot %0d with %0d possible staging words", job_slot, combos));
-      combos = 8;
-    end
-    job.result_count = combos;
-    for (int c = 0; c < combos; c++) begin
-      index = c;
-      for (int p = 0; p < PLANES; p++) begin
-        planes[256*p +: 256] = stage_value[p][job_slot][index % radix[p]];
-        index = index / radix[p];
-      end
-      job.result[c] = job_eval(planes, job_coef, job_tmin, job_tmax);
-    end
+    job.result = job_eval(planes, job_coef, job_tmin, job_tmax);
 
     job.version_first = version_floor(clk_edge_time(k));
     job.version_last = version_ceiling(clk_edge_time(k));
@@ -459,15 +429,12 @@ module falcon_sbc_tb;
     for (int v = job.version_first; v <= job.version_last; v++) begin
       if (versions[v].job_enable) begin
         enabled = 1'b1;
-        for (int c = 0; c < combos; c++) begin
-          sorted = sort_record(job.result[c][207:192], job.result[c][191:0], versions[v].tile_enable,
-                               versions[v].limit);
-          count = int'(sorted[260:256]);
-          if (count < job.count_low)
-            job.count_low = count;
-          if (count > job.count_high)
-            job.count_high = count;
-        end
+        sorted = sort_record(job.result[207:192], job.result[191:0], versions[v].tile_enable, versions[v].limit);
+        count = int'(sorted[260:256]);
+        if (count < job.count_low)
+          job.count_low = count;
+        if (count > job.count_high)
+          job.count_high = count;
       end
     end
     if (!enabled) begin
@@ -505,19 +472,16 @@ module falcon_sbc_tb;
     for (int v = job.version_first; v <= job.version_last; v++) begin
       if (!versions[v].job_enable)
         continue;
-      for (int c = 0; c < job.result_count; c++) begin
-        sorted = sort_record(job.result[c][207:192], job.result[c][191:0], versions[v].tile_enable,
-                             versions[v].limit);
-        if (!have_expected)
-          first_expected = sorted;
-        have_expected = 1'b1;
-        if (sorted == {pop_rsp_count, pop_rsp_record}) begin
-          matched = 1'b1;
-          if (v < low)
-            low = v;
-          if (v > high)
-            high = v;
-        end
+      sorted = sort_record(job.result[207:192], job.result[191:0], versions[v].tile_enable, versions[v].limit);
+      if (!have_expected)
+        first_expected = sorted;
+      have_expected = 1'b1;
+      if (sorted == {pop_rsp_count, pop_rsp_record}) begin
+        matched = 1'b1;
+        if (v < low)
+          low = v;
+        if (v > high)
+          high = v;
       end
     end
 
@@ -614,7 +578,7 @@ module falcon_sbc_tb;
           job_open = 1'b1;
           job_open_edge = k;
         end
-        else if (after_fall >= 3)
+        else if (after_fall >= 4)
           fail($sformatf("job_ready is 1 at edge %0d after rst_n fell", after_fall));
       end else if (core_rise_seen && k - core_rise_edge >= 13 &&
                    enable_choices(clk_edge_time(k), clk_edge_time(k), 1'b0) == 2'b10)
@@ -633,7 +597,7 @@ module falcon_sbc_tb;
           pop_open = 1'b1;
           pop_open_edge = k;
         end
-        else if (after_fall >= 3)
+        else if (after_fall >= 4)
           fail($sformatf("pop_ready is 1 at edge %0d after rst_n fell", after_fall));
       end else if (core_rise_seen && k - core_rise_edge >= 13)
         fail("pop_ready still 0 at the 13th edge after rst_n rose");
@@ -653,8 +617,17 @@ module falcon_sbc_tb;
           end
           else if (mem_after_fall >= 3)
             fail($sformatf("fill_ready is 1 at mem_clk edge %0d after rst_n fell", mem_after_fall));
-          else if (fill_valid && fill_plane < 5)
-            add_choice(fill_plane, fill_slot, fill_data);
+          // Accepted while the core enters reset, written before the core leaves it and never counted.
+          else if (fill_valid) begin
+            fill_fired_unseen = 1'b1;
+            fills_total++;
+            if (fill_log_on)
+              fill_log.push_back('{edge_index: k, slot: fill_slot, plane: fill_plane, data: fill_data});
+            if (fill_plane < 5) begin
+              stage_value[fill_plane][fill_slot] = fill_data;
+              stage_filled[fill_plane][fill_slot] = 1'b1;
+            end
+          end
         end else if (mem_after_rise >= 5 && choices == 2'b10)
           fail("fill_ready still 0 at the 5th mem_clk edge after rst_n rose");
       end else begin
@@ -686,6 +659,8 @@ module falcon_sbc_tb;
     // FILL ACCEPT AND WRITE
     if (fill_fire) begin
       fills_total++;
+      if (fill_log_on)
+        fill_log.push_back('{edge_index: k, slot: fill_slot, plane: fill_plane, data: fill_data});
       if (fill_plane < 5) begin
         if (fill_active && !fill_written)
           fail("stimulus: fill accepted while the previous one is still pending");
@@ -698,11 +673,8 @@ module falcon_sbc_tb;
       end
     end
     if (fill_active && !fill_written && k >= fill_accepted + 2 && (!read_next || k >= fill_accepted + 7)) begin
-      fill_old_count = stage_choices[fill_word_plane][fill_word_slot];
-      for (int i = 0; i < fill_old_count; i++)
-        fill_old_value[i] = stage_value[fill_word_plane][fill_word_slot][i];
-      stage_value[fill_word_plane][fill_word_slot][0] = fill_word;
-      stage_choices[fill_word_plane][fill_word_slot] = 1;
+      stage_value[fill_word_plane][fill_word_slot] = fill_word;
+      stage_filled[fill_word_plane][fill_word_slot] = 1'b1;
       fill_written = 1'b1;
       fill_write_edge = k;
       last_fill_write_edge = k;
@@ -804,7 +776,7 @@ module falcon_sbc_tb;
     end
 
     // OUTPUTS AFTER THIS EDGE
-    quiet_window = core_fall_handled && after_fall >= 1 && after_fall <= 2;
+    quiet_window = core_fall_handled && after_fall >= 1 && after_fall <= 3;
     if (checks_armed && !quiet_window) begin
       expected_avail = '0;
       foreach (ray_fifo[r])
@@ -912,7 +884,7 @@ module falcon_sbc_tb;
 
   function automatic logic slot_filled(input int slot);
     for (int p = 0; p < PLANES; p++)
-      if (stage_choices[p][slot] == 0)
+      if (!stage_filled[p][slot])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1080,7 +1052,6 @@ module falcon_sbc_tb;
   task automatic drive_fills();
     int slot;
     int plane;
-    logic found;
     if (fill_fired_unseen) begin
       fill_presented = 1'b0;
       if (fill_from_queue)
@@ -1106,20 +1077,9 @@ module falcon_sbc_tb;
     if ($urandom_range(99, 0) >= fill_rate && !hold_valids)
       return;
 
-    // A word left uncertain by a reset is sent again first.
-    found = 1'b0;
-    for (int s = slot_first; s < slot_first + slot_count && !found; s++)
-      for (int p = 0; p < PLANES && !found; p++)
-        if (stage_choices[p][s] > 1) begin
-          slot = s;
-          plane = p;
-          found = 1'b1;
-        end
-    if (!found) begin
-      slot = slot_first + $urandom_range(slot_count - 1, 0);
-      plane = (fill_mode == FILLS_RANDOM && $urandom_range(9, 0) == 0) ? $urandom_range(7, 5) :
-              $urandom_range(PLANES - 1, 0);
-    end
+    slot = slot_first + $urandom_range(slot_count - 1, 0);
+    plane = (fill_mode == FILLS_RANDOM && $urandom_range(9, 0) == 0) ? $urandom_range(7, 5) :
+            $urandom_range(PLANES - 1, 0);
     fill_valid = 1'b1;
     fill_slot = 6'(slot);
     fill_plane = 3'(plane);
@@ -1928,7 +1888,7 @@ module falcon_sbc_tb;
 
           // The probe must see every position change between the old and the new word.
           for (int q = 0; q < PLANES; q++)
-            planes[256*q +: 256] = stage_value[q][PROBE][0];
+            planes[256*q +: 256] = stage_value[q][PROBE];
           old_result = job_eval(planes, probe[255:0], probe[287:256], probe[319:288]);
           planes[256*p +: 256] = word;
           new_result = job_eval(planes, probe[255:0], probe[287:256], probe[319:288]);
@@ -2154,6 +2114,144 @@ module falcon_sbc_tb;
     if (seen_version_choice == 0)
       fail("no record was checked against both the reset and the ring settings");
     core_bypass();
+    snapshot_and_check();
+  endtask
+
+  // FILLS ACROSS A CORE RESET
+  // Every plane of slots 0 to 4 holds a probe word, and each new fill of a word switches its probe family, so a
+  // probe job that reads a word left over from before a lost fill gets a wrong key at every position.
+  task automatic test_reset_fill();
+    localparam int FILL_SLOTS = 5;
+    logic          high [FILL_SLOTS][PLANES];
+    logic [255:0]  current [FILL_SLOTS][PLANES];
+    logic [255:0]  older [FILL_SLOTS][PLANES];
+    logic          wanted [FILL_SLOTS][PLANES];
+    fill_request_t request;
+    int            stream;
+    int            slot;
+    int            plane;
+    longint        fall;
+    longint        after;
+    int            in_reset;
+    int            in_reset_total;
+    int            jobs_queued;
+    int            records_before;
+    int            job_rise_latest;
+    int            pop_rise_latest;
+    string         accepted_text;
+    logic [319:0]  probe;
+    logic [1279:0] planes;
+    logic [207:0]  expected;
+    logic [207:0]  stale;
+
+    power_up(1'b0);
+    slot_first = 0;
+    slot_count = FILL_SLOTS;
+    for (int s = 0; s < FILL_SLOTS; s++)
+      for (int p = 0; p < PLANES; p++) begin
+        high[s][p] = 1'($urandom_range(1, 0));
+        current[s][p] = probe_word(p, high[s][p]);
+        request.edge_index = 0;
+        request.slot = 6'(s);
+        request.plane = 3'(p);
+        request.data = current[s][p];
+        fill_queue.push_back(request);
+      end
+    wait_fills();
+
+    stream = 0;
+    in_reset_total = 0;
+    jobs_queued = 0;
+    job_rise_latest = 0;
+    pop_rise_latest = 0;
+    records_before = checked_records;
+    for (int phase = 0; phase < 8; phase++) begin
+
+      // fill stream across the reset
+      fill_log.delete();
+      fill_log_on = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        slot = stream % FILL_SLOTS;
+        plane = (stream / FILL_SLOTS) % PLANES;
+        stream++;
+        high[slot][plane] = !high[slot][plane];
+        older[slot][plane] = current[slot][plane];
+        current[slot][plane] = probe_word(plane, high[slot][plane]);
+        request.edge_index = 0;
+        request.slot = 6'(slot);
+        request.plane = 3'(plane);
+        request.data = current[slot][plane];
+        fill_queue.push_back(request);
+      end
+      wait_cycles(20);
+      pulse_core_reset(phase, 32);
+      fall = core_fall_edge;
+      wait_until_open();
+      wait_fills();
+      fill_log_on = 1'b0;
+      if (fall % 8 != phase)
+        fail($sformatf("stimulus: rst_n fell after clk edge %0d, intended phase %0d", fall, phase));
+      if (job_open_edge - core_rise_edge > job_rise_latest)
+        job_rise_latest = int'(job_open_edge - core_rise_edge);
+      if (pop_open_edge - core_rise_edge > pop_rise_latest)
+        pop_rise_latest = int'(pop_open_edge - core_rise_edge);
+
+      // words to read back
+      foreach (wanted[s, p])
+        wanted[s][p] = 1'b0;
+      in_reset = 0;
+      accepted_text = "";
+      foreach (fill_log[i]) begin
+        after = fill_log[i].edge_index - fall;
+        if (fill_log[i].edge_index < fall - fall % 8 || fill_log[i].edge_index > core_rise_edge)
+          continue;
+        wanted[fill_log[i].slot][fill_log[i].plane] = 1'b1;
+        accepted_text = {accepted_text, after < 0 ? $sformatf(" %0d", after) : $sformatf(" +%0d", after)};
+        if (after >= 3) begin
+          in_reset++;
+          if (fill_log[i].data != current[fill_log[i].slot][fill_log[i].plane])
+            fail($sformatf("stimulus: slot %0d plane %0d was filled again after the reset", fill_log[i].slot,
+                           fill_log[i].plane));
+        end
+      end
+      $display("reset_fill phase %0d: rst_n fell after clk edge %0d, fills accepted at edges%s after it, %0d from the third",
+               phase, fall, accepted_text, in_reset);
+      if (in_reset == 0)
+        fail($sformatf("phase %0d: no fill was accepted at or after the third clk edge after rst_n fell", phase));
+      in_reset_total += in_reset;
+
+      // one probe job for each word
+      foreach (wanted[s, p]) begin
+        if (!wanted[s][p])
+          continue;
+        if (stage_value[p][s] != current[s][p])
+          fail($sformatf("stimulus: bench model holds another word for slot %0d plane %0d", s, p));
+        probe = probe_coefficients(p);
+        for (int q = 0; q < PLANES; q++)
+          planes[256*q +: 256] = current[s][q];
+        expected = job_eval(planes, probe[255:0], probe[287:256], probe[319:288]);
+        planes[256*p +: 256] = older[s][p];
+        stale = job_eval(planes, probe[255:0], probe[287:256], probe[319:288]);
+        if (expected[207:192] != 16'hFFFF)
+          fail($sformatf("stimulus: probe of slot %0d plane %0d does not hit every position", s, p));
+        for (int i = 0; i < TILES; i++)
+          if (expected[12*i +: 12] == stale[12*i +: 12])
+            fail($sformatf("stimulus: probe of slot %0d plane %0d cannot tell position %0d old from new", s, p, i));
+        job_queue.push_back(make_job(0, -1, s, probe));
+        jobs_queued++;
+      end
+      drain();
+    end
+
+    $display("reset_fill: %0d fills accepted from the third clk edge after rst_n fell, %0d words read back, %0d records checked",
+             in_reset_total, jobs_queued, checked_records - records_before);
+    $display("rst_n release: job_ready at clk edge %0d and pop_ready at clk edge %0d after the rise, at the latest",
+             job_rise_latest, pop_rise_latest);
+    if (in_reset_total < 8 || jobs_queued < in_reset_total)
+      fail($sformatf("%0d fills accepted in reset and %0d words read back, intended one or more in each of 8 phases",
+                     in_reset_total, jobs_queued));
+    if (checked_records - records_before != jobs_queued)
+      fail($sformatf("%0d read-back records checked of %0d jobs", checked_records - records_before, jobs_queued));
     snapshot_and_check();
   endtask
 
@@ -2990,8 +3088,8 @@ module falcon_sbc_tb;
 
   // MAIN
   initial begin : main
-    foreach (stage_choices[p, s])
-      stage_choices[p][s] = 0;
+    foreach (stage_filled[p, s])
+      stage_filled[p][s] = 1'b0;
     foreach (credits_out[r])
       credits_out[r] = 0;
     foreach (inflight_rays[r])
@@ -3032,6 +3130,7 @@ module falcon_sbc_tb;
       "fill_phase": test_fill_phase();
       "stack": test_stack();
       "reset_core": test_reset_core();
+      "reset_fill": test_reset_fill();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "ring": test_ring();

@@ -44,8 +44,7 @@ package falcon_sbc_tb_pkg;
     logic [4:0]   ray;
     logic [5:0]   slot;
     logic [27:0]  reference;
-    int           result_count;    // staging data alternatives after a reset
-    logic [207:0] result [8];      // {hits, keys} for each alternative
+    logic [207:0] result;          // {hits, keys}
     int           version_first;
     int           version_last;
     int           count_low;

@@ -122,12 +122,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 150 "$stepped cells stepped back from the register files"
 
 # RESET SOURCE
-# The first plain stage of the core reset loads the unit and row copies in every strip,
+# The second plain stage of the core reset loads the unit and row copies in every strip,
 # job_ready in the west and pop_ready at the north-east port edge, all in one cycle.
 # The placer sets it beside its synchronizer in the south-west, and on the fifth pass and
 # the trial of the sixth its path to pop_ready was the worst on global-route wires
 # (-242.8 and -256.9 ps at SS, about 900 ps of repeated wire). It goes to the row point
 # nearest the centre of its loads' box, so that its farthest load is about half as far.
+# The first plain stage, which may go metastable, goes with it, so that its only load
+# stays beside it.
 proc nearest_row_point {x y width} {
   set best {}
   foreach row [[ord::get_db_block] getRows] {
@@ -179,15 +181,41 @@ foreach name {core_reset_early$_DFF_P_} {
   if {[llength $xs] < 2} {
     utl::error FLW 152 "reset source $name has [llength $xs] loads"
   }
+  set first_stage {}
+  set net [[$inst findITerm D] getNet]
+  while {$first_stage eq {}} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      utl::error FLW 205 "reset source $name is not driven by a flop"
+    } elseif {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      lappend ::reset_tree $driver
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set first_stage $driver
+    }
+  }
+  if {![regexp {^(S?DF|DFF)} [[$first_stage getMaster] getName]]} {
+    utl::error FLW 205 "reset source $name is driven by [[$first_stage getMaster] getName], not a flop"
+  }
+  foreach iterm [$first_stage getITerms] {
+    if {[$iterm isOutputSignal] && [llength [functional_loads $iterm]] != 1} {
+      utl::error FLW 206 "first plain stage [$first_stage getName] has more than one load"
+    }
+  }
   set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   lassign [nearest_row_point $cx $cy [[$inst getBBox] getDX]] px py
   set from [$inst getLocation]
-  foreach moved [concat $inst $::reset_tree] {
+  foreach moved [concat $inst $first_stage $::reset_tree] {
     $moved setLocation $px $py
   }
-  utl::info FLW 153 [format "%s and %d buffers moved from (%.1f, %.1f) to (%.1f, %.1f) um, centre of %d loads" \
-    $name [llength $::reset_tree] {*}[lmap v [concat $from $px $py] { ord::dbu_to_microns $v }] [llength $xs]]
+  utl::info FLW 153 [format "%s, %s and %d buffers moved from (%.1f, %.1f) to (%.1f, %.1f) um, centre of %d loads" \
+    $name [$first_stage getName] [llength $::reset_tree] {*}[lmap v [concat $from $px $py] { ord::dbu_to_microns $v }] [llength $xs]]
 }
 
 # CHECKS

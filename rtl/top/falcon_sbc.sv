@@ -55,7 +55,7 @@ module falcon_sbc (
 
   // CORE RESET
   logic       core_reset_n_async;
-  logic [1:0] core_reset_stage;
+  logic [2:0] core_reset_stage;
   logic       core_reset_early;
   logic       core_reset;
 
@@ -66,22 +66,25 @@ module falcon_sbc (
     .reset_out_n (core_reset_n_async)
   );
 
+  // The first plain flop samples the synchronizer's asynchronous assertion and may go
+  // metastable, so it drives only the second. The ready registers and every copy below
+  // take the reset from the second, which has had a whole cycle to settle.
   (* keep *)
   always_ff @(posedge clk) begin
-    core_reset_stage <= {core_reset_stage[0], !core_reset_n_async};
+    core_reset_stage <= {core_reset_stage[1:0], !core_reset_n_async};
   end
 
-  assign core_reset_early = core_reset_stage[0];
-  assign core_reset = core_reset_stage[1];
+  assign core_reset_early = core_reset_stage[1];
+  assign core_reset = core_reset_stage[2];
 
   // RESET COPIES
-  // The second plain flop is repeated for each unit, for the root gate enables and for
-  // each tile row. Every copy is loaded from the first plain flop at the same edge as
-  // core_reset, so no reset edge moves. One flop could not reach the 16 tile reset pins
-  // across the array in a cycle (-135 ps at placement), hence the row copies. core_reset
-  // itself is left to the ring. The keep attribute sits on the plain stage and on each
-  // copy, because the front end passes it to the flops only from the process, and the
-  // copies would otherwise be merged with core_reset.
+  // The third plain flop is repeated for each unit, for the root gate enables and for
+  // each tile row. Every copy is loaded from the second plain flop at the same edge as
+  // core_reset, so all units enter and leave reset together. One flop could not reach
+  // the 16 tile reset pins across the array in a cycle (-135 ps at placement), hence the
+  // row copies. core_reset itself is left to the ring. The keep attribute sits on the
+  // plain stage and on each copy, because the front end passes it to the flops only from
+  // the process, and the copies would otherwise be merged with core_reset.
   logic reset_job_in;
   logic reset_fill;
   logic reset_dist;
@@ -185,6 +188,7 @@ module falcon_sbc (
 
   // FILL PORT
   logic         fill_enable;
+  logic         mem_reset;
   logic         held_toggle;
   logic [5:0]   held_slot;
   logic [2:0]   held_plane;
@@ -200,6 +204,7 @@ module falcon_sbc (
     .fill_slot   (fill_slot),
     .fill_plane  (fill_plane),
     .fill_data   (fill_data),
+    .mem_reset   (mem_reset),
     .held_toggle (held_toggle),
     .held_slot   (held_slot),
     .held_plane  (held_plane),
@@ -248,6 +253,7 @@ module falcon_sbc (
     .settings_value    (settings_value),
     .settings_ack      (settings_ack),
     .fill_enable       (fill_enable),
+    .mem_reset         (mem_reset),
     .fill_toggle       (held_toggle),
     .fill_slot         (held_slot),
     .fill_plane        (held_plane),

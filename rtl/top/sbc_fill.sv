@@ -13,6 +13,7 @@ module sbc_fill (
   input  logic [255:0] fill_data,
 
   // fill register to the core
+  output logic         mem_reset,
   output logic         held_toggle,
   output logic [5:0]   held_slot,
   output logic [2:0]   held_plane,
@@ -22,8 +23,6 @@ module sbc_fill (
   // MEMORY CLOCK RESET
   // The core reset register is sampled directly, since both clocks come from one source
   // with aligned edges and are timed together.
-  logic mem_reset;
-
   always_ff @(posedge mem_clk) begin
     mem_reset <= core_reset;
   end

@@ -28,6 +28,7 @@ module sbc_job_in (
   output logic          fill_enable,
 
   // fill register (memory clock)
+  input  logic          mem_reset,
   input  logic          fill_toggle,
   input  logic [5:0]    fill_slot,
   input  logic [2:0]    fill_plane,
@@ -149,17 +150,26 @@ module sbc_job_in (
   // FILL DETECTION
   // The fill toggle comes from a memory clock register. The clocks share a source and
   // are timed together, so it is sampled here without a synchronizer.
+  // fill_ready can still accept a fill at the first mem_clk edge after the core enters
+  // reset, so the fill tracking and the staging write keep running until the memory
+  // clock side is in reset too. The fill accepted at that edge is written two clk edges
+  // later, and the tracking is cleared before mem_reset clears the toggle.
+  logic       fill_reset;
   logic       fill_seen;
   logic       fill_done;
   logic       fill_new;
   logic       fill_pending;
   logic [2:0] fill_age;
 
+  always_ff @(posedge clk) begin
+    fill_reset <= mem_reset;
+  end
+
   assign fill_new = fill_toggle != fill_seen;
   assign fill_pending = fill_seen != fill_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (fill_reset) begin
       fill_seen <= 1'b0;
       fill_age <= 3'd7;
     end else begin
@@ -184,7 +194,7 @@ module sbc_job_in (
   assign staging_address = read_now ? slot_0 : fill_slot;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (fill_reset) begin
       fill_done <= 1'b0;
     end else if (write_now) begin
       fill_done <= fill_seen;

@@ -157,7 +157,7 @@ rest of its branch alone.
 | `rtl/tile`, `rtl/top` | SystemVerilog, one module per file |
 | `sim` | behavioural models of the two SRAM macros |
 | `model` | Python reference model, its tests and the vector generator |
-| `tb` | self-checking top-level testbench, twelve runs |
+| `tb` | self-checking top-level testbench, thirteen runs |
 | `tests` | vectors written by `model/make_vectors.py`, and the benches of the own checks |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
 | `flow` | Tcl flow: common procedures and one folder per level |
