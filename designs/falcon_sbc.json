@@ -73,7 +73,6 @@
       "+test=fill_phase",
       "+test=stack",
       "+test=reset_core",
-      "+test=reset_fill",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=ring",

@@ -64,9 +64,9 @@ First review
        reset until it has fallen, so a fill accepted after the core has
        entered reset is still written. The interface states the last edge at
        which a job or pop can still complete and what is lost.
-     - bench runs test=reset_core, test=reset_both (all eight ``clk``
-       phases, all valids high) and test=reset_fill (a fill at every
-       ``mem_clk`` edge, read back after the reset)
+     - bench runs test=reset_core (all eight ``clk`` phases, all valids
+       high, then a fill at every ``mem_clk`` edge, read back after the
+       reset) and test=reset_both
    * - 5
      - ``job_ready`` low for the write cycle still lets the job accepted one
        cycle earlier read the single-port SRAM on the write edge.

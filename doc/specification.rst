@@ -639,13 +639,10 @@ model are kept in ``tests/cases/``.
      - ``rst_n`` alone, at its minimum length, from a random start, in
        mid-traffic and at each of the eight ``clk`` phases of a ``mem_clk``
        period while every valid is high, then an access at the first ready
-       edge.
-   * - ``+test=reset_fill``
-     - A fill offered at every ``mem_clk`` edge while ``rst_n`` falls in each
-       of the eight ``clk`` phases of a ``mem_clk`` period, at its minimum
-       length. After each reset a job reads back every slot and plane that a
-       fill accepted since the last ``mem_clk`` edge before the fall
-       addressed.
+       edge. Then a fill at every ``mem_clk`` edge while ``rst_n`` falls in
+       each of the eight phases, and after each reset a job reads back every
+       slot and plane that a fill accepted since the last ``mem_clk`` edge
+       before the fall addressed.
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone, in mid-frame and during both handshakes.
    * - ``+test=reset_both``

@@ -3129,8 +3129,10 @@ module falcon_sbc_tb;
       "idle": test_idle();
       "fill_phase": test_fill_phase();
       "stack": test_stack();
-      "reset_core": test_reset_core();
-      "reset_fill": test_reset_fill();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_fill();
+      end
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "ring": test_ring();

@@ -21,9 +21,22 @@ The design is **not signed off**, because the top is not. The tile level is
 signed off: its whole `signoff run` gives SIGNOFF PASS, rebuilt from a clean
 build folder with the same figures ([tile route](runs/2026-12-23-tile-route.rst),
 [top route 3](runs/2026-12-23-top-route-3.rst)), and it is unchanged since. The
-RTL is frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
+RTL was frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
+
+Commit fe34ca4 repairs three faults of the top, found after freeze: a fill
+accepted while the core was in reset was lost (now every accepted fill is
+written), the core reset's first plain flop drove the ready registers and the
+reset copies (now a third plain flop, so they take the reset from a settled
+flop, and every reset edge of the `clk` domain moves one edge later), and the
+functional constraints timed `clk` and `mem_clk` with no offset at the pins
+(now 50 ps in either direction, added to the uncertainty between the two
+clocks). The testbench checks the first two, and the four-state run passes on
+the new RTL. **The figures of the top below come from the tenth pass, on the
+RTL and constraints before these repairs.** The twelfth pass
+([top pass 12](runs/2026-12-26-top-pass-12.rst)) lays the repaired top out
+from a clean build folder and has not yet reached its signoff run.
 
 The top is in its tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
 `top12`: a full pass from the power stage with the ninth pass's flow, the ECO stage and
@@ -157,7 +170,7 @@ rest of its branch alone.
 | `rtl/tile`, `rtl/top` | SystemVerilog, one module per file |
 | `sim` | behavioural models of the two SRAM macros |
 | `model` | Python reference model, its tests and the vector generator |
-| `tb` | self-checking top-level testbench, thirteen runs |
+| `tb` | self-checking top-level testbench, twelve runs |
 | `tests` | vectors written by `model/make_vectors.py`, and the benches of the own checks |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
 | `flow` | Tcl flow: common procedures and one folder per level |
@@ -172,6 +185,13 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
 `top12`, ECO stage, touch-up and final stage of commit 8bf421b): the whole signoff run
 (recorded in `runs/signoff.csv`), flat timing and the central paths.
 
+- The repairs of commit fe34ca4 have no routed, signed-off top yet. The twelfth pass
+  ([top pass 12](runs/2026-12-26-top-pass-12.rst)) rebuilt the tile from a clean build
+  folder to its signed-off figures and takes the top through the flow of the eleventh
+  pass. The 50 ps offset between `clk` and `mem_clk` is timed there for the first
+  time, and the tenth pass's hold and setup figures below do not include it. On the
+  twelfth pass's global route, hold reads -216.4 ps at FF before the ECO stage's
+  repair (its worst paths not yet read).
 - Setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns), all dist broadcasts into the
   tiles; flat -184.3 ps with the tile's first stage. Of the ten worst central paths
   only two are beyond -50 ps, both from offset registers of `u_tile_7` placed away from
