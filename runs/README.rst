@@ -238,3 +238,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - ECO route 130 violations after 24 passes; both touch-up routes clean
      - die 188,495; 52,691 cells
      - `top pass 11 <2026-12-26-top-pass-11.rst>`_
+   * - top, twelfth pass (reset and crossing repairs of commit fe34ca4; tile and top rebuilt from an empty build folder, top with the flow of the eleventh pass)
+     - top
+     - detailed route in progress (global route read)
+     - -344.1 (global route, hold stage's database)
+     - -23,102
+     - -216.4 (FF, global route, before the ECO stage's repair)
+     - 38 (global route, beside row 3's band)
+     - route at 1,152 violations in its nineteenth pass
+     - die 188,495
+     - `top pass 12 <2026-12-26-top-pass-12.rst>`_

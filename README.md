@@ -20,7 +20,10 @@ route after the second touch-up round, run [top pass 10](runs/2026-12-25-top-pas
 The design is **not signed off**, because the top is not. The tile level is
 signed off: its whole `signoff run` gives SIGNOFF PASS, rebuilt from a clean
 build folder with the same figures ([tile route](runs/2026-12-23-tile-route.rst),
-[top route 3](runs/2026-12-23-top-route-3.rst)), and it is unchanged since. The
+[top route 3](runs/2026-12-23-top-route-3.rst)), and it is unchanged since. It was
+rebuilt once more from an empty build folder for the twelfth pass of the top and
+signed off again with the repaired testbench, every figure equal to the run table's
+([top pass 12](runs/2026-12-26-top-pass-12.rst)). The
 RTL was frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
@@ -67,7 +70,7 @@ routing rest on estimated wires and the tile's abstract.
 | Latency, accept to readable record | at most 18 cycles | 16 | same run |
 | Throughput, new slot on every job | one job in eight lost to fills (specified) | 14.0 | same run |
 | Coverage, top bench | 90% lines and branches | passed | same run |
-| Mutants, top bench | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (tile draw: see the tile row and the list below) | `signoff run --only mutants` on the frozen RTL, session of 2026-12-24 |
+| Mutants, top bench | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 (tile draw: see the tile row and the list below) | `signoff run --only mutants` on the frozen RTL, session of 2026-12-24; the same figures and survivors on the repaired RTL and bench of commit c16bc37 (CI's run) |
 | Tile setup at SS, routed, 27 ps, 5% OCV | WNS at least 0 | +16.4 ps, TNS 0 | [tile route](runs/2026-12-23-tile-route.rst) |
 | Tile hold at FF, routed | at least 0 | +5.0 ps | same run |
 | Tile DRC, LVS, IR drop | clean, clean, 1% (tile share) | 0 violations, pass, 0.38% | same run |
