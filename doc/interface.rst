@@ -520,8 +520,8 @@ Entering reset
 A job or pop accepted at the first three ``clk`` edges after ``rst_n`` falls
 is lost in the reset, with no record, response or credit. The core is in reset
 from the fourth ``clk`` edge after the fall, and ``fill_ready`` can still be 1
-at the first ``mem_clk`` edge after that. A fill accepted then is written like
-any other, and the staging memories keep it through the reset. FILLS does not
+at the first ``mem_clk`` edge from that edge on. A fill accepted then is written
+like any other, and the staging memories keep it through the reset. FILLS does not
 count a fill that is written while the core is in reset.
 
 Leaving reset
