@@ -233,4 +233,8 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   292.5 ps on 22 pins and 37 slew pins: better on slew and on the tiles' clock
   balance (33.7 ps), worse on setup, hold and port register skew than the tenth pass,
   which stays the recorded one.
-- The whole flow has not been rebuilt from a clean build folder since the fifth pass.
+- `make signoff` has not run whole from a clean build folder since the fifth pass.
+  The twelfth pass started from an empty folder: the tile is rebuilt and signed off,
+  and the top is in its detailed route. A whole `make signoff` gives one `NUM_CORES`
+  to both levels, while the tile's route stamps hold 8 threads, so at another count it
+  would route the tile again.
