@@ -100,6 +100,12 @@ unit's tag registers (``sort_tag``, ``record_next_ray``), not crossing paths, an
 clock arrivals were not read in this pass. The new crossing flops (``fill_reset``, ``fill_seen``) miss hold
 by about the 50 ps of the offset, which the ECO stage's hold repair is to add.
 
+Two signoff checks that need no routed top ran on this pass's databases:
+``signoff run --early build/falcon_sbc/4_place.odb`` passes lock, placement,
+constrained, exceptions and sdc (22 of 22 items, with the offset's uncertainties
+read), and ``--only size`` passes on 28,549 synthesized cells. ``--only crossings``
+could not run, because it reads the final database.
+
 Route stage
 -----------
 
