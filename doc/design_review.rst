@@ -279,7 +279,7 @@ core reset, the first access after each reset, a snapshot at the edge where an
 event is registered, the held values read through the ring, ring writes in
 mid-traffic, the latency limit and the fill cost, the scan chain length, the M6
 row tracks with the row copies, the farthest tile input, the tiles' reset from
-the second plain flop, the east strip with the added rank stage, the credit
+the row copies of the reset, the east strip with the added rank stage, the credit
 path across the die, the sort's root gate for the added stage, entering and
 leaving reset with the copies, and the rendering of the documents.
 
