@@ -109,13 +109,13 @@ could not run, because it reads the final database.
 Route stage
 -----------
 
-The detailed route (12 threads, started at 18:10) counted these violations after
-each pass, and at the time of this record was in its nineteenth pass, on one thread
-for most of it:
+The detailed route (12 threads) counted these violations after each pass, and at
+the time of this record had ended 23 passes and was in the next. Several passes ran on
+one thread for most of their time, the eighteenth for about 40 minutes:
 
 .. code-block:: text
 
-   31950 11460 10727 2776 1969 1636 1482 1408 1159 972 661 553 459 395 388 346 346 1152 ...
+   31950 11460 10727 2776 1969 1636 1482 1408 1159 972 661 553 459 395 388 346 346 1152 392 324 283 193 174 ...
 
 The global route had ended with congestion (``GRT-0115``), a total overflow of 38
 in 14 report entries, 13 of them within 4 um of (34, 373) um: the west strip beside

@@ -245,6 +245,6 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - -23,102
      - -216.4 (FF, global route, before the ECO stage's repair)
      - 38 (global route, beside row 3's band)
-     - route at 1,152 violations in its nineteenth pass
+     - route at 174 violations after 23 passes, still running
      - die 188,495
      - `top pass 12 <2026-12-26-top-pass-12.rst>`_
