@@ -37,6 +37,7 @@ help:
 	@echo "top:  top-synth top-floorplan top-power top-gpl top-place top-cts top-grt top-hold top-route top-eco top-final top-clean"
 	@echo "hand-off: handoff (views of the routed top into HANDOFF_DIR, read back)"
 	@echo "own checks: xcheck scan-shift scan-area-checks flat-timing idle-power; all of it: signoff"
+	@echo "proof: formal (no staging write at or right after a fill register load)"
 	@echo "stamps for a build folder made without them: adopt-stamps ADOPT=\"targets\""
 
 # LEVELS
@@ -54,6 +55,17 @@ xcheck:
 
 scan-shift: $(BUILD_ROOT)/sbc_tile/3_gpl.odb
 	DATABASE=$< scripts/scan_shift.sh
+
+# PROOF
+# The two-cycle paths of the fill register into the core rest on this proof.
+# FORMAL_RTL selects the RTL tree, such as a copy with a fault that the proof must find.
+FORMAL_RTL ?= $(CURDIR)/rtl
+FORMAL_BUILD ?= $(BUILD_ROOT)/formal
+.PHONY: formal
+formal:
+	mkdir -p $(FORMAL_BUILD)
+	FORMAL_RTL=$(FORMAL_RTL) sby -f -j 2 --prefix $(FORMAL_BUILD)/staging_write formal/staging_write.sby 2>&1 \
+	  | tee $(FORMAL_BUILD)/staging_write.log | grep -E "summary:|DONE|failed"
 
 # ADOPTING A BUILD FOLDER
 # A folder built before the stamps existed has outputs without stamps, so every stage
@@ -74,5 +86,5 @@ signoff:
 	signoff run signoff/sbc_tile.toml -j $(NUM_CORES)
 	$(MAKE) top-final handoff
 	signoff run signoff/falcon_sbc.toml -j $(NUM_CORES)
-	$(MAKE) xcheck scan-shift scan-area-checks flat-timing idle-power \
+	$(MAKE) formal xcheck scan-shift scan-area-checks flat-timing idle-power \
 	  CHECK_TILE_DB=$(TILE_BUILD)/final.odb CHECK_TOP_DB=$(TOP_BUILD)/final.odb

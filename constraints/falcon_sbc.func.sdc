@@ -7,7 +7,8 @@ set ring_period 4000.0
 # CORE AND MEMORY INTERFACE CLOCKS
 # mem_clk is divided by eight from the source of clk outside the block, with rising edges
 # aligned, so both are created with edges at zero and timed together as related clocks. The
-# fill word and its handshake then cross between them as ordinary single-cycle paths.
+# fill handshake then crosses between them as ordinary single-cycle paths, and the fill
+# register as the two-cycle paths below.
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name mem_clk -period $memory_period [get_ports mem_clk]
 
@@ -22,14 +23,33 @@ set_clock_uncertainty -hold $hold_margin [all_clocks]
 
 # CORE TO MEMORY CLOCK OFFSET
 # The block tolerates mem_clk arriving at its pin up to 50 ps before or after clk. The
-# fill word and its handshake cross between the two clocks as one-cycle paths inside the
-# block, which the parent cannot time from the port arcs of the timing models, so the
+# fill register and its handshake cross between the two clocks on paths inside the block,
+# which the parent cannot time from the port arcs of the timing models, so the
 # offset is added to the uncertainty of every path between them, in both directions.
 set pin_offset 50.0
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks mem_clk] -setup [expr {$setup_margin + $pin_offset}]
 set_clock_uncertainty -from [get_clocks mem_clk] -to [get_clocks clk] -setup [expr {$setup_margin + $pin_offset}]
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks mem_clk] -hold [expr {$hold_margin + $pin_offset}]
 set_clock_uncertainty -from [get_clocks mem_clk] -to [get_clocks clk] -hold [expr {$hold_margin + $pin_offset}]
+
+# FILL REGISTER INTO THE CORE
+# The fill register (held_slot, held_plane and held_data, loaded at mem_clk edges) reaches
+# the core only through the staging write: the SRAMs' address, write data, chip and write
+# enables and clock gate enables, and the reuse check of a write to the staging output
+# register's slot. A fill accepted at mem_clk edge M is seen by the core at clk edge M+1
+# and written at M+2 at the earliest, and the fill before it was accepted at M-8 or earlier
+# and is written by M-1, since the forced bubble gives every fill a free edge by the
+# seventh clk edge after its acceptance. No staging write happens at M or M+1, and with no
+# write every use of the register is masked, so each of its paths into the core has two
+# clk periods (setup at M+2). Hold stays at the launch edge, except into the staging
+# SRAMs and their clock gates: no write at M can take the new value, and in a test
+# capture, where clk and mem_clk are pulsed together from any state, the SRAMs are in no
+# chain, so their hold is checked against M-1.
+set fill_register [get_cells {u_fill/held_slot* u_fill/held_plane* u_fill/held_data*}]
+set staging_inputs [get_pins {u_job_in/g_staging*u_macro/addr_in* u_job_in/g_staging*u_macro/wd_in* u_job_in/g_staging*u_macro/we_in u_job_in/g_staging*u_macro/ce_in u_job_in/g_staging*u_icg/ENA}]
+set_multicycle_path 2 -setup -end -from $fill_register -to [get_clocks clk]
+set_multicycle_path 1 -hold -end -from $fill_register -to [get_clocks clk]
+set_multicycle_path 2 -hold -end -from $fill_register -to $staging_inputs
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -33,6 +33,13 @@ set_case_analysis 1 [get_ports test_mode]
 # reach the reset registers directly.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
+# STAGING SRAMS
+# While the chains shift, a staging write can store whatever the fill register holds at
+# whatever address, and that is the moving scan pattern, which no test defines as SRAM
+# contents; the staging clock gates pass the clock whatever their enable. The fill
+# register's paths into the SRAMs and those gates therefore have no hold check in shift.
+set_false_path -hold -from [get_cells {u_fill/held_slot* u_fill/held_plane* u_fill/held_data*}] -to [get_pins {u_job_in/g_staging*u_macro/addr_in* u_job_in/g_staging*u_macro/wd_in* u_job_in/g_staging*u_macro/we_in u_job_in/g_staging*u_macro/ce_in u_job_in/g_staging*u_icg/ENA}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]

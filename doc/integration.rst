@@ -42,8 +42,11 @@ Port         Period       Relation
 ============ ============ ================================================================
 
 ``clk`` and ``mem_clk`` are timed inside the block as related clocks. The fill
-word crosses from ``mem_clk`` to ``clk``, and ``fill_ready`` back, as ordinary
-single-cycle paths with no synchronizer. This only holds when ``mem_clk`` is
+handshake crosses from ``mem_clk`` to ``clk``, and ``fill_ready`` back, as
+ordinary single-cycle paths with no synchronizer. The fill register (slot,
+plane and word) is used only by the staging write, which comes two ``clk``
+edges after the ``mem_clk`` edge that loads it at the earliest, so its paths
+into the core are timed as two-cycle paths. This only holds when ``mem_clk`` is
 derived from the source of ``clk`` by a divide-by-eight, and every rising edge
 of ``mem_clk`` coincides with a rising edge of ``clk``. The parent must deliver
 the two clocks to the block's pins within 50 ps of each other, in either

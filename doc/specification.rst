@@ -147,10 +147,28 @@ ring        ``ring_clk`` 4 ns        asynchronous to ``clk`` and ``mem_clk``
 scan shift  every clock  10 ns       ``shift`` mode only
 =========== ============ =========== ===================================================
 
-``clk`` and ``mem_clk`` are timed together as related clocks. The fill word is
+``clk`` and ``mem_clk`` are timed together as related clocks. The fill toggle is
 launched at a ``mem_clk`` edge and used by the core from the next ``clk`` edge,
 and the core's inputs to ``fill_ready`` are captured at the next ``mem_clk``
-edge, so both directions are ordinary one-cycle paths with no exception. The
+edge, so these are ordinary one-cycle paths. The fill register (``held_slot``,
+``held_plane``, ``held_data``) reaches the core only through the staging write:
+the SRAMs' address, data and enables, their clock gates' enables and the reuse
+check of a write to the staging output register's slot. A fill accepted at
+``mem_clk`` edge M is seen at ``clk`` edge M+1 and written at M+2 at the
+earliest, and the fill before it, accepted at M-8 or earlier, is written by M-1
+because every fill is written two to seven ``clk`` edges after its acceptance.
+No staging write happens at M or M+1, and without a write every use of the
+register is masked. The functional constraints therefore give its paths into
+the core two ``clk`` periods for setup. Their hold is checked at the launch
+edge, except into the staging SRAMs and their clock gates, whose hold is checked
+against M-1. No write at M can take the new value, and in a test capture, where
+``clk`` and ``mem_clk`` are pulsed together from any state, the SRAMs are in no
+chain. A property proof on the RTL (``make formal``, in CI) shows that no staging
+write happens at a ``clk`` edge at which the fill register loads or at the next
+one, from any clock phase, with free inputs and ``rst_n`` falling at any time
+after the first reset. Its covers reach a write at M-1 and at M+2, so the window
+has no slack. That every use of the register is masked without a write is read
+from ``sbc_job_in`` (staging arbitration and reuse), not proved. The
 parent may deliver ``mem_clk`` up to 50 ps before or after ``clk`` at the pins,
 half of the 100 ps that skew may reach across the hierarchy. The functional
 constraints add that offset to the setup and hold uncertainty of every path
@@ -595,8 +613,11 @@ reset synchronizer, and the ring registers that load the held counters, 35
 flops. A crossing is therefore never launched and captured at one edge, so the
 shift constraints give the crossing paths into exactly these flops no hold check
 and bound them to one shift period, the least time from the other group's last
-shift edge to a capture edge. All other paths of the shift mode are timed with
-the three clocks together.
+shift edge to a capture edge. The fill register's paths into the staging SRAMs and their clock gates
+have no hold check in shift, because a word written while the chains shift is
+the moving pattern, no test defines the SRAM contents, and the gates pass the
+clock in shift whatever their enable. All other paths of the shift mode are timed
+with the three clocks together.
 
 The scan chain description delivered with the block (``make
 scan-description``) gives the ports, clock, length and cells in shift order of

@@ -109,9 +109,10 @@ could not run, because it reads the final database.
 Route stage
 -----------
 
-The detailed route (12 threads) counted these violations after each pass, and at
-the time of this record had ended 23 passes and was in the next. Several passes ran on
-one thread for most of their time, the eighteenth for about 40 minutes:
+The detailed route (12 threads) counted these violations after each pass. It ended
+23 passes in 3 hours 56 minutes and was stopped in the next by the end of the session,
+so this pass has no routed database. Several passes ran on one thread for most of their
+time, the eighteenth for about 34 minutes:
 
 .. code-block:: text
 
@@ -120,7 +121,16 @@ one thread for most of their time, the eighteenth for about 40 minutes:
 The global route had ended with congestion (``GRT-0115``), a total overflow of 38
 in 14 report entries, 13 of them within 4 um of (34, 373) um: the west strip beside
 tile row 3's band, where the eleventh pass's ECO route left 98 of its 130
-violations. The route stage of the eleventh pass, at 3 threads, ended with 4
+violations. The detailed route's violations gathered at the same spot: 275 of the 283
+after its twentieth pass lay within x 33 to 37 um and y 369 to 375 um, shorts and
+spacings on M2 between the staging read data of ``g_staging[4]`` (``staging_data[1024]``
+and up), the fill register's word and hold buffers of the fill and job units. That
+corner of the fourth staging SRAM's pin edge held 250 cells, most of them ``BUFx2``
+hold buffers of the fill and job units. Of the 8,860 hold buffers in the database,
+1,704 stood in the buffer tree of the fill word (``held_data``) on its way to the 1,280
+staging write data pins, where the offset adds 58 ps of hold uncertainty to the SRAMs'
+own 50 ps hold time. The thirteenth pass times that word as the two-cycle path that it
+is and starts again from the floorplan. The route stage of the eleventh pass, at 3 threads, ended with 4
 violations after 25 passes. The stages after the route (ECO, both touch-up rounds, final) and the signoff
 run of the top follow from ``build/falcon_sbc`` once the route ends, since each stage's
 stamp is written only when the stage has ended.
@@ -134,7 +144,8 @@ before the detailed route), drawn by ``flow/common/picture.py``.
 What the pass leaves
 --------------------
 
-* The route, the ECO stage, both touch-up rounds, the final stage and GDS of the top.
+* The route (stopped after 23 passes at 174 violations), the ECO stage, both touch-up
+  rounds, the final stage and GDS of the top. The thirteenth pass replaces this one.
 * The whole signoff run of the top with the repairs, and with it flat timing, skew
   across the hierarchy, the scan checks, the central paths, idle power and the
   hand-off views. Until it runs, the README's figures of the top stay those of the

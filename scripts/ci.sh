@@ -40,6 +40,7 @@ function_lane() {
 # The tile is not routed in CI, so the top is synthesized on the placed tile's views.
 flow_lane() {
     local early=build/sbc_tile/early
+    step "staging write proof" make formal FORMAL_BUILD=build/formal
     step "tile flow to global placement" make tile-gpl NUM_CORES=$flow_jobs
     step "tile early signoff" signoff run signoff/sbc_tile.toml --early build/sbc_tile/3_gpl.odb -j $flow_jobs
     step "tile floorplan and scan check" env DATABASE=build/sbc_tile/3_gpl.odb SETUP=flow/sbc_tile/setup.tcl \

@@ -114,8 +114,8 @@ unconnected.
 ## Using the repository
 
 Tools that the project needs, all on the machine's PATH: `signoff` (the sign-off
-command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
-Verilog, KLayout and Python 3 with pytest. The ASAP7 platform is read from
+command), Yosys with `read_slang`, SymbiYosys (`sby`) with ABC, OpenROAD and
+OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs from `.ci/run`, is:
@@ -123,7 +123,8 @@ The test command, which CI runs from `.ci/run`, is:
     scripts/ci.sh
 
 It runs the reference model's tests, `signoff run signoff/falcon_sbc.toml --only
-lock,design,bench,coverage,mutants`, the tile flow through global placement
+lock,design,bench,coverage,mutants`, the property proof behind the fill
+register's two-cycle paths (`make formal`), the tile flow through global placement
 with its checks, `signoff run --early` on the placed tile and on the top
 synthesized on the placed tile's views, and `scripts/check_floorplan.tcl` on
 the placed tile. It ends with a line `ci: N passed, M failed`. The mutants
@@ -137,7 +138,7 @@ is fine). `make help` lists them.
 |---|---|
 | tile | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS), `tile-views` |
 | top | `top-synth`, `top-floorplan`, `top-power`, `top-gpl`, `top-place`, `top-cts`, `top-grt`, `top-hold`, `top-route`, `top-eco`, `top-touchup` (read by `top-final`), `top-final` (GDS), `handoff` |
-| own checks | `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
+| own checks | `formal`, `xcheck`, `scan-shift`, `scan-area-checks`, `flat-timing`, `idle-power` |
 | everything | `signoff`: both levels to GDS, the command at each level, then the own checks |
 
 Make reruns a stage when the content of its inputs changes, not their dates,
@@ -176,6 +177,7 @@ rest of its branch alone.
 | `tb` | self-checking top-level testbench, twelve runs |
 | `tests` | vectors written by `model/make_vectors.py`, and the benches of the own checks |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
+| `formal` | property proof of the staging write against the fill register load, with models of the cells it needs |
 | `flow` | Tcl flow: common procedures and one folder per level |
 | `scripts` | CI, the own checks, build stamps |
 | `signoff` | sign-off configuration per level, locked limits, pending list |
