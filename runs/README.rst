@@ -240,11 +240,21 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 11 <2026-12-26-top-pass-11.rst>`_
    * - top, twelfth pass (reset and crossing repairs of commit fe34ca4; tile and top rebuilt from an empty build folder, top with the flow of the eleventh pass)
      - top
-     - detailed route in progress (global route read)
+     - detailed route, stopped by the end of the session (global route read)
      - -344.1 (global route, hold stage's database)
      - -23,102
      - -216.4 (FF, global route, before the ECO stage's repair)
      - 38 (global route, beside row 3's band)
-     - route at 174 violations after 23 passes, still running
+     - route at 174 violations after 23 passes, stopped; no routed database
      - die 188,495
      - `top pass 12 <2026-12-26-top-pass-12.rst>`_
+   * - top, thirteenth pass (the fill register's paths into the core as two-cycle paths, with its proof; flow of the twelfth pass)
+     - top
+     - detailed route in progress (global route read)
+     - -152.3 (global route)
+     - -1,856
+     - -109.8 (FF, global route, input ports of the job register, before the ECO stage's repair)
+     - 0
+     - route running
+     - die 188,495; 45,539 cells after the tree
+     - `top pass 13 <2026-12-26-top-pass-13.rst>`_

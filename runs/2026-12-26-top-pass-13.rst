@@ -1,0 +1,94 @@
+Top, thirteenth pass: the fill register timed as two-cycle paths
+===============================================================
+
+The twelfth pass stalled in its detailed route at the pin corner of the fourth
+staging SRAM (``g_staging[4]``, x 33 to 37 um, y 369 to 375 um), where the global
+route had overflowed and hold buffers of the fill and job units crowded the west
+strip. The 50 ps pin offset between ``clk`` and ``mem_clk`` had put 58 ps of hold
+uncertainty on every path of the fill register into the staging SRAMs, besides
+their own 50 ps hold time, and the fill word's buffer tree alone held 1,704 hold
+buffers. The same paths gave the worst setup endpoint (-344.1 ps, the fill word
+into the staging write data).
+
+The fill register (``held_slot``, ``held_plane``, ``held_data``) is used only by the
+staging write. A fill accepted at ``mem_clk`` edge M is written at ``clk`` edge M+2 at
+the earliest, and the fill before it is written by M-1, so no staging write happens
+at M or M+1 and every use of the register is masked there. The functional
+constraints of commit 31b5919 give its paths into the core two ``clk`` periods for
+setup, keep their hold at the launch edge, and check hold into the staging SRAMs
+and their clock gates against M-1. The shift constraints drop the hold check into
+those pins. ``make formal`` proves the premise on the RTL (``abc pdr``, 14 s) and finds
+a counterexample on a copy of ``sbc_job_in`` that writes one edge early:
+
+.. code-block:: text
+
+   staging_write_prove: engine_0 (abc pdr) returned PASS
+   staging_write_cover: reached cover statement ... step 111   (write at M+2)
+   staging_write_cover: reached cover statement ... step 123   (write at M-1)
+   faulty copy: failed assertion ... staging_write_check.sv:186.7-186.53 step 113, DONE (FAIL, rc=2)
+
+An assertion in the testbench was tried first and given up: the design check fails
+a bench that reaches inside the design (``bench/inside``), and the netlist runs of
+the same bench have no such names. Run on that trial bench, the assertion held in
+all twelve runs on the RTL and fired in eleven of them on the faulty copy; the
+unchanged bench, whose staging scoreboard follows the write edge at the ports,
+failed six of its twelve runs on a copy that only writes one edge early.
+
+A first run with the exception on the fill word alone reached global route with no
+overflow, setup -191.6 ps and hold -84.3 ps, and its worst crossing paths were
+``held_plane`` and ``held_slot`` into the fourth staging SRAM and its clock gate (-154.3
+and -130.1 ps). The same premise covers them, so the exception took in the whole
+register, and this pass started again from the floorplan with it.
+
+Flow and inputs
+---------------
+
+* Tile: the signed-off tile of the twelfth pass, unchanged (``build/sbc_tile``, routed
+  at 8 threads).
+* Top: ``make top-final NUM_CORES=12`` with ``-o`` on the tile's stamps from
+  ``6_route.stamp`` on, from the floorplan (synthesis does not read the constraints
+  and was kept). Flow of the twelfth pass, constraints of commit 31b5919.
+
+``signoff run --early build/falcon_sbc/4_place.odb`` passes lock, placement,
+constrained, exceptions and sdc (22 of 22 items). Its exceptions check notes that the
+three multicycle paths need the project's proof, which ``make formal`` gives.
+
+Top stages
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Twelfth pass
+     - Thirteenth pass
+   * - 4_3_timing, setup SS
+     - +2.3 ps
+     - +2.3 ps
+   * - 5_1_tree, hold FF
+     - -104.3 ps
+     - -76.4 ps
+   * - 5_cts, setup SS / hold FF
+     - -32.6 / -51.0 ps
+     - -32.6 / -51.0 ps
+   * - 6_1_grt, setup SS (TNS)
+     - -344.1 ps (-22.4 ns)
+     - -152.3 ps (-1.9 ns)
+   * - 6_1_grt, hold FF (TNS)
+     - -216.4 ps (-41.5 ns)
+     - -109.8 ps (-24.4 ns)
+   * - global route overflow
+     - 38
+     - 0
+   * - worst broadcast at global route
+     - -125.8 ps
+     - -27.3 ps
+   * - hold buffers in the hold stage's database
+     - 8,860
+     - 7,123
+
+The worst setup endpoints at global route are the tile enables of
+``u_tile_10`` and ``u_tile_11`` (-152.3 and -141.7 ps) and the staging clock gates'
+enables from ``event_job`` (-114.9 ps). No fill register path is among them. The worst
+hold endpoints are the job port's inputs into the job register (``job_tmin``,
+``job_tmax``, -109.8 ps at FF), which the ECO stage repairs on the routed wires.
