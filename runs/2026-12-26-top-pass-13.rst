@@ -1,5 +1,5 @@
 Top, thirteenth pass: the fill register timed as two-cycle paths
-===============================================================
+================================================================
 
 The twelfth pass stalled in its detailed route at the pin corner of the fourth
 staging SRAM (``g_staging[4]``, x 33 to 37 um, y 369 to 375 um), where the global
