@@ -38,8 +38,14 @@ functional constraints timed `clk` and `mem_clk` with no offset at the pins
 clocks). The testbench checks the first two, and the four-state run passes on
 the new RTL. **The figures of the top below come from the tenth pass, on the
 RTL and constraints before these repairs.** The twelfth pass
-([top pass 12](runs/2026-12-26-top-pass-12.rst)) lays the repaired top out
-from a clean build folder and has not yet reached its signoff run.
+([top pass 12](runs/2026-12-26-top-pass-12.rst)) laid the repaired top out
+from a clean build folder and stalled in its detailed route, where the offset's
+hold buffers on the fill register's paths crowded a staging SRAM's pins. Commit
+31b5919 times those paths as the two-cycle paths that they are (the staging
+write comes two `clk` edges after the fill register loads at the earliest),
+which a property proof on the RTL shows (`make formal`). The thirteenth pass
+([top pass 13](runs/2026-12-26-top-pass-13.rst)) lays the top out with it and
+is in its detailed route; its global route has no overflow.
 
 The top is in its tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
 `top12`: a full pass from the power stage with the ninth pass's flow, the ECO stage and
@@ -192,11 +198,12 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
 
 - The repairs of commit fe34ca4 have no routed, signed-off top yet. The twelfth pass
   ([top pass 12](runs/2026-12-26-top-pass-12.rst)) rebuilt the tile from a clean build
-  folder to its signed-off figures and takes the top through the flow of the eleventh
-  pass. The 50 ps offset between `clk` and `mem_clk` is timed there for the first
-  time, and the tenth pass's hold and setup figures below do not include it. On the
-  twelfth pass's global route, hold reads -216.4 ps at FF before the ECO stage's
-  repair (its worst paths not yet read).
+  folder to its signed-off figures; its top route was stopped at 174 violations. The
+  thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst)) carries the 50 ps
+  offset between `clk` and `mem_clk` with the fill register's two-cycle paths: on its
+  global route setup reads -152.3 ps at SS (tile enables, no crossing path among the
+  worst) and hold -109.8 ps at FF (job port inputs) before the ECO stage's repair. The
+  tenth pass's hold and setup figures below do not include the offset.
 - Setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns), all dist broadcasts into the
   tiles; flat -184.3 ps with the tile's first stage. Of the ten worst central paths
   only two are beyond -50 ps, both from offset registers of `u_tile_7` placed away from
