@@ -92,3 +92,17 @@ The worst setup endpoints at global route are the tile enables of
 enables from ``event_job`` (-114.9 ps). No fill register path is among them. The worst
 hold endpoints are the job port's inputs into the job register (``job_tmin``,
 ``job_tmax``, -109.8 ps at FF), which the ECO stage repairs on the routed wires.
+
+Limits of the proof
+-------------------
+
+* It is one unbounded engine (``abc pdr``). Plain k-induction to depth 40 fails on an
+  unreachable state (a pending fill whose age is stuck at 7 while jobs read every
+  cycle), and no strengthening invariant was written. A bounded check to 100 ``clk``
+  cycles passed on the RTL.
+* The harness copies the top's reset chain (synchronizer, three plain flops, the
+  copies of the fill and job units) and connects ``sbc_fill`` and ``sbc_job_in`` as the
+  top does. A later change of the top's wiring does not reach it by itself.
+* It proves which edges can meet in a zero-delay model, in functional mode. That every
+  use of the fill register is masked when no write happens is read from
+  ``sbc_job_in`` (staging arbitration, staging reuse), not proved.
