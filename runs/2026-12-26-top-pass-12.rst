@@ -154,8 +154,9 @@ What the pass leaves
   global route with the 50 ps offset (-344.1 ps), and the question whether its
   write two ``clk`` edges after the launch earns a two-cycle exception with a bench
   assertion.
-* The placement stage's new checks (``FLW-0205``, ``FLW-0206``) have not been seen
-  to fail on a bad input. ``FLW-0205`` fired once, on a good input, through the name
+* The placement stage's new checks (``FLW-0205``, ``FLW-0206``) had not been seen
+  to fail on a bad input in this pass (both were since, see the thirteenth pass's
+  record). ``FLW-0205`` fired once, on a good input, through the name
   match fixed above.
 * The thread count: ``make signoff`` gives one ``NUM_CORES`` to both levels, and the
   tile's route stamps record 8 threads, so a whole ``make signoff`` at 12 threads

@@ -93,6 +93,22 @@ enables from ``event_job`` (-114.9 ps). No fill register path is among them. The
 hold endpoints are the job port's inputs into the job register (``job_tmin``,
 ``job_tmax``, -109.8 ps at FF), which the ECO stage repairs on the routed wires.
 
+Placement checks on bad inputs
+------------------------------
+
+The reset source checks of the placement stage (``FLW-0205``, ``FLW-0206``) had not been
+seen to fail on a bad input. The stage's RESET SOURCE section was run by itself on the
+twelfth pass's global-route database, once unchanged and once each with a fault made
+by odb: a second functional load on the first plain flop's output (the D pin of
+``u_job_in/fill_seen``), and the first plain flop's output driven by a NAND gate
+instead. Both faults stopped the section, and the unchanged database passed:
+
+.. code-block:: text
+
+   extra load:  [ERROR FLW-0206] first plain stage core_reset_stage\[0\]$_DFF_P_ has more than one load
+   gate driver: [ERROR FLW-0205] reset source core_reset_early$_DFF_P_ is driven by NAND2xp33_ASAP7_75t_R, not a flop
+   unchanged:   [INFO FLW-0153] core_reset_early$_DFF_P_, core_reset_stage\[0\]$_DFF_P_ and 15 buffers moved from (223.0, 179.0) to (222.9, 178.7) um, centre of 14 loads
+
 Limits of the proof
 -------------------
 
