@@ -93,6 +93,44 @@ enables from ``event_job`` (-114.9 ps). No fill register path is among them. The
 hold endpoints are the job port's inputs into the job register (``job_tmin``,
 ``job_tmax``, -109.8 ps at FF), which the ECO stage repairs on the routed wires.
 
+Route stage
+-----------
+
+The detailed route (12 threads) ended its 24 passes in 1 hour 44 minutes with one
+violation, where the twelfth pass's had 174 left after 23 passes in 3 hours 56
+minutes. Its passes after the third took 2 to 8 minutes each:
+
+.. code-block:: text
+
+   31607 11331 10282 1499 600 286 162 114 52 49 12 11 11 2 2 2 1 1 1 1 1 1 1 1
+   violation type: Metal Spacing  srcs: net:tile_coef\[402\] inst:u_tile_4
+   bbox = (58.7390, 139.5000) - (58.7520, 139.5180) on Layer M2
+
+The one left is an M2 spacing at ``u_tile_4``'s west pins, the place where every
+route since the seventh pass left one or two; the ECO stage routes again. On the
+route stage's extraction, before the ECO stage's repair:
+
+.. code-block:: text
+
+   6_3_before: setup SS WNS -281.8 TNS -25703.6 ps, hold FF WNS -100.8 TNS -18661.5 ps
+   setup: u_job_in/enable_stage[2][10] to u_tile_10  -281.8
+          u_job_in/enable_stage[2][11] to u_tile_11  -209.3
+          u_job_in/event_job to g_staging[4].u_gate.u_icg  -177.2
+   hold:  u_dist/tile_tmax[121] to u_job_in/sort_tag[25]  -100.8
+          job_tmin[5] to u_job_in/tmin_0[5]  -84.5
+
+The worst setup paths are the job unit's tile enables into the tiles of row 2
+and the staging clock gates' enables. No fill register path is among them. The
+worst hold path ends at ``sort_tag[25]``, whose clock pin was the latest of the
+``clk`` tree on the global route (942.5 ps at SS against a mean of 764.1 ps), as on
+the twelfth pass.
+
+Picture
+-------
+
+``runs/pictures/top_routed_13.png`` is the route stage's database (before the ECO
+stage), drawn by ``flow/common/picture.py``.
+
 Placement checks on bad inputs
 ------------------------------
 

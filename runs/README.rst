@@ -250,11 +250,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 12 <2026-12-26-top-pass-12.rst>`_
    * - top, thirteenth pass (the fill register's paths into the core as two-cycle paths, with its proof; flow of the twelfth pass)
      - top
-     - detailed route in progress (global route read)
-     - -152.3 (global route)
-     - -1,856
-     - -109.8 (FF, global route, input ports of the job register, before the ECO stage's repair)
+     - detailed route; ECO stage in progress
+     - -281.8 (route stage's extraction, before the ECO stage; -152.3 at global route)
+     - -25,704
+     - -100.8 (FF, route stage's extraction, before the ECO stage's repair)
      - 0
-     - route running
+     - route 1 violation after 24 passes (1 h 44 min)
      - die 188,495; 45,539 cells after the tree
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_
