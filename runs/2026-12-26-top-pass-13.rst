@@ -125,6 +125,17 @@ worst hold path ends at ``sort_tag[25]``, whose clock pin was the latest of the
 ``clk`` tree on the global route (942.5 ps at SS against a mean of 764.1 ps), as on
 the twelfth pass.
 
+That pin and the launch of the two worst setup paths share one leaf net of the job
+unit's pipeline gate, ``clknet_leaf_47_u_job_in/pipe_clock``. The tree builder hung 12
+registers on it from y 82 to 400 um, its buffer at (49.6, 184.4) um: the tile enables
+of ``enable_stage[2]`` about 100 um below it and ``record_next_ray[0]``, ``record_next_ray[2]``
+and ``sort_tag[25]`` about 200 um above it. The tree was built with clusters of at most
+12 registers and a diameter of 20 um, yet on the tree stage's database 26 of the 511
+leaf nets have a register more than 40 um from their buffer (215.8 um on this one,
+104.7 um on the next, a leaf of the dist unit's coefficient gate). The ECO stage's
+clock slew repair puts those registers on sibling buffers (``FLW-0196``: 12 of 12 pins
+of this leaf over 75 ps at SS, one sibling buffer added).
+
 Picture
 -------
 
