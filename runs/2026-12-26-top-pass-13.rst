@@ -47,7 +47,9 @@ Flow and inputs
   at 8 threads).
 * Top: ``make top-final NUM_CORES=12`` with ``-o`` on the tile's stamps from
   ``6_route.stamp`` on, from the floorplan (synthesis does not read the constraints
-  and was kept). Flow of the twelfth pass, constraints of commit 31b5919.
+  and was kept). Flow of the twelfth pass, constraints of commit 31b5919. The tree
+  stage's far leaf move (below) came later, so the pass goes on with ``-o
+  build/falcon_sbc/5_cts.stamp`` as well, which keeps its own tree.
 
 ``signoff run --early build/falcon_sbc/4_place.odb`` passes lock, placement,
 constrained, exceptions and sdc (22 of 22 items). Its exceptions check notes that the
@@ -135,6 +137,48 @@ leaf nets have a register more than 40 um from their buffer (215.8 um on this on
 104.7 um on the next, a leaf of the dist unit's coefficient gate). The ECO stage's
 clock slew repair puts those registers on sibling buffers (``FLW-0196``: 12 of 12 pins
 of this leaf over 75 ps at SS, one sibling buffer added).
+
+Trial: far leaf registers moved before the balance
+--------------------------------------------------
+
+The tree stage now moves every register that lies more than 30 um from its leaf
+buffer to the nearest leaf of the same tree, before the balance (``FLW-0207``). It was
+tried on this pass's placed database in a build folder of its own, through the tree
+and the global route stages at 3 threads, beside this pass's ECO stage. This pass's
+own stages were made without it.
+
+.. code-block:: text
+
+   [INFO FLW-0207] 208 registers moved to a nearer leaf of their tree; the farthest register beyond 30 um of its own leaf buffer is now 80.6 um from its nearest
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage database, then global route
+     - This pass
+     - Trial
+   * - leaf nets with a register more than 40 um from their buffer
+     - 26 of 511 (farthest 215.8 um)
+     - 3 of 511 (farthest 55.9 um)
+   * - 5_cts, setup SS / hold FF
+     - -32.6 / -51.0 ps
+     - -9.4 / -51.0 ps
+   * - 6_1_grt, setup SS (TNS)
+     - -152.3 ps (-1.9 ns)
+     - -161.9 ps (-1.8 ns)
+   * - 6_1_grt, hold FF (TNS)
+     - -109.8 ps (-24.4 ns)
+     - -70.8 ps (-20.1 ns)
+   * - global route overflow
+     - 0
+     - 0
+
+The worst hold path of the trial's global route is a job port input into the job
+register (``job_coef[21]``, -70.8 ps), and ``sort_tag[25]`` is no longer among the worst.
+The worst setup endpoints are still the tile enables of row 2 from the job unit
+(``valid_stage[2]`` to ``u_tile_10``, -161.9 ps), wires of about 250 um from the west
+strip that the leaf move does not shorten. The change goes into the next pass from
+the tree stage; this pass goes on with its own tree.
 
 Picture
 -------

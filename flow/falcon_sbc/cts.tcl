@@ -233,6 +233,39 @@ move_off_tiles
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
+# FAR LEAF REGISTERS
+# The builder's clusters overrun their diameter. On the thirteenth pass 26 of 511 leaf nets
+# had a register more than 40 um from their buffer: one leaf of the job unit's pipeline gate
+# reached from y 82 to 400 um, and its slew made that pass's worst setup launch and hold
+# capture. A register farther than the reach below from its leaf buffer moves to the
+# nearest leaf of the same tree, measured to that leaf's buffer.
+set leaf_reach [ord::microns_to_dbu 30]
+set moved_registers 0
+set worst_left 0
+foreach net $tree_nets {
+  set leaves [tree_leaves $net]
+  if {[llength $leaves] < 2} continue
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_x leaf_y
+    foreach iterm [clock_loads $leaf_net] {
+      lassign [iterm_xy $iterm] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $leaf_reach} continue
+      set nearest [lindex [lsort -integer -index 0 [lmap other $leaves {
+        lassign $other other_net other_x other_y
+        list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other_net
+      }]] 0]
+      lassign $nearest distance nearest_net
+      if {$nearest_net ne $leaf_net} {
+        move_iterm $iterm $nearest_net
+        incr moved_registers
+      }
+      set worst_left [expr {max($worst_left, $distance)}]
+    }
+  }
+}
+utl::info FLW 207 [format "%d registers moved to a nearer leaf of their tree; the farthest register beyond %.0f um of its own leaf buffer is now %.1f um from its nearest" \
+  $moved_registers [ord::dbu_to_microns $leaf_reach] [ord::dbu_to_microns $worst_left]]
+
 # BALANCE
 # Every cluster, gate and tile is delayed to the latest of them. Padding is counted at the
 # slow and fast corners together, because a balance at the slow corner alone left tile
