@@ -202,8 +202,16 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst)) carries the 50 ps
   offset between `clk` and `mem_clk` with the fill register's two-cycle paths: on its
   global route setup reads -152.3 ps at SS (tile enables, no crossing path among the
-  worst) and hold -109.8 ps at FF (job port inputs) before the ECO stage's repair. The
-  tenth pass's hold and setup figures below do not include the offset.
+  worst) and hold -109.8 ps at FF (job port inputs) before the ECO stage's repair. Its
+  detailed route ended with one violation (an M2 spacing at `u_tile_4`'s west pins)
+  in 1 hour 44 minutes, and its ECO stage is running. The tenth pass's hold and setup
+  figures below do not include the offset.
+- The tree builder's leaf clusters overran their diameter (26 of 511 leaf nets with a
+  register more than 40 um from its buffer on the thirteenth pass, one of them 216 um,
+  behind that pass's worst setup launch and hold capture). The tree stage now moves such
+  registers to the nearest leaf of their tree (commit eea0845); tried through global
+  route only (hold -109.8 to -70.8 ps at FF, setup -152.3 to -161.9 ps), and not in the
+  thirteenth pass, which keeps its own tree.
 - Setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns), all dist broadcasts into the
   tiles; flat -184.3 ps with the tile's first stage. Of the ten worst central paths
   only two are beyond -50 ps, both from offset registers of `u_tile_7` placed away from
