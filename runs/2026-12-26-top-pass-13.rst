@@ -138,6 +138,28 @@ leaf nets have a register more than 40 um from their buffer (215.8 um on this on
 clock slew repair puts those registers on sibling buffers (``FLW-0196``: 12 of 12 pins
 of this leaf over 75 ps at SS, one sibling buffer added).
 
+ECO stage
+---------
+
+The ECO stage reads the route stage's extraction, repairs clock slew, balances the
+clock entries again, repairs setup and hold, and routes every signal net again:
+
+.. code-block:: text
+
+   [INFO FLW-0197] clock slew: 158 pins over 75.0 ps at SS, 23 sibling and 4 leaf buffers added, 10 gates sized up
+   [INFO FLW-0175] port register skew after the balance: 87.7 ps at most from the mean
+   [INFO FLW-0177] port skew trim pass 2: u_stack/u_stack_gate.u_icg/CLK padded by one buffer, worst 72.0 to 64.5 ps
+   [INFO FLW-0090] 6_3_balanced: setup SS WNS -165.8 TNS -18057.9 ps, hold FF WNS -104.3 TNS -19353.0 ps
+   [INFO FLW-0090] 6_3_repaired: setup SS WNS 1.2 TNS 0.0 ps, hold FF WNS -1.6 TNS -3.1 ps
+   [INFO FLW-0090] 6_3_slew: setup SS WNS -166.3 TNS -967.6 ps, hold FF WNS -74.7 TNS -12303.3 ps
+
+The repaired figures are on the extraction with the new nets timed by wire load,
+and the slew figures on placement estimates of every net, which the stage's own
+comments explain. Its detailed route counted 34,152 violations after the first pass
+and was in its second pass, 65 minutes into the route, when this record was written;
+the stages after it (two touch-up rounds, final, GDS) and the whole signoff run of the
+top have not run.
+
 Trial: far leaf registers moved before the balance
 --------------------------------------------------
 
