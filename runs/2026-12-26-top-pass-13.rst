@@ -155,10 +155,31 @@ clock entries again, repairs setup and hold, and routes every signal net again:
 
 The repaired figures are on the extraction with the new nets timed by wire load,
 and the slew figures on placement estimates of every net, which the stage's own
-comments explain. Its detailed route counted 34,152 violations after the first pass
-and was in its second pass, 65 minutes into the route, when this record was written;
-the stages after it (two touch-up rounds, final, GDS) and the whole signoff run of the
-top have not run.
+comments explain. Its detailed route ended clean after 20 passes in 1 hour 57
+minutes:
+
+.. code-block:: text
+
+   34152 12652 11694 1763 626 337 185 140 86 71 45 34 31 30 30 30 1 1 1 0
+   [INFO FLW-0143] ECO route: 0 violations left
+
+Touch-up round 1 read the ECO route's extraction and repaired it (its own route was
+running when this record was last written):
+
+.. code-block:: text
+
+   [INFO FLW-0181] shift_before: shift hold SS WNS -163.4 ps, from the scan inputs -163.38 ps
+   [INFO FLW-0181] shift_mended: shift hold SS WNS -73.8 ps, from the scan inputs 62.53 ps
+   [INFO FLW-0090] 6_4_before: setup SS WNS -85.0 TNS -786.2 ps, hold FF WNS -102.3 TNS -4819.5 ps
+   [INFO FLW-0090] 6_4_repaired: setup SS WNS 10.0 TNS 0.0 ps, hold FF WNS 0.1 TNS 0.0 ps
+   setup: u_job_in/enable_stage[2][6] to u_tile_6  -85.0
+          u_dist/tile_offset[622] to u_tile_7  -73.3
+   hold:  u_dist/tile_coef[415] to u_job_in/sort_enable[13]  -102.3
+
+The worst hold endpoints on the ECO route (``sort_enable[12]`` to ``[14]``) were
+registers of the 318 um leaf, now on the ECO stage's sibling buffer, which the far
+leaf move of the tree stage would have kept on a leaf of their own. Touch-up round
+2, the final stage, GDS and the whole signoff run of the top have not run.
 
 Trial: far leaf registers moved before the balance
 --------------------------------------------------

@@ -255,6 +255,6 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - -25,704
      - -100.8 (FF, route stage's extraction, before the ECO stage's repair)
      - 0
-     - route 1 violation after 24 passes (1 h 44 min); ECO route running
+     - route 1 violation after 24 passes (1 h 44 min); ECO route clean after 20 passes (1 h 57 min); on it setup -85.0, hold -102.3 at FF before touch-up round 1
      - die 188,495; 45,539 cells after the tree
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_
