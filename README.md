@@ -204,7 +204,9 @@ Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst),
   global route setup reads -152.3 ps at SS (tile enables, no crossing path among the
   worst) and hold -109.8 ps at FF (job port inputs) before the ECO stage's repair. Its
   detailed route ended with one violation (an M2 spacing at `u_tile_4`'s west pins)
-  in 1 hour 44 minutes, and its ECO stage is running. The tenth pass's hold and setup
+  in 1 hour 44 minutes, and its ECO route ended clean; on that route setup reads
+  -85.0 ps at SS (tile enables and broadcasts) and hold -102.3 ps at FF before the
+  touch-up rounds, which had not ended. The tenth pass's hold and setup
   figures below do not include the offset.
 - The tree builder's leaf clusters overran their diameter (26 of 511 leaf nets with a
   register more than 40 um from its buffer on the thirteenth pass, one of them 216 um,
