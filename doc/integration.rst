@@ -257,30 +257,30 @@ Open items
 ----------
 
 These items are not signed off. Each has its row in the pending list of the
-sign-off configuration. The figures are from the tenth pass's route, a full pass from
-the power stage on, made by the ECO stage and two rounds of the touch-up stage (the
-first of them balancing the clock entries again on the extraction), taken through the
-final stage, the whole signoff run and flat timing (record "Top, tenth pass"), with the
-signed-off tile.
+sign-off configuration. The figures are from the thirteenth pass's route (record "Top,
+thirteenth pass"), the first laid out with the reset repairs, the 50 ps pin offset
+between ``clk`` and ``mem_clk`` and the fill register's two-cycle paths, taken through the
+ECO stage, two rounds of the touch-up stage, the final stage, the whole signoff run and
+flat timing, with the signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target
 ========================== ==================================================== ==============
-setup, func, SS            -138.9 ps, 24 endpoints (dist broadcasts)            0
-hold, func, FF             -31.0 ps, 17 endpoints                               0
+setup, func, SS            -135.8 ps, 82 endpoints (tile enables of row 2)      0
+hold, func, FF             -15.8 ps, 4 endpoints                                0
 hold, shift                the functional paths above                           0
-flat timing, both levels   func setup -184.3 ps at SS, func hold -36.6 ps at    0
-                           FF
-clock skew across levels   153.2 ps at SS, 141.3 ps at FF                       100 ps
-clock slew                 246.5 ps at TT on 73 pins                            60 ps
-slew                       142 pins over the slew limit at SS (worst            Liberty limits
-                           0.551 ns)
-routing                    1 M2 spacing at a tile's west pins (the DRC deck     clean
-                           passes the GDS)
+flat timing, both levels   func setup -160.2 ps at SS, func hold -15.8 ps at    0
+                           FF and -5.2 ps at SS
+clock skew across levels   327.7 ps at SS, 282.3 ps at FF                       100 ps
+port register skew         88.4 ps at SS, 44 of 706 port registers over         44.4 ps
+clock slew                 252.5 ps at TT on 20 pins                            60 ps
+slew                       150 pins over the slew limit at SS (worst            Liberty limits
+                           0.686 ns)
 ========================== ==================================================== ==============
 
-Port register skew (34.0 ps against 44.4 ps), hold at SS, IR drop (1.71% on VDD, 1.81%
-on VSS against the top's 2%), DRC, LVS and the port buffers pass on that route.
+Every path between ``clk`` and ``mem_clk`` meets with the 50 ps offset (setup +113.2 ps at
+SS, hold +12.2 ps at FF). Hold at SS, IR drop (1.72% on VDD, 1.81% on VSS against the
+top's 2%), DRC, LVS, the routing rules and the port buffers pass on that route.
 
 Equivalence with the RTL and with the synthesized netlist passes on that route.
 

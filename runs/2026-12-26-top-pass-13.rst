@@ -163,8 +163,7 @@ minutes:
    34152 12652 11694 1763 626 337 185 140 86 71 45 34 31 30 30 30 1 1 1 0
    [INFO FLW-0143] ECO route: 0 violations left
 
-Touch-up round 1 read the ECO route's extraction and repaired it (its own route was
-running when this record was last written):
+Touch-up round 1 read the ECO route's extraction and repaired it:
 
 .. code-block:: text
 
@@ -178,8 +177,208 @@ running when this record was last written):
 
 The worst hold endpoints on the ECO route (``sort_enable[12]`` to ``[14]``) were
 registers of the 318 um leaf, now on the ECO stage's sibling buffer, which the far
-leaf move of the tree stage would have kept on a leaf of their own. Touch-up round
-2, the final stage, GDS and the whole signoff run of the top have not run.
+leaf move of the tree stage would have kept on a leaf of their own.
+
+Touch-up rounds and final stage
+-------------------------------
+
+The session that followed reran round 1's route, which the end of the previous
+session had stopped, with the same command (``make top-final NUM_CORES=12`` with
+``-o`` on the tile's stamps and on ``build/falcon_sbc/5_cts.stamp``). Only the
+route of round 1 and the later stages ran; the stamps of every earlier stage matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS (TNS)
+     - Hold FF (TNS)
+     - Port register skew
+   * - Round 1, on the ECO route's extraction
+     - -85.0 ps (-0.79 ns)
+     - -102.3 ps (-4.8 ns)
+     - 99.2 ps
+   * - Round 1, repaired (new nets by wire load)
+     - +10.0 ps
+     - +0.1 ps
+     - 122.9 ps
+   * - Round 2, on round 1's route extraction
+     - -140.0 ps (-0.95 ns)
+     - -178.5 ps (-5.5 ns)
+     - 88.9 ps
+   * - Round 2, repaired (new nets by wire load)
+     - -21.5 ps (3 endpoints)
+     - +1.2 ps
+     - 121.8 ps
+   * - Final stage, extracted, both corners in one session
+     - -135.8 ps (-1.32 ns)
+     - -15.8 ps (-0.05 ns)
+     -
+
+Round 1's route ended clean after 9 passes in 1 hour 18 minutes, and round 2's after
+13 passes in 1 hour 21 minutes:
+
+.. code-block:: text
+
+   round 1: 24731 1886 1218 172 84 78 78 0 0
+   round 2: 15817 1236 999 297 139 94 89 77 41 2 1 1 0
+
+On round 1's route, the worst hold endpoints were the scan and data inputs of
+``sort_tag[25]``, ``record_next_ray[0]`` and ``[2]`` and ``sort_enable[12..14]`` of the
+job unit (-179.2 ps), the registers of the 318 um leaf again. Round 2 put in 925 hold
+buffers and 21 delay cells for them. It could not buffer the row-2 tile enables
+(``enable_stage[2][9..11]``, ``valid_stage[2]``; ``RSZ-0075`` on every try), sized 272
+gates instead, and left three setup endpoints at -21.5 ps, into ``u_tile_10`` and
+``u_tile_11``. The final stage's extraction then reads -135.8 ps on those enables.
+
+The final database has 51,900 cells, tiles and macros (6,472 sequential, 22 clock
+gates), a utilization of 67.0% counting the tiles and macros, and 1.4% of them are
+SLVT (final stage summary).
+
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=12`` with the same ``-o`` options wrote the timing views,
+parasitics, abstract, netlist, constraints and GDS of the top (one corner a
+session). Its recipe then calls ``make scan-description`` as a sub-make, which does
+not receive ``-o`` from the command line and, at 12 threads, began to route the tile
+again (its route stamps hold 8); that sub-make was stopped at once, and the tile's
+database was not written. The scan description and the read-back check were then
+run by the recipe's own commands (``scripts/scan_chains.tcl`` for the tile and the
+top, and ``scripts/handoff_check.sh build/falcon_sbc/handoff``):
+
+.. code-block:: text
+
+   SCAN CHAINS PASS chains=18 scan_flops=6442 on_chains=6442 excluded=4 masked=60, clk shares 375 to 376
+   READ PASS netlist_func_SS: slack: setup -135.8 ps, hold 7.6 ps
+   READ PASS netlist_func_FF: slack: setup 129.1 ps, hold -15.8 ps
+   READ PASS netlist_shift_SS: slack: setup 5456.2 ps, hold 12.3 ps
+   HANDOFF CHECK PASS: 15 of 15 reads clean
+
+The same stop also ended the first start of the whole signoff run, 17 minutes in;
+it was started again from the beginning.
+
+Crossing between clk and mem_clk with the pin offset
+----------------------------------------------------
+
+Every path between the two clocks, in each direction, read on the final database
+with the functional constraints, one corner a session (the hand-off's parasitics of
+that corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``mem_clk`` to ``clk``
+     - +113.2 ps
+     - +153.2 ps
+     - +524.7 ps
+     - +12.2 ps
+   * - ``clk`` to ``mem_clk``
+     - +228.0 ps
+     - +62.0 ps
+     - +447.7 ps
+     - +62.1 ps
+
+The reports show the offset in the inter-clock uncertainty (77 ps for setup, 58 ps
+for hold). The worst setup path is ``held_toggle`` into ``fill_age[0]`` and the worst
+hold path ``mem_reset`` into ``fill_reset``, both at the fill tracking. No crossing
+path is among the signoff run's failing endpoints.
+
+Whole signoff run
+-----------------
+
+.. image:: pictures/top_final_13.png
+
+``signoff run signoff/falcon_sbc.toml -j 10 --record`` on ``build/falcon_sbc`` (1 hour
+18 minutes), made at commit 6b6572b with the pending list of the tenth pass:
+
+.. code-block:: text
+
+   PASS  lock size design equiv structure rtl bench placement gatesim crossings coverage grid lvs
+         power mutants drc parasitics corners macros ir exceptions constrained sdc levels goals
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 150 pins over; worst clock_sibling_clock_sibling_clknet_leaf_47_u_job_in_pipe_clock_0_net_0/A 0.6858 ns (at most 0.32)
+   OPEN  slack        36 of 39 items passed
+         fail setup/func/SS: -0.13578 ns (at least 0), u_job_in/enable_stage[2][10]$_DFF_P_/QN to u_tile_10/in_valid; 82 of 21029 endpoints miss, by 1.318 ns in all
+         fail hold/func/FF: -0.015756 ns (at least 0), u_dist/tile_tmax[23]$_DFF_P_/QN to u_job_in/enable_stage[2][9]$_DFF_P_/SI; 4 of 21022 endpoints miss, by 0.0518 ns in all
+   OPEN  clocks       17 of 22 items passed
+         fail port_skew/func/SS/clk: 0.088448 ns (at most 0.04444), u_stack/pop_rsp_record[155]$_SDFFCE_PN0P_/CLK at 0.9172, mean 0.8288; 44 of 706 port registers over
+         fail slew/func/TT: 252.47 ps (at most 60), u_job_in/enable_stage[2][9]$_DFF_P_/CLK; 20 of 6446 pins over
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row falcon_sbc:routing: remove the row
+   SIGNOFF FAIL falcon_sbc (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical
+
+Every routing rule passes: the route is clean, and the check failed only on the
+tenth pass's pending row for the M2 spacing at ``u_tile_4``, which is now removed.
+The other pending rows were brought to this pass's figures after
+the run. Against the tenth pass (before the repairs):
+
+* Setup -138.9 to -135.8 ps at SS (24 to 82 endpoints, TNS -0.73 to -1.32 ns); the
+  worst paths moved from the dist broadcasts to the job unit's tile enables of row 2,
+  launched from the registers of ``clknet_leaf_47_u_job_in/pipe_clock``.
+* Hold at FF -31.0 to -15.8 ps (17 to 4 endpoints); hold at SS passes.
+* Port register skew 34.0 ps (passing) to 88.4 ps: the stack's pop response
+  registers are clocked late (917.2 ps against the mean of 828.8 ps at SS). The ECO
+  stage's balance left 87.7 ps and its repairs 154.2 ps, and each touch-up round
+  read about 90 ps before its repair and about 122 ps after it.
+* Clock pin slew 246.5 ps on 73 pins to 252.5 ps on 20 pins, now at the leaf's
+  registers behind two sibling buffers in a row.
+* Slew pins 142 to 150 at SS, the worst at the second sibling buffer's input.
+* IR drop 1.71 / 1.81% to 1.72 / 1.81%; drc, lvs, equiv, bench, mutants, crossings and
+  the other checks pass as before.
+
+Flat timing, scan and other own checks
+--------------------------------------
+
+``FLAT_BUILD=build/flat_timing13 THREADS=4 make flat-timing`` (1,459 s) on the signoff
+run's netlists and parasitics with the signed-off tile:
+
+.. code-block:: text
+
+   func SS:  setup -160.2  hold  -5.2
+   shift SS: setup 5292.4  hold  -4.6
+   func FF:  setup  129.1  hold -15.8
+   shift FF: setup 5569.8  hold -15.9
+   FLAT TIMING FAIL worst setup -160.2 ps (func SS), worst hold -15.9 ps (shift FF)
+   SS late: 50079 registers 820.5 to 1148.2 ps, skew 327.7 ps (top 6015 327.7, tiles 44064 109.3)
+   SS late: 16 tiles, widest inside u_tile_7 42.0 ps, tile means 839.2 (u_tile_2) to 906.5 ps (u_tile_8)
+   CLOCK SKEW FAIL across the hierarchy, limit 100 ps: 327.7 ps late at SS, 303.4 ps early at SS, 282.3 ps late at FF, 251.0 ps early at FF
+
+Nine registers of the top are clocked after 1,000 ps at SS: ``enable_stage[2][9..11]``,
+``record_next_ray[0]`` and ``[2]``, ``sort_enable[12..14]`` and ``sort_tag[25]`` of the job
+unit, the registers of ``clknet_leaf_47_u_job_in/pipe_clock``, now behind two sibling
+buffers in a row. Without them the top's registers span 820.5 to 983.6 ps (163.1 ps,
+the stack's pop response registers being the latest), still over the limit. The ten
+worst flat paths are the tile enables of row 2 launched from them (-160.2 to
+-56.6 ps into the tiles' stage-3 gates and valid bits), then broadcasts of the dist
+unit (-52.5 to -43.6 ps).
+
+``make central-paths CENTRAL_BUILD=build/central_paths13`` (SS, tile view): staging
+reads +114.7 ps, broadcasts -135.8 ps (three tile enables of row 2 beyond -80 ps, the
+next -15.1 ps), tile results +258.0 ps, sort +20.3 ps.
+
+``make scan-area-checks`` on the routed top with the signed-off tile
+(``SCAN_BUILD=build/scan13``, with ``-o`` on the two final databases so that make
+does not look at their stages):
+
+.. code-block:: text
+
+   SCAN CHAINS PASS chains=18 scan_flops=6442 on_chains=6442 excluded=4 masked=60, clk shares 375 to 376
+   SCAN PASS chains=18 shifted=3258 compared=8138
+   SLVT PASS falcon_sbc_own=1.35% sbc_tile=0.18% all=0.29% limit=25.0%
+   OUTLINE PASS 5 targets met
+
+``make formal`` (proof PASS, both covers reached, 14 s) and ``make xcheck`` (XCHECK
+PASS, 984 clk and 217 ring_clk samples, no unknown) were run again on the same
+checkout.
+
+``make idle-power`` on this pass's netlists (``build/idle_power13``) was running when
+this record was last written.
 
 Trial: far leaf registers moved before the balance
 --------------------------------------------------

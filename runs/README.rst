@@ -250,11 +250,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 12 <2026-12-26-top-pass-12.rst>`_
    * - top, thirteenth pass (the fill register's paths into the core as two-cycle paths, with its proof; flow of the twelfth pass)
      - top
-     - detailed route; ECO stage in progress
-     - -281.8 (route stage's extraction, before the ECO stage; -152.3 at global route)
-     - -25,704
-     - -100.8 (FF, route stage's extraction, before the ECO stage's repair)
+     - whole signoff run (``--record``), flat timing, hand-off
+     - -135.8 (signoff)
+     - -1,318
+     - -15.8 (FF, signoff); SS passes
      - 0
-     - route 1 violation after 24 passes (1 h 44 min); ECO route clean after 20 passes (1 h 57 min); on it setup -85.0, hold -102.3 at FF before touch-up round 1
-     - die 188,495; 45,539 cells after the tree
+     - route 1 violation after 24 passes; ECO route and both touch-up routes clean; signoff's routing rules all pass (the check failed only on the tenth pass's pending row, removed after the run)
+     - die 188,495; 51,900 cells
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_

@@ -5,19 +5,20 @@ falcon_sbc,bench_newslot_tests_per_cycle,14
 falcon_sbc,bench_tests_per_cycle,16
 falcon_sbc,bench_window_end_ns,4323.1
 falcon_sbc,bench_window_start_ns,767.9
-falcon_sbc,cell_area_um2,7896.78
+falcon_sbc,cell_area_um2,8203.1
 falcon_sbc,core_area_um2,186624
 falcon_sbc,die_area_um2,188495
-falcon_sbc,excepted_endpoints,270
-falcon_sbc,exceptions,21
-falcon_sbc,hold_slack_ns,-0.030951
+falcon_sbc,excepted_endpoints,5576
+falcon_sbc,exceptions,25
+falcon_sbc,hold_slack_ns,-0.015756
 falcon_sbc,max_delays_ns,10.8888
+falcon_sbc,multicycles,5
 falcon_sbc,period_ns,0.8888
-falcon_sbc,power_mw,261.396
-falcon_sbc,setup_slack_ns,-0.13888
-falcon_sbc,synth_cells,28567
-falcon_sbc,timed_endpoints,42754
-falcon_sbc,wire_length_um,1.85258e+06
+falcon_sbc,power_mw,265.827
+falcon_sbc,setup_slack_ns,-0.135778
+falcon_sbc,synth_cells,28549
+falcon_sbc,timed_endpoints,42762
+falcon_sbc,wire_length_um,1.93098e+06
 sbc_tile,bench_cycles,6886
 sbc_tile,bench_latency_cycles,16
 sbc_tile,bench_newslot_tests_per_cycle,14

@@ -9,11 +9,11 @@ is hardened on ASAP7 at 1.125 GHz in two levels: 16 copies of the tile
 `sbc_tile` and the top `falcon_sbc` with five staging SRAMs and five stack
 register files.
 
-![routed top](runs/pictures/top_routed_10.png)
+![routed top](runs/pictures/top_final_13.png)
 
 The picture is the routed top, with the staging SRAMs on the west edge, the
-register files on the east edge and the 4 by 4 tile array (tenth pass's detailed
-route after the second touch-up round, run [top pass 10](runs/2026-12-25-top-pass-10.rst)).
+register files on the east edge and the 4 by 4 tile array (thirteenth pass's
+final database, run [top pass 13](runs/2026-12-26-top-pass-13.rst)).
 
 ## Status
 
@@ -35,35 +35,29 @@ reset copies (now a third plain flop, so they take the reset from a settled
 flop, and every reset edge of the `clk` domain moves one edge later), and the
 functional constraints timed `clk` and `mem_clk` with no offset at the pins
 (now 50 ps in either direction, added to the uncertainty between the two
-clocks). The testbench checks the first two, and the four-state run passes on
-the new RTL. **The figures of the top below come from the tenth pass, on the
-RTL and constraints before these repairs.** The twelfth pass
-([top pass 12](runs/2026-12-26-top-pass-12.rst)) laid the repaired top out
-from a clean build folder and stalled in its detailed route, where the offset's
-hold buffers on the fill register's paths crowded a staging SRAM's pins. Commit
-31b5919 times those paths as the two-cycle paths that they are (the staging
-write comes two `clk` edges after the fill register loads at the earliest),
-which a property proof on the RTL shows (`make formal`). The thirteenth pass
-([top pass 13](runs/2026-12-26-top-pass-13.rst)) lays the top out with it and
-is in its detailed route; its global route has no overflow.
+clocks). Commit 31b5919 times the fill register's paths into the core as the
+two-cycle paths that they are, which a property proof on the RTL shows
+(`make formal`). The testbench checks the first two repairs, and the four-state
+run passes on the new RTL.
 
-The top is in its tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
-`top12`: a full pass from the power stage with the ninth pass's flow, the ECO stage and
-both touch-up rounds with the flow of commit 8bf421b, figures from the whole signoff
-run made at commit 9a5402c). Its whole signoff run gives SIGNOFF OPEN with 25 checks
-passing and four open under pending rows: slack (setup -138.9 ps at SS, 24 endpoints,
-TNS -0.73 ns, dist broadcasts; hold -31.0 ps at FF, 17 endpoints), clocks (clock pin
-slew 246.5 ps at TT on the dist unit's offset branch; port register skew now passes at
-34.0 ps), electrical (142 slew pins at SS) and routing (one M2 spacing at `u_tile_4`'s
-west edge). IR drop passes (1.81%). The touch-up now balances every clock entry again
-on the ECO route's extraction, which brought port register skew within its limit, but
-left the two column-0 tiles of rows 1 and 2 late, so skew across the hierarchy went
-from 121.1 to 153.2 ps: the balance re-read its padded nets without their extracted
-wires, and since commit b236477 it counts each change from one measurement instead (not
-yet run in a pass). The same record judges two changes before the tree at global
-route, now in the flow for the next pass: dist row bands (worst broadcast -237.4 to
--24.2 ps on global-route wires, at a cost in clock skew and hold in the west strip) and
-smaller leaf clusters. Figures of the top below name their pass.
+The thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst), flow of
+commit 31b5919, build folder `build/falcon_sbc` at 12 threads) laid the repaired
+top out to GDS, and the figures of the top below come from it: its whole signoff
+run (recorded in `runs/signoff.csv`, made at commit 6b6572b with the pending list
+of the tenth pass), flat timing, the scan, outline and SLVT checks, the central
+paths and idle power. The recorded run gives SIGNOFF FAIL with 25 checks
+passing: slack (setup -135.8 ps at SS, 82 endpoints, TNS -1.32 ns, the job unit's
+tile enables of row 2; hold -15.8 ps at FF, 4 endpoints), electrical (150 slew pins
+at SS, worst a clock sibling buffer of the job unit) and clocks (port register skew
+88.4 ps, clock pin slew 252.5 ps) are open under pending rows, and routing failed
+only because the tenth pass's pending row for its M2 spacing had nothing left to
+cover: every routing rule passes, and the row is removed. Every path between
+`clk` and `mem_clk` meets with the 50 ps pin offset (setup +113.2 ps at SS, hold
++12.2 ps at FF). One cause stands behind the worst setup, clock slew and skew
+figures: nine registers of the job unit on a leaf of the tree that spans 318 um,
+clocked over 1,000 ps at SS behind a chain of the ECO stage's sibling buffers.
+The tree stage moves such registers to a nearer leaf since commit eea0845, which
+this pass does not carry.
 
 ## Targets and results
 
@@ -86,16 +80,16 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | tenth pass (signoff slack): setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns, dist broadcasts into the tiles), hold -31.0 ps at FF (17 endpoints, broadcasts into the latest tile), hold at SS passes; ninth pass: -142.6 / -38.9 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | tenth pass: port register skew 34.0 ps at SS (passes); clock pin slew 246.5 ps at TT on 73 pins, the dist unit's offset branch (ninth pass: 55.4 ps; 168.2 ps on 80 pins) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Top detailed route | clean | tenth pass (second touch-up round's route): 1 router violation, an M2 spacing at `u_tile_4`'s west pins; signoff routing open on it, drc and lvs pass; ninth pass: 2 | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Skew across the hierarchy | at most 100 ps | tenth pass: 153.2 ps at SS, 141.3 ps at FF (flat timing; the tiles' means 838.1 to 930.1 ps at SS, column-0 tiles late after the touch-up's balance); ninth pass: 121.1 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| SLVT share, all levels | at most 25% | 0.31% (tenth pass's routed top and the signed-off tile; top's own cells 1.60%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the tenth pass's route | own check `make outline`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Scan chains | balanced to one flop | tenth pass's routed top: 18 chains, 6,440 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,140 compared) | `make scan-area-checks`, [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| IR drop of the top | 2% (top share) | tenth pass: 1.71% on VDD, 1.81% on VSS (signoff ir, on the power stage's grid without rail stretches far from a via) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | tenth pass: func setup -184.3 ps at SS, func hold -36.6 ps at FF and +7.9 ps at SS, shift hold the same paths; skew 153.2 ps at SS (`make flat-timing`); ninth pass: -195.0 ps, hold -38.9 ps | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | thirteenth pass (signoff slack): setup -135.8 ps at SS (82 endpoints, TNS -1.32 ns; the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`, launched from registers clocked late), hold -15.8 ps at FF (4 endpoints, into the scan and data inputs of the same job unit registers), hold at SS passes; tenth pass, before the repairs: -138.9 / -31.0 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | thirteenth pass: port register skew 88.4 ps at SS (44 of 706 port registers over, the stack's pop response registers late); clock pin slew 252.5 ps at TT on 20 pins, the job unit's 318 um leaf behind its sibling buffers (tenth pass: 34.0 ps, passing; 246.5 ps on 73 pins) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Top detailed route | clean | thirteenth pass: the second touch-up round's route ends clean, and every routing rule of signoff passes on the final database (the recorded run's routing check failed only on the tenth pass's pending row for its M2 spacing, removed since); drc and lvs pass | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Skew across the hierarchy | at most 100 ps | thirteenth pass: 327.7 ps late at SS, 282.3 ps at FF (flat timing; the top's registers 820.5 to 1,148.2 ps at SS, nine job unit registers over 1,000 ps behind the sibling buffer chain of one leaf, and without them 163.1 ps; the tiles alone span 109.3 ps, tile means 839.2 to 906.5 ps); tenth pass: 153.2 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| SLVT share, all levels | at most 25% | 0.29% (thirteenth pass's routed top and the signed-off tile; top's own cells 1.35%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the thirteenth pass's route | own check `make outline`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass); 51,874 routed, without taps and filler (thirteenth pass, with its hold buffers) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst), [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Scan chains | balanced to one flop | thirteenth pass's routed top: 18 chains, 6,442 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,138 compared) | `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| IR drop of the top | 2% (top share) | thirteenth pass: 1.72% on VDD, 1.81% on VSS (signoff ir) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | thirteenth pass: func setup -160.2 ps at SS, func hold -15.8 ps at FF and -5.2 ps at SS, shift hold -15.9 ps at FF and -4.6 ps at SS; skew 327.7 ps at SS (`make flat-timing`); tenth pass: -184.3 ps, hold -36.6 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Idle-to-load power | at most 14% | 1.05% (idle 3.998 mW, sustained 382.006 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the tenth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
 
 ### Surviving mutants
@@ -192,68 +186,47 @@ rest of its branch alone.
 
 ## Open items
 
-Figures are from the tenth pass ([top pass 10](runs/2026-12-25-top-pass-10.rst), build
-`top12`, ECO stage, touch-up and final stage of commit 8bf421b): the whole signoff run
-(recorded in `runs/signoff.csv`), flat timing and the central paths.
+Figures are from the thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst),
+build folder `build/falcon_sbc`, flow of commit 31b5919 with the tree stage of the
+pass's own start): the whole signoff run (recorded in `runs/signoff.csv`), flat
+timing, the central paths and the own checks.
 
-- The repairs of commit fe34ca4 have no routed, signed-off top yet. The twelfth pass
-  ([top pass 12](runs/2026-12-26-top-pass-12.rst)) rebuilt the tile from a clean build
-  folder to its signed-off figures; its top route was stopped at 174 violations. The
-  thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst)) carries the 50 ps
-  offset between `clk` and `mem_clk` with the fill register's two-cycle paths: on its
-  global route setup reads -152.3 ps at SS (tile enables, no crossing path among the
-  worst) and hold -109.8 ps at FF (job port inputs) before the ECO stage's repair. Its
-  detailed route ended with one violation (an M2 spacing at `u_tile_4`'s west pins)
-  in 1 hour 44 minutes, and its ECO route ended clean; on that route setup reads
-  -85.0 ps at SS (tile enables and broadcasts) and hold -102.3 ps at FF before the
-  touch-up rounds, which had not ended. The tenth pass's hold and setup
-  figures below do not include the offset.
-- The tree builder's leaf clusters overran their diameter (26 of 511 leaf nets with a
-  register more than 40 um from its buffer on the thirteenth pass, one of them 216 um,
-  behind that pass's worst setup launch and hold capture). The tree stage now moves such
-  registers to the nearest leaf of their tree (commit eea0845); tried through global
-  route only (hold -109.8 to -70.8 ps at FF, setup -152.3 to -161.9 ps), and not in the
-  thirteenth pass, which keeps its own tree.
-- Setup -138.9 ps at SS (24 endpoints, TNS -0.73 ns), all dist broadcasts into the
-  tiles; flat -184.3 ps with the tile's first stage. Of the ten worst central paths
-  only two are beyond -50 ps, both from offset registers of `u_tile_7` placed away from
-  its row; the sort meets (+4.8 ps). The dist row bands (commit 54a08b5) move these
-  registers beside their rows; they are judged at global route only (worst broadcast
-  -237.4 to -24.2 ps), not yet routed.
-- Hold -31.0 ps at FF (17 endpoints, broadcasts into `u_tile_8`, the latest tile); hold
-  at SS passes.
-- Clock pin slew 246.5 ps at TT on 73 pins against 60, on leaf nets of the dist unit's
-  offset branch with about 35 loads; the leaf clusters of at most 12 registers (commit
-  54a08b5) are not yet in a routed pass.
-- Skew across the hierarchy 153.2 ps at SS against 100: the touch-up's balance, which
-  brought port register skew within its limit (34.0 ps), timed its new padding by wire
-  load, and the two column-0 tiles of rows 1 and 2 came out late (tile means 838.1 to
-  930.1 ps).
-- 142 pins over the slew limit at SS: repeaters and register pins of the dist unit in
-  the west strip whose routed nets are longer than the placement estimates that the
-  last slew repair reads.
-- One M2 spacing at `u_tile_4`'s west pins after the second round's route (signoff
-  routing open on it; the DRC deck passes), at the place where every route since the
-  seventh pass left one or two.
-- The dist row bands cost clock skew and hold in the west strip at global route (skew
-  139.7 to 244.2 ps at SS, hold -33.8 to -114.4 ps at FF). The eleventh pass (build
-  `top14`, [top pass 11](runs/2026-12-26-top-pass-11.rst)) carries them: on the route
-  stage's extraction setup read -219.1 ps (TNS -27.4 ns, against -286.5 ps and -59.5 ns
-  on the tenth pass) and hold -113.6 ps at FF. Its ECO route stopped at its pass limit
-  with 130 violations, 111 of them in the west strip beside row 3's band; touch-up
-  round 1, the first run of the counted balance (tile entries 693.4 to 809.8 ps read
-  on the ECO route, 756.9 to 774.3 ps expected), routed clean. On that route port
-  register skew reads 103.0 ps: the stack's 290 port registers spread -45.2 to
-  +103.0 ps inside their own tree, whose latest leaves stand in the crowded east strip
-  beside the sort (x 397 to 425 um, y 244 to 316 um), where the ECO route also left
-  violations. The pass reached GDS with both touch-up routes clean; on it, signoff's
-  slack, clocks and electrical checks (not the whole run) give setup -151.9 ps at SS
-  (70 endpoints), hold -77.6 ps at FF, port register skew 107.9 ps, clock pin slew
-  292.5 ps on 22 pins and 37 slew pins: better on slew and on the tiles' clock
-  balance (33.7 ps), worse on setup, hold and port register skew than the tenth pass,
-  which stays the recorded one.
-- `make signoff` has not run whole from a clean build folder since the fifth pass.
-  The twelfth pass started from an empty folder: the tile is rebuilt and signed off,
-  and the top is in its detailed route. A whole `make signoff` gives one `NUM_CORES`
-  to both levels, while the tile's route stamps hold 8 threads, so at another count it
-  would route the tile again.
+- Setup -135.8 ps at SS (82 endpoints, TNS -1.32 ns; flat -160.2 ps with the tile's
+  first stage): the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`
+  (-135.8 to -81.1 ps), then the staging clock gate's enable from `fill_seen`
+  (-95.0 ps) and the sort enables (-89.6 ps). Their launching registers sit on the
+  job unit's leaf `clknet_leaf_47_u_job_in/pipe_clock`, which spans 318 um; the ECO
+  stage and touch-up round 1 hung a chain of sibling buffers on it for clock slew,
+  and its nine registers are clocked over 1,000 ps at SS, about 140 ps after the
+  others. The central network's other groups meet (staging reads +114.7 ps, tile
+  results +258.0 ps, sort +20.3 ps).
+- Hold -15.8 ps at FF (4 endpoints, the data and scan inputs of
+  `enable_stage[2][9..11]` on that leaf); hold at SS passes in the signoff run and is
+  -5.2 ps in flat timing.
+- 150 slew pins at SS (115 at TT, 163 at FF); the worst, 0.686 ns, is the input of
+  that leaf's second sibling buffer.
+- Skew across the hierarchy 327.7 ps at SS against 100: the same nine registers;
+  without them the top's registers span 163.1 ps (the stack's pop response registers
+  latest, 983.6 ps), and the tiles alone 109.3 ps (means 839.2 to 906.5 ps).
+- The far leaf move of the tree stage (commit eea0845) keeps such registers on a
+  nearer leaf: on this pass's placed database it left 3 of 511 leaf nets with a
+  register beyond 40 um (26 before, the farthest 55.9 um against 215.8) and read
+  hold -70.8 ps against -109.8 at global route. It needs a new pass from the tree
+  stage, which this pass does not carry.
+- The row-2 tile enables are wires of about 250 um from the job unit in the west
+  strip; the repair could not buffer them (`RSZ-0075` on every try) in touch-up
+  round 2.
+- The pin offset between `clk` and `mem_clk` is met at 50 ps in either direction:
+  every path between the two clocks meets on the final database (setup +113.2 ps at
+  SS, hold +12.2 ps at FF, one corner a session), and the signoff run's slack check
+  times them with it.
+- The exception for the fill register rests on `make formal`, whose proof is by
+  `abc pdr` alone (k-induction does not close without invariants) on a harness that
+  copies the top's reset chain; that every use of the register is masked when no
+  staging write comes is read from `sbc_job_in`, not proved.
+- `make signoff` and `make handoff` give one `NUM_CORES` to both levels, while the
+  tile's route stamps hold 8 threads and the top's 12; at another count they would
+  route a level again, and `-o` on the command line does not reach the sub-make of
+  `make handoff`. On the thirteenth pass `make handoff` wrote the views, and its last
+  two steps (the scan description and the read-back check) were run by their own
+  commands for that reason (see its record).
