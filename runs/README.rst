@@ -255,6 +255,6 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - -1,318
      - -15.8 (FF, signoff); SS passes
      - 0
-     - route 1 violation after 24 passes; ECO route and both touch-up routes clean; signoff's routing rules all pass (the check failed only on the tenth pass's pending row, removed after the run)
+     - route 1 violation after 24 passes; ECO route and both touch-up routes clean; signoff's routing rules all pass (the check failed only on the tenth pass's pending row; with it removed, ``--only routing`` passes)
      - die 188,495; 51,900 cells
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_

@@ -51,7 +51,8 @@ tile enables of row 2; hold -15.8 ps at FF, 4 endpoints), electrical (150 slew p
 at SS, worst a clock sibling buffer of the job unit) and clocks (port register skew
 88.4 ps, clock pin slew 252.5 ps) are open under pending rows, and routing failed
 only because the tenth pass's pending row for its M2 spacing had nothing left to
-cover: every routing rule passes, and the row is removed. Every path between
+cover: every routing rule passes, and with the row removed the routing check
+alone (`signoff run --only routing`) passes, 6 of 6. Every path between
 `clk` and `mem_clk` meets with the 50 ps pin offset (setup +113.2 ps at SS, hold
 +12.2 ps at FF). One cause stands behind the worst setup, clock slew and skew
 figures: nine registers of the job unit on a leaf of the tree that spans 318 um,
@@ -82,7 +83,7 @@ routing rest on estimated wires and the tile's abstract.
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top routed, setup at SS and hold at FF | at least 0 | thirteenth pass (signoff slack): setup -135.8 ps at SS (82 endpoints, TNS -1.32 ns; the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`, launched from registers clocked late), hold -15.8 ps at FF (4 endpoints, into the scan and data inputs of the same job unit registers), hold at SS passes; tenth pass, before the repairs: -138.9 / -31.0 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | thirteenth pass: port register skew 88.4 ps at SS (44 of 706 port registers over, the stack's pop response registers late); clock pin slew 252.5 ps at TT on 20 pins, the job unit's 318 um leaf behind its sibling buffers (tenth pass: 34.0 ps, passing; 246.5 ps on 73 pins) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Top detailed route | clean | thirteenth pass: the second touch-up round's route ends clean, and every routing rule of signoff passes on the final database (the recorded run's routing check failed only on the tenth pass's pending row for its M2 spacing, removed since); drc and lvs pass | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Top detailed route | clean | thirteenth pass: the second touch-up round's route ends clean, and every routing rule of signoff passes on the final database (the recorded run's routing check failed only on the tenth pass's pending row for its M2 spacing; with the row removed, `--only routing` passes 6 of 6); drc and lvs pass | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Skew across the hierarchy | at most 100 ps | thirteenth pass: 327.7 ps late at SS, 282.3 ps at FF (flat timing; the top's registers 820.5 to 1,148.2 ps at SS, nine job unit registers over 1,000 ps behind the sibling buffer chain of one leaf, and without them 163.1 ps; the tiles alone span 109.3 ps, tile means 839.2 to 906.5 ps); tenth pass: 153.2 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | SLVT share, all levels | at most 25% | 0.29% (thirteenth pass's routed top and the signed-off tile; top's own cells 1.35%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the thirteenth pass's route | own check `make outline`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
