@@ -378,8 +378,14 @@ does not look at their stages):
 PASS, 984 clk and 217 ring_clk samples, no unknown) were run again on the same
 checkout.
 
-``make idle-power`` on this pass's netlists (``build/idle_power13``) was running when
-this record was last written.
+``POWER_BUILD=build/idle_power13 THREADS=10 make idle-power`` on the signoff run's
+netlists and TT parasitics (a first start at 2 threads was stopped in its compile
+and started again at 10):
+
+.. code-block:: text
+
+   sustained: standard cells 385.929 mW (internal 214.783, switching 170.378, leakage 0.7688), of which the clock tree 42.728 mW and the 16 tiles 309.570 mW; macros 45.197 mW not counted
+   IDLE POWER PASS idle 4.415 mW / sustained 385.929 mW = 1.14% (limit 14%, TT, gate-level activity) in 2853 s
 
 Trial: far leaf registers moved before the balance
 --------------------------------------------------

@@ -91,7 +91,7 @@ routing rest on estimated wires and the tile's abstract.
 | Scan chains | balanced to one flop | thirteenth pass's routed top: 18 chains, 6,442 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,138 compared) | `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | IR drop of the top | 2% (top share) | thirteenth pass: 1.72% on VDD, 1.81% on VSS (signoff ir) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | thirteenth pass: func setup -160.2 ps at SS, func hold -15.8 ps at FF and -5.2 ps at SS, shift hold -15.9 ps at FF and -4.6 ps at SS; skew 327.7 ps at SS (`make flat-timing`); tenth pass: -184.3 ps, hold -36.6 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Idle-to-load power | at most 14% | 1.05% (idle 3.998 mW, sustained 382.006 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the tenth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 10](runs/2026-12-25-top-pass-10.rst) |
+| Idle-to-load power | at most 14% | 1.14% (idle 4.415 mW, sustained 385.929 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the thirteenth pass's routed netlists, leakage from the Liberty states, `make idle-power`); tenth pass 1.05% | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 
 ### Surviving mutants
 
