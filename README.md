@@ -56,7 +56,8 @@ alone (`signoff run --only routing`) passes, 6 of 6. Every path between
 `clk` and `mem_clk` meets with the 50 ps pin offset (setup +113.2 ps at SS, hold
 +12.2 ps at FF). One cause stands behind the worst setup, clock slew and skew
 figures: nine registers of the job unit on a leaf of the tree that spans 318 um,
-clocked over 1,000 ps at SS behind a chain of the ECO stage's sibling buffers.
+clocked over 1,000 ps at SS behind two sibling buffers that the ECO stage and
+touch-up round 1 added for clock slew.
 The tree stage moves such registers to a nearer leaf since commit eea0845, which
 this pass does not carry.
 
@@ -206,6 +207,10 @@ timing, the central paths and the own checks.
   -5.2 ps in flat timing.
 - 150 slew pins at SS (115 at TT, 163 at FF); the worst, 0.686 ns, is the input of
   that leaf's second sibling buffer.
+- Port register skew 88.4 ps at SS against 44.4 (44 of 706 port registers over): the
+  stack's pop response registers in the east strip are clocked late (917.2 ps against
+  the mean of 828.8 ps). The ECO stage's balance left 87.7 ps, and each touch-up round
+  read about 122 ps after its repair; this cause is apart from the far leaf.
 - Skew across the hierarchy 327.7 ps at SS against 100: the same nine registers;
   without them the top's registers span 163.1 ps (the stack's pop response registers
   latest, 983.6 ps), and the tiles alone 109.3 ps (means 839.2 to 906.5 ps).
