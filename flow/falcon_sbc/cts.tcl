@@ -265,6 +265,88 @@ foreach net $tree_nets {
 }
 utl::info FLW 207 [format "%d registers moved to a nearer leaf of their tree; the farthest register beyond %.0f um of its own leaf buffer is now %.1f um from its nearest" \
   $moved_registers [ord::dbu_to_microns $leaf_reach] [ord::dbu_to_microns $worst_left]]
+estimate_parasitics -placement
+
+# SLOW TREE NETS
+# The builder's upper levels drive their buffers over long wires. On the thirteenth pass
+# a BUFx12f of the stack's tree at y 182 um drove eight leaf buffers up to 129 um away,
+# 139 ps at SS on placement wires and 288 ps routed, and the stack's pop response
+# registers behind it came 88 ps after the mean, which failed port register skew. A net
+# of a built tree whose loads read over the threshold has its driver sized up, and at
+# the largest size its loads are split in two halves across their longer side: the
+# driver moves to the centre of the nearer half and a copy of it, driven from its own
+# input, stands at the centre of the other, so every load keeps its depth in the tree.
+# The root net of a tree is sized only, since a copy of a gate or a cluster root would
+# be an entry that the balance does not know. Placement wires read low on these nets,
+# so the threshold sits under the 75 ps of the later stages.
+set tree_slew_threshold 60.0                  ;# ps at SS, placement wires
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc tree_nets_below {net} {
+  set found [list $net]
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_nets_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set tree_roots [dict create]
+foreach net $tree_nets {
+  dict set tree_roots [$net getName] 1
+}
+set split_count 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set sized 0
+  set split 0
+  set slow_nets 0
+  sta::worst_slack_cmd max
+  foreach root $tree_nets {
+    foreach net [tree_nets_below $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} continue
+      set loads [clock_loads $net]
+      set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $loads { get_property [get_pins [pin_name $iterm]] slew_max }]]
+      if {$worst <= $tree_slew_threshold} continue
+      incr slow_nets
+      set size [lsearch -exact $tree_sizes $master]
+      if {$size >= 0 && $size < [llength $tree_sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $tree_sizes [expr {$size + 1}]]]
+        incr sized
+        continue
+      }
+      if {[dict exists $tree_roots [$net getName]] || [llength $loads] < 2} continue
+      lassign [split_groups $loads [expr {([llength $loads] + 1) / 2}]] first second
+      lassign [iterm_xy $driver] x y
+      lassign [centroid $first] x1 y1
+      lassign [centroid $second] x2 y2
+      if {abs($x2 - $x) + abs($y2 - $y) < abs($x1 - $x) + abs($y1 - $y)} {
+        lassign [list $first $second] second first
+        lassign [list $x1 $y1 $x2 $y2] x2 y2 x1 y1
+      }
+      $inst setLocation [expr {int($x1)}] [expr {int($y1)}]
+      set name clock_split_$split_count
+      incr split_count
+      set copy [new_buffer $name $master $x2 $y2]
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set copy_net [new_clock_net $name]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $second {
+        move_iterm $iterm $copy_net
+      }
+      incr split
+    }
+  }
+  utl::info FLW 208 [format "tree slew pass %d: %d nets over %.0f ps at SS, %d drivers sized up, %d nets split" \
+    $pass $slow_nets $tree_slew_threshold $sized $split]
+  if {$sized == 0 && $split == 0} break
+  move_off_tiles
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
 
 # BALANCE
 # Every cluster, gate and tile is delayed to the latest of them. Padding is counted at the

@@ -135,7 +135,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/6_3_eco.stamp
 # stamped apart, so that a route can start again from the edits. The final stage reads
 # round 2's route.
 TOUCHUP_EDIT_SCRIPTS = $(TOP_BACKEND) constraints/falcon_sbc.shift.sdc \
-  $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl touchup_round.tcl rails.tcl clock_siblings.tcl mend.tcl names.tcl)
+  $(addprefix flow/falcon_sbc/,touchup.tcl touchup_rc.tcl touchup_shift.tcl touchup_round.tcl rails.tcl clock_siblings.tcl port_skew.tcl mend.tcl names.tcl)
 TOUCHUP_ROUTE_SCRIPTS = $(TOP_SCRIPTS) $(addprefix flow/falcon_sbc/,touchup_route.tcl touchup_route.sh touchup_round.tcl)
 
 $(TOP_BUILD)/6_4_edits.stamp: $(TOP_BUILD)/6_3_eco.stamp $(TOUCHUP_EDIT_SCRIPTS) FORCE | $(TOP_BUILD)/6_3_eco.odb

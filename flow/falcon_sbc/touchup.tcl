@@ -7,6 +7,7 @@ source flow/falcon_sbc/clock.tcl
 source flow/falcon_sbc/mend.tcl
 source flow/falcon_sbc/rails.tcl
 source flow/falcon_sbc/clock_siblings.tcl
+source flow/falcon_sbc/port_skew.tcl
 source flow/falcon_sbc/touchup_round.tcl
 
 # TOUCH-UP OF THE ECO ROUTE
@@ -126,17 +127,14 @@ if {$touchup_round == 1} {
   # Counted once from the extraction, not measured again after each edit (clock.tcl,
   # balance_counted): on the tenth pass the measured form left u_tile_8 about 76 ps late.
   # The timing after it reads the new padding without the wires that it now drives, so
-  # no port register skew is reported here.
+  # no port register skew is measured here; the trim counts it (port_skew.tcl).
+  set port_start [port_trim_start {SS FF}]
   balance_counted $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target
+  trim_port_skew_counted $build/reports/${touchup_stage}_port_trim.rpt $port_start $insertion \
+    [expr {$port_skew_limit - 8.0}] 8 3
 } else {
   utl::info FLW 201 "round $touchup_round: the clock tree is left as round 1 made it"
 }
-# No port skew trim here: on the eighth pass the trim padded the west port cluster by one
-# buffer, the flow's reading went from 44.7 to 37.9 ps, and signoff's from 51.6 (seventh
-# pass, same tree) to 57.7 ps at SS with 82 of 706 port registers over, the west
-# cluster's late registers now the worst. The flow's and signoff's port register
-# readings disagree (695 registers with mean 820.3 ps at SS in the flow, 706 with mean
-# 793.2 ps in signoff), and that is not yet understood.
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
