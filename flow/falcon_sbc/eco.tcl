@@ -45,6 +45,8 @@ proc net_pins {net} {
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Drivers of the pins over the kit cells' 320 ps limit, sized on the extraction (mend.tcl)
+mend_slew $build/reports/6_3_slew_mend.rpt 320.0 $dont_use 3
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }

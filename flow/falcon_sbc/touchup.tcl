@@ -73,6 +73,8 @@ proc net_pins {net} {
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Drivers of the pins over the kit cells' 320 ps limit, sized on the extraction (mend.tcl)
+mend_slew $build/reports/${touchup_stage}_slew_mend.rpt 320.0 $dont_use 3
 
 # SHIFT-MODE HOLD
 # The delay cells that the shift session counted, in front of each scan input's first
