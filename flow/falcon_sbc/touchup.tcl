@@ -103,40 +103,42 @@ foreach net [$block getNets] {
 # buffers add a level to the tree. The new cells are legalized with the rest below.
 proc clock_edit_begin {} {}
 proc clock_edit_end {} {}
-# Round 1 only: the repair times a changed clock net by wire load, and only the next
-# round's extraction shows what its route made of it, so the last round leaves the tree
-# alone. (On build top11 round 2 added four sibling buffers, two of them on leaf nets of
-# the dist unit's offset branch; its repair read hold +0.2 ps at FF and its route
-# -38.9 ps, 90 of the 96 endpoints on registers of that branch, though on other leaf
-# nets than the two. What moved their clock has not been found.)
+# Sibling buffers in round 1 only: the repair times a changed clock net by wire load, and
+# only the next round's extraction shows what its route made of it. (On build top11
+# round 2 added four sibling buffers, two of them on leaf nets of the dist unit's offset
+# branch; its repair read hold +0.2 ps at FF and its route -38.9 ps, 90 of the 96
+# endpoints on registers of that branch, though on other leaf nets than the two. What
+# moved their clock has not been found.)
 set clock_slew_threshold 75.0                 ;# ps at SS
 if {$touchup_round == 1} {
   repair_clock_slew_siblings $clock_slew_threshold 16 $clock_buffer ICGx3
-  # CLOCK BALANCE
-  # The ECO stage balances the entries on the route stage's extraction and then routes
-  # every net again, which moves them: on build top11 the tile entries read 784.6 to
-  # 836.8 ps on the ECO route's extraction against the ECO's target of 794.6 ps, and the
-  # tiles' clock pins spread 61 ps in the final clock report. Round 1 balances every
-  # entry once more on this extraction, padding and removing, to the mean of the tile
-  # entries. On the tenth pass this brought port register skew from 55.4 to 34.0 ps in
-  # signoff.
-  set ::clock_unit_floor 15.0
-  set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
-  set tile_latencies [lmap {entry kind sinks} [clock_entries] {
-    expr {$kind eq "tile" ? [entry_latency $kind $sinks $insertion] : [continue]}
-  }]
-  set balance_target [mean $tile_latencies]
-  # Counted once from the extraction, not measured again after each edit (clock.tcl,
-  # balance_counted): on the tenth pass the measured form left u_tile_8 about 76 ps late.
-  # The timing after it reads the new padding without the wires that it now drives, so
-  # no port register skew is measured here; the trim counts it (port_skew.tcl).
-  set port_start [port_trim_start {SS FF}]
-  balance_counted $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target
-  trim_port_skew_counted $build/reports/${touchup_stage}_port_trim.rpt $port_start $insertion \
-    [expr {$port_skew_limit - 8.0}] 8 3
-} else {
-  utl::info FLW 201 "round $touchup_round: the clock tree is left as round 1 made it"
 }
+
+# CLOCK BALANCE
+# The ECO stage balances the entries on the route stage's extraction and then routes
+# every net again, which moves them: on build top11 the tile entries read 784.6 to
+# 836.8 ps on the ECO route's extraction against the ECO's target of 794.6 ps, and the
+# tiles' clock pins spread 61 ps in the final clock report. Each round balances every
+# entry once more on its input's extraction, padding and removing, to the mean of the
+# tile entries. On the tenth pass this brought port register skew from 55.4 to 34.0 ps
+# in signoff. Round 2 does it again because a balance reads new sibling buffers by wire
+# load: on the fourteenth pass the ECO stage's balance aimed the stack's gate at 813.4 ps
+# after its clock slew repair had put siblings on two upper nets of that gate's tree,
+# and the ECO route's extraction read the gate at 912.4 ps. Round 2 changes padding only.
+set ::clock_unit_floor 15.0
+set insertion [dict create SS [lindex [tile_insertion $tile_lib(slow)] 0] FF [lindex [tile_insertion $tile_lib(fast)] 0]]
+set tile_latencies [lmap {entry kind sinks} [clock_entries] {
+  expr {$kind eq "tile" ? [entry_latency $kind $sinks $insertion] : [continue]}
+}]
+set balance_target [mean $tile_latencies]
+# Counted once from the extraction, not measured again after each edit (clock.tcl,
+# balance_counted): on the tenth pass the measured form left u_tile_8 about 76 ps late.
+# The timing after it reads the new padding without the wires that it now drives, so
+# no port register skew is measured here; the trim counts it (port_skew.tcl).
+set port_start [port_trim_start {SS FF}]
+balance_counted $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target
+trim_port_skew_counted $build/reports/${touchup_stage}_port_trim.rpt $port_start $insertion \
+  [expr {$port_skew_limit - 8.0}] 8 3
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
