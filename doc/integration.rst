@@ -258,10 +258,8 @@ Open items
 
 These items are not signed off. Each has its row in the pending list of the
 sign-off configuration. The figures are from the thirteenth pass's route (record "Top,
-thirteenth pass"), the first laid out with the reset repairs, the 50 ps pin offset
-between ``clk`` and ``mem_clk`` and the fill register's two-cycle paths, taken through the
-ECO stage, two rounds of the touch-up stage, the final stage, the whole signoff run and
-flat timing, with the signed-off tile.
+thirteenth pass"), taken through the ECO stage, two rounds of the touch-up stage, the
+final stage, the whole signoff run and flat timing, with the signed-off tile.
 
 ========================== ==================================================== ==============
 Item                       Figure                                               Target

@@ -258,3 +258,13 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - route 1 violation after 24 passes; ECO route and both touch-up routes clean; signoff's routing rules all pass (the check failed only on the tenth pass's pending row; with it removed, ``--only routing`` passes)
      - die 188,495; 51,900 cells
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_
+   * - top, fourteenth pass (slow tree nets sized and split, far clock pins moved, port register skew trimmed by count, slow pins' drivers sized on the extraction; from the tree stage)
+     - top
+     - touch-up round 1 (round 2, the final stage and signoff to follow)
+     - -113.3 (ECO route's extraction, before round 1)
+     - -4,701
+     - -41.7 (FF, same extraction)
+     - 0
+     - route clean after 14 passes; ECO route 1 violation after 24 passes
+     - die 188,495
+     - `top pass 14 <2026-12-27-top-pass-14.rst>`_

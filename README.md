@@ -28,38 +28,37 @@ RTL was frozen at commit 64b8c9c ([RTL freeze](runs/2026-12-23-rtl-freeze.rst));
 the top's synthesis now keeps register arrays one flop per element, an allowed
 change after freeze with the rtl check's report as its reason.
 
-Commit fe34ca4 repairs three faults of the top, found after freeze: a fill
-accepted while the core was in reset was lost (now every accepted fill is
-written), the core reset's first plain flop drove the ready registers and the
-reset copies (now a third plain flop, so they take the reset from a settled
-flop, and every reset edge of the `clk` domain moves one edge later), and the
-functional constraints timed `clk` and `mem_clk` with no offset at the pins
-(now 50 ps in either direction, added to the uncertainty between the two
-clocks). Commit 31b5919 times the fill register's paths into the core as the
-two-cycle paths that they are, which a property proof on the RTL shows
-(`make formal`). The testbench checks the first two repairs, and the four-state
-run passes on the new RTL.
+Every accepted fill is written, the ready registers and the reset copies take
+the core reset from a settled flop, and the functional constraints time `clk`
+and `mem_clk` with 50 ps between them at the pins in either direction, added to
+the uncertainty between the two clocks. The fill register's paths into the core
+are timed as the two-cycle paths that they are, which a property proof on the
+RTL shows (`make formal`). The testbench checks the fill and reset behaviour,
+and the four-state run passes.
 
-The thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst), flow of
-commit 31b5919, build folder `build/falcon_sbc` at 12 threads) laid the repaired
-top out to GDS, and the figures of the top below come from it: its whole signoff
-run (recorded in `runs/signoff.csv`, made at commit 6b6572b with the pending list
-of the tenth pass), flat timing, the scan, outline and SLVT checks, the central
-paths and idle power. The recorded run gives SIGNOFF FAIL with 25 checks
-passing: slack (setup -135.8 ps at SS, 82 endpoints, TNS -1.32 ns, the job unit's
-tile enables of row 2; hold -15.8 ps at FF, 4 endpoints), electrical (150 slew pins
-at SS, worst a clock sibling buffer of the job unit) and clocks (port register skew
-88.4 ps, clock pin slew 252.5 ps) are open under pending rows, and routing failed
-only because the tenth pass's pending row for its M2 spacing had nothing left to
-cover: every routing rule passes, and with the row removed the routing check
-alone (`signoff run --only routing`) passes, 6 of 6. Every path between
-`clk` and `mem_clk` meets with the 50 ps pin offset (setup +113.2 ps at SS, hold
-+12.2 ps at FF). One cause stands behind the worst setup, clock slew and skew
-figures: nine registers of the job unit on a leaf of the tree that spans 318 um,
-clocked over 1,000 ps at SS behind two sibling buffers that the ECO stage and
-touch-up round 1 added for clock slew.
-The tree stage moves such registers to a nearer leaf since commit eea0845, which
-this pass does not carry.
+The top's figures below come from the thirteenth pass ([top pass 13](runs/2026-12-26-top-pass-13.rst),
+flow of commit 31b5919, build folder `build/falcon_sbc` at 12 threads, laid out
+to GDS): its whole signoff run (recorded in `runs/signoff.csv`, made at commit
+6b6572b), flat timing, the scan, outline and SLVT checks, the central paths and
+idle power. The recorded run gives SIGNOFF FAIL with 25 checks passing. Slack
+(setup -135.8 ps at SS, 82 endpoints, TNS -1.32 ns, the job unit's tile enables
+of row 2; hold -15.8 ps at FF, 4 endpoints), electrical (150 slew pins at SS) and
+clocks (port register skew 88.4 ps, clock pin slew 252.5 ps) are open under
+pending rows. Its routing check failed only on a pending row that had nothing
+left to cover, and without that row `signoff run --only routing` passes, 6 of 6.
+Every path between `clk` and `mem_clk` meets with the 50 ps pin offset (setup
++113.2 ps at SS, hold +12.2 ps at FF).
+
+The fourteenth pass ([top pass 14](runs/2026-12-27-top-pass-14.rst), from the
+tree stage, flow of commit 4c5e9b6) is under way and has no signed-off figure
+yet. Its flow mends the causes of the thirteenth pass's clock misses. The tree
+stage moves registers far from their leaf buffer to a nearer leaf and sizes up
+or splits every slow net of the built trees, the clock slew repair after the
+route also covers the trees' own nets, both touch-up rounds balance the clock
+entries and trim port register skew by count on the extraction, and the ECO
+stages size up the drivers of pins over the slew limit on the extraction. It
+has reached the route of touch-up round 1 (see its record for the figures so
+far).
 
 ## Targets and results
 
@@ -82,17 +81,17 @@ routing rest on estimated wires and the tile's abstract.
 | Tile outline | near square | 74.736 x 89.64 um (aspect 1.20) | same run |
 | Top placed setup at SS | WNS no worse than -44 ps (placement goal) | +0.2 ps, fourth pass (third pass +2.5 ps), on the routed tile's views | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
 | Top after the tree, setup SS and hold FF | at least 0 | -7.1 / -70.8 ps on placement wires, fourth pass; -303.2 / -77.4 ps on global-route wires before repair | [top pass 4](runs/2026-12-24-top-pass-4.rst) |
-| Top routed, setup at SS and hold at FF | at least 0 | thirteenth pass (signoff slack): setup -135.8 ps at SS (82 endpoints, TNS -1.32 ns; the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`, launched from registers clocked late), hold -15.8 ps at FF (4 endpoints, into the scan and data inputs of the same job unit registers), hold at SS passes; tenth pass, before the repairs: -138.9 / -31.0 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | thirteenth pass: port register skew 88.4 ps at SS (44 of 706 port registers over, the stack's pop response registers late); clock pin slew 252.5 ps at TT on 20 pins, the job unit's 318 um leaf behind its sibling buffers (tenth pass: 34.0 ps, passing; 246.5 ps on 73 pins) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Top routed, setup at SS and hold at FF | at least 0 | thirteenth pass (signoff slack): setup -135.8 ps at SS (82 endpoints, TNS -1.32 ns; the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`, launched from registers clocked late), hold -15.8 ps at FF (4 endpoints, into the scan and data inputs of the same job unit registers), hold at SS passes | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Port register skew and clock pin slew of the top | 44.4 ps from the mean; 60 ps at TT | thirteenth pass: port register skew 88.4 ps at SS (44 of 706 port registers over, the stack's pop response registers late); clock pin slew 252.5 ps at TT on 20 pins, the job unit's 318 um leaf behind its sibling buffers | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Top detailed route | clean | thirteenth pass: the second touch-up round's route ends clean, and every routing rule of signoff passes on the final database (the recorded run's routing check failed only on the tenth pass's pending row for its M2 spacing; with the row removed, `--only routing` passes 6 of 6); drc and lvs pass | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Skew across the hierarchy | at most 100 ps | thirteenth pass: 327.7 ps late at SS, 282.3 ps at FF (flat timing; the top's registers 820.5 to 1,148.2 ps at SS, nine job unit registers over 1,000 ps behind the sibling buffer chain of one leaf, and without them 163.1 ps; the tiles alone span 109.3 ps, tile means 839.2 to 906.5 ps); tenth pass: 153.2 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Skew across the hierarchy | at most 100 ps | thirteenth pass: 327.7 ps late at SS, 282.3 ps at FF (flat timing; the top's registers 820.5 to 1,148.2 ps at SS, nine job unit registers over 1,000 ps behind the sibling buffer chain of one leaf, and without them 163.1 ps; the tiles alone span 109.3 ps, tile means 839.2 to 906.5 ps) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | SLVT share, all levels | at most 25% | 0.29% (thirteenth pass's routed top and the signed-off tile; top's own cells 1.35%, tile 0.18%) | own check `make slvt-share` in `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Top outline | square, channels at most 12 um | 434.16 um square, channels 11.664 and 11.880 um; OUTLINE PASS (5 targets) on the thirteenth pass's route | own check `make outline`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Top size | 54,000 cells (1.5 times the planned 36,000) | 28,363 standard cells at synthesis, 39,757 routed (third pass); 28,593 at synthesis (fourth pass); 51,874 routed, without taps and filler (thirteenth pass, with its hold buffers) | same run, [top pass 4](runs/2026-12-24-top-pass-4.rst), [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | Scan chains | balanced to one flop | thirteenth pass's routed top: 18 chains, 6,442 scan flops all on chains, 4 left out, top core chains 375 to 376 own flops (SCAN CHAINS PASS), shift through all 18 chains with the tile's netlist inside each tile (SCAN PASS, 3,258 shifted, 8,138 compared) | `make scan-area-checks`, [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 | IR drop of the top | 2% (top share) | thirteenth pass: 1.72% on VDD, 1.81% on VSS (signoff ir) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | thirteenth pass: func setup -160.2 ps at SS, func hold -15.8 ps at FF and -5.2 ps at SS, shift hold -15.9 ps at FF and -4.6 ps at SS; skew 327.7 ps at SS (`make flat-timing`); tenth pass: -184.3 ps, hold -36.6 ps | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
-| Idle-to-load power | at most 14% | 1.14% (idle 4.415 mW, sustained 385.929 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the thirteenth pass's routed netlists, leakage from the Liberty states, `make idle-power`); tenth pass 1.05% | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Flat timing across the hierarchy | slack at least 0, skew at most 100 ps | thirteenth pass: func setup -160.2 ps at SS, func hold -15.8 ps at FF and -5.2 ps at SS, shift hold -15.9 ps at FF and -4.6 ps at SS; skew 327.7 ps at SS (`make flat-timing`) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
+| Idle-to-load power | at most 14% | 1.14% (idle 4.415 mW, sustained 385.929 mW of standard cells of the top and the 16 tiles with the clock tree, macros not counted, at TT, gate-level activity of the thirteenth pass's routed netlists, leakage from the Liberty states, `make idle-power`) | [top pass 13](runs/2026-12-26-top-pass-13.rst) |
 
 ### Surviving mutants
 
@@ -197,28 +196,29 @@ timing, the central paths and the own checks.
   first stage): the job unit's tile enables of row 2 into `u_tile_9` to `u_tile_11`
   (-135.8 to -81.1 ps), then the staging clock gate's enable from `fill_seen`
   (-95.0 ps) and the sort enables (-89.6 ps). Their launching registers sit on the
-  job unit's leaf `clknet_leaf_47_u_job_in/pipe_clock`, which spans 318 um; the ECO
-  stage and touch-up round 1 hung a chain of sibling buffers on it for clock slew,
-  and its nine registers are clocked over 1,000 ps at SS, about 140 ps after the
-  others. The central network's other groups meet (staging reads +114.7 ps, tile
-  results +258.0 ps, sort +20.3 ps).
+  job unit's leaf `clknet_leaf_47_u_job_in/pipe_clock`, which spans 318 um, behind
+  two sibling buffers on one BUFx8 net, and are clocked over 1,000 ps at SS, about
+  140 ps after the others. The central network's other groups meet (staging reads
+  +114.7 ps, tile results +258.0 ps, sort +20.3 ps).
 - Hold -15.8 ps at FF (4 endpoints, the data and scan inputs of
   `enable_stage[2][9..11]` on that leaf); hold at SS passes in the signoff run and is
   -5.2 ps in flat timing.
-- 150 slew pins at SS (115 at TT, 163 at FF); the worst, 0.686 ns, is the input of
-  that leaf's second sibling buffer.
+- 150 slew pins at SS (115 at TT, 163 at FF): 97 repeater inputs, 41 scan enable pins,
+  and the leaf's sibling buffer inputs (the worst, 0.686 ns).
 - Port register skew 88.4 ps at SS against 44.4 (44 of 706 port registers over): the
   stack's pop response registers in the east strip are clocked late (917.2 ps against
-  the mean of 828.8 ps). The ECO stage's balance left 87.7 ps, and each touch-up round
-  read about 122 ps after its repair; this cause is apart from the far leaf.
+  the mean of 828.8 ps), behind a BUFx12f that drives leaf buffers up to 129 um away.
 - Skew across the hierarchy 327.7 ps at SS against 100: the same nine registers;
   without them the top's registers span 163.1 ps (the stack's pop response registers
   latest, 983.6 ps), and the tiles alone 109.3 ps (means 839.2 to 906.5 ps).
-- The far leaf move of the tree stage (commit eea0845) keeps such registers on a
-  nearer leaf: on this pass's placed database it left 3 of 511 leaf nets with a
-  register beyond 40 um (26 before, the farthest 55.9 um against 215.8) and read
-  hold -70.8 ps against -109.8 at global route. It needs a new pass from the tree
-  stage, which this pass does not carry.
+- The fourteenth pass carries the repairs for these causes and has reached touch-up
+  round 1's route. On its ECO route's extraction, before round 1, setup reads -113.3 ps
+  at SS (the row-2 tile enables are no longer the worst) and hold -41.7 ps at FF, but
+  port register skew reads 111.7 ps: the stack's gate came out 102.9 ps late on
+  average, after the ECO stage's balance had timed its new sibling buffers by wire
+  load. Round 1's counted balance takes the gate back, and its counted trim reads
+  73.1 ps, limited by the west port cluster's own spread of 87 ps, which no entry
+  padding narrows. Round 2 balances and trims again on round 1's route.
 - The row-2 tile enables are wires of about 250 um from the job unit in the west
   strip; the repair could not buffer them (`RSZ-0075` on every try) in touch-up
   round 2.
