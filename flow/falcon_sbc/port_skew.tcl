@@ -107,3 +107,127 @@ proc trim_port_skew_counted {file start insertion target passes max_change} {
   utl::info FLW 210 [format "counted port skew trim: %d padding buffers changed, worst port register %.1f ps from the mean" $changed $worst]
   return $worst
 }
+
+# LEAF TRIM
+# Padding at an entry moves all its registers together, and one entry's port registers
+# can spread wider than the limit allows: on the fourteenth pass's ECO route the west
+# port cluster's ran from 14.4 ps before to 72.9 ps after the mean at SS. After the
+# entry trim, each entry that holds port registers may move by up to max_pads more
+# buffers either way, and each of its leaf buffers whose port registers are early is
+# padded at its input by as many buffers as bring its earliest within the target while
+# its latest stays within it. The entry's move is the one that leaves its worst port
+# register nearest the mean. Everything is counted as in the entry trim; the small move
+# of the mean by the entry's new padding is left out.
+proc leaf_pads {list shift units target max_pads} {
+  set pads 0
+  for {set count 1} {$count <= $max_pads} {incr count} {
+    set fits 1
+    set early 0
+    dict for {corner unit} $units {
+      set values [lmap offsets $list { dict get $offsets $corner }]
+      if {[tcl::mathfunc::max {*}$values] + ($shift + $count) * $unit > $target} { set fits 0 }
+      if {[tcl::mathfunc::min {*}$values] + ($shift + $count - 1) * $unit < -$target} { set early 1 }
+    }
+    if {!$fits || !$early} break
+    set pads $count
+  }
+  set worst 0.0
+  dict for {corner unit} $units {
+    foreach offsets $list {
+      set worst [expr {max($worst, abs([dict get $offsets $corner] + ($shift + $pads) * $unit))}]
+    }
+  }
+  return [list $pads $worst]
+}
+
+proc trim_port_leaves_counted {file start insertion target max_pads} {
+  global clock_pad_delay
+  lassign $start arrivals means pads_before
+  set block [ord::get_db_block]
+  set units [dict create]
+  dict for {corner delay} $insertion {
+    dict set units $corner [expr {$clock_pad_delay * $delay / [dict get $insertion SS]}]
+  }
+  # Entry shifts as padded now, and the mean that they give
+  set entries [dict create]
+  set shifts [dict create]
+  set moved 0
+  foreach {entry kind sinks} [clock_entries] {
+    if {$kind ne "registers"} continue
+    set name [pin_name $entry]
+    dict set entries $name $entry
+    set shift [expr {[pad_count $entry] - [dict get $pads_before $name]}]
+    dict set shifts $name $shift
+    incr moved [expr {$shift * [llength [lmap iterm $sinks {
+      expr {[sink_kind $iterm] eq "register" && [clock_names $iterm] eq "clk" ? $iterm : [continue]}
+    }]]}]
+  }
+  set total [llength [lmap pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    expr {[sink_kind [sta::sta_to_db_pin $pin]] eq "register" ? $pin : [continue]}
+  }]]
+  set predicted [dict create]
+  dict for {corner mean} $means {
+    dict set predicted $corner [expr {$mean + $moved * [dict get $units $corner] / $total}]
+  }
+  # Port registers by entry and leaf buffer, with their counted distance from the mean
+  # at each corner as padded now
+  set leaves [dict create]
+  foreach item $arrivals {
+    lassign $item register entry times
+    if {$entry eq "none" || ![dict exists $shifts [pin_name $entry]]} continue
+    set entry_name [pin_name $entry]
+    set shift [dict get $shifts $entry_name]
+    set driver [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set offsets {}
+    dict for {corner mean} $predicted {
+      lappend offsets $corner [expr {[dict get $times $corner] + $shift * [dict get $units $corner] - $mean}]
+    }
+    dict set leaves $entry_name [[$driver getInst] getName] \
+      [concat [expr {[dict exists $leaves $entry_name [[$driver getInst] getName]] ?
+        [dict get $leaves $entry_name [[$driver getInst] getName]] : {}}] [list $offsets]]
+  }
+  set handle [open $file w]
+  set padded 0
+  set buffers 0
+  set worst 0.0
+  clock_edit_begin
+  dict for {entry_name by_leaf} $leaves {
+    set entry [dict get $entries $entry_name]
+    set best {}
+    for {set move -$max_pads} {$move <= $max_pads} {incr move} {
+      if {[pad_count $entry] + $move < 0} continue
+      set plan {}
+      set entry_worst 0.0
+      dict for {leaf list} $by_leaf {
+        lassign [leaf_pads $list $move $units $target $max_pads] pads leaf_worst
+        lappend plan $leaf $pads
+        set entry_worst [expr {max($entry_worst, $leaf_worst)}]
+      }
+      if {$best eq "" || $entry_worst < [lindex $best 1] - 0.05 ||
+          ($entry_worst <= [lindex $best 1] + 0.05 && abs($move) < abs([lindex $best 0]))} {
+        set best [list $move $entry_worst $plan]
+      }
+    }
+    lassign $best move entry_worst plan
+    puts $handle [format "%-50s moved %+d, worst port register %.1f ps from the mean" $entry_name $move $entry_worst]
+    if {$move > 0} {
+      pad_entry $entry $move
+    } elseif {$move < 0} {
+      unpad_entry $entry [expr {-$move}]
+    }
+    foreach {leaf pads} $plan {
+      if {$pads == 0} continue
+      pad_entry [[$block findInst $leaf] findITerm A] $pads
+      puts $handle [format "  %-60s padded by %d" $leaf $pads]
+      incr padded
+      incr buffers $pads
+    }
+    set worst [expr {max($worst, $entry_worst)}]
+  }
+  clock_edit_end
+  close $handle
+  utl::info FLW 212 [format "leaf trim: %d leaf buffers padded by %d buffers, worst port register %.1f ps from the mean, counted" \
+    $padded $buffers $worst]
+  return $worst
+}

@@ -139,6 +139,11 @@ set port_start [port_trim_start {SS FF}]
 balance_counted $build/reports/${touchup_stage}_balance.rpt $insertion $balance_target
 trim_port_skew_counted $build/reports/${touchup_stage}_port_trim.rpt $port_start $insertion \
   [expr {$port_skew_limit - 8.0}] 8 3
+# Round 2 only, since round 1 counts from arrivals that read its new siblings by wire load
+if {$touchup_round == 2} {
+  trim_port_leaves_counted $build/reports/${touchup_stage}_leaf_trim.rpt $port_start $insertion \
+    [expr {$port_skew_limit - 8.0}] 3
+}
 
 # REPAIR
 # The same repair as the ECO stage's, to a smaller setup margin, since most wires stay.
