@@ -49,7 +49,7 @@ Flow and inputs
 * Top: ``make top-route NUM_CORES=12`` and then the later targets, with ``-o`` on the
   tile's stamps from ``6_route.stamp`` on, from the tree stage (``5_cts`` reruns because
   ``cts.tcl`` changed; synthesis, floorplan and placement are the thirteenth pass's). The
-  flow of commit 527ea2b and the constraints of commit 31b5919.
+  flow of commit 527ea2b (06585d5 from touch-up round 2) and the constraints of commit 31b5919.
 
 Tree stage and global route
 ---------------------------
@@ -198,12 +198,30 @@ the whole gate is late. The ECO stage's balance aimed it at 813.4 ps after its c
 slew repair had put sibling buffers on two upper nets of the gate's tree, timed by wire
 load, and the ECO route put it at 912.4 ps. Round 1's counted balance takes five padding
 buffers from it. The counted trim then reads 73.1 ps, with the west port cluster's late
-registers the worst. Taking one buffer from that cluster made its early registers the
-worst (90.5 ps), so the trim changed nothing. The cluster's own spread, 87.3 ps on this
-extraction, is more than padding at its entry can bring within 44.4 ps.
+registers the worst, and taking one buffer from that cluster made its early registers
+the worst (90.5 ps), so the trim changed nothing. Both the balance and the trim count
+from arrivals measured after round 1's own clock slew repair, which put sibling buffers
+on three upper nets of the west cluster's tree and moved the drivers of two more, and
+timed those nets by wire load. Measured
+that way the cluster's port registers spread from -90.0 to +54.8 ps around the mean at
+SS, against -14.4 to +72.9 ps on the extraction before the repair (a run of the same
+steps on a copy of the ECO database, without the slew mend).
 
-Round 1 adds sibling buffers of its own before its balance (on upper nets of the west
-cluster's tree among others), which that balance also reads by wire load. Touch-up round
-2 therefore balances and trims again by count on round 1's extraction, with padding
-only (commit 4c5e9b6). Round 1 ran with the flow of commit 527ea2b, whose round 1 is the
-same, and the pass goes on with ``-o`` on round 1's stamps.
+Touch-up round 2 therefore balances and trims again by count on round 1's extraction,
+with padding only (commit 4c5e9b6). Padding at an entry moves all of its registers
+together, and the west cluster's port registers spread 87.3 ps on the ECO route, 1.5 ps
+under the 88.8 ps window that the limit leaves around the mean, which padding in steps
+of about 20 ps at SS seldom centres. Round 2 then
+also pads the early leaf buffers of each entry that holds port registers, with the entry
+moved by the count of buffers that leaves its worst port register nearest the mean
+(commit 06585d5). The same balance, entry trim and leaf trim, run alone on a copy of the
+ECO route's database and extraction, read:
+
+.. code-block:: text
+
+   [INFO FLW-0204] counted balance: target 805.0 ps, 15 padding buffers added, 45 removed, 0 entries late with no padding left
+   [INFO FLW-0210] counted port skew trim: 1 padding buffers changed, worst port register 46.1 ps from the mean
+   [INFO FLW-0212] leaf trim: 15 leaf buffers padded by 24 buffers, worst port register 33.8 ps from the mean, counted
+
+Round 1 ran with the flow of commit 527ea2b, whose round 1 is the same as that of the
+later commits, and the pass goes on with ``-o`` on round 1's stamps.

@@ -50,12 +50,13 @@ Every path between `clk` and `mem_clk` meets with the 50 ps pin offset (setup
 +113.2 ps at SS, hold +12.2 ps at FF).
 
 The fourteenth pass ([top pass 14](runs/2026-12-27-top-pass-14.rst), from the
-tree stage, flow of commit 4c5e9b6) is under way and has no signed-off figure
+tree stage, flow of commit 06585d5) is under way and has no signed-off figure
 yet. Its flow mends the causes of the thirteenth pass's clock misses. The tree
 stage moves registers far from their leaf buffer to a nearer leaf and sizes up
 or splits every slow net of the built trees, the clock slew repair after the
 route also covers the trees' own nets, both touch-up rounds balance the clock
-entries and trim port register skew by count on the extraction, and the ECO
+entries and trim port register skew by count on the extraction (round 2 also at
+the port registers' leaf buffers), and the ECO
 stages size up the drivers of pins over the slew limit on the extraction. It
 has reached the route of touch-up round 1 (see its record for the figures so
 far).
@@ -217,8 +218,9 @@ timing, the central paths and the own checks.
   port register skew reads 111.7 ps: the stack's gate came out 102.9 ps late on
   average, after the ECO stage's balance had timed its new sibling buffers by wire
   load. Round 1's counted balance takes the gate back, and its counted trim reads
-  73.1 ps, limited by the west port cluster's own spread of 87 ps, which no entry
-  padding narrows. Round 2 balances and trims again on round 1's route.
+  73.1 ps, limited by the west port cluster, whose new sibling buffers of round 1 it
+  also reads by wire load. Round 2 balances and trims again on round 1's route, at
+  the entries and at the leaf buffers of the port registers.
 - The row-2 tile enables are wires of about 250 um from the job unit in the west
   strip; the repair could not buffer them (`RSZ-0075` on every try) in touch-up
   round 2.
