@@ -225,3 +225,20 @@ ECO route's database and extraction, read:
 
 Round 1 ran with the flow of commit 527ea2b, whose round 1 is the same as that of the
 later commits, and the pass goes on with ``-o`` on round 1's stamps.
+
+Round 1's detailed route stopped in its third pass (926 violations at 80%) on a pin
+without an access point, ``u_job_in/enable_0[8]/SI`` (``DRT-1231``), and its second attempt,
+which clears the nets around that pin, started again from the edits. The end of the
+session stopped that attempt in its first pass.
+
+Not yet run
+-----------
+
+Round 1's route, round 2, the final stage, GDS and hand-off views, the whole signoff run
+and the project's own checks (flat timing, scan, outline, SLVT share, central paths,
+idle power) have not been run on this pass, so no figure of the pass is signed off and
+the thirteenth pass's stay the top's recorded result. Round 1's edits
+(``build/falcon_sbc/6_4_edits.odb``) are kept; since ``touchup.tcl`` and ``port_skew.tcl``
+have changed after them only in what round 2 does, the pass goes on with ``-o
+build/falcon_sbc/6_4_edits.stamp`` and the tile's stamps, and round 1's route starts again
+from those edits.

@@ -58,8 +58,8 @@ route also covers the trees' own nets, both touch-up rounds balance the clock
 entries and trim port register skew by count on the extraction (round 2 also at
 the port registers' leaf buffers), and the ECO
 stages size up the drivers of pins over the slew limit on the extraction. It
-has reached the route of touch-up round 1 (see its record for the figures so
-far).
+has reached the edits of touch-up round 1, whose route starts again in the next
+run (see its record for the figures so far).
 
 ## Targets and results
 
@@ -213,7 +213,7 @@ timing, the central paths and the own checks.
   without them the top's registers span 163.1 ps (the stack's pop response registers
   latest, 983.6 ps), and the tiles alone 109.3 ps (means 839.2 to 906.5 ps).
 - The fourteenth pass carries the repairs for these causes and has reached touch-up
-  round 1's route. On its ECO route's extraction, before round 1, setup reads -113.3 ps
+  round 1's edits. On its ECO route's extraction, before round 1, setup reads -113.3 ps
   at SS (the row-2 tile enables are no longer the worst) and hold -41.7 ps at FF, but
   port register skew reads 111.7 ps: the stack's gate came out 102.9 ps late on
   average, after the ECO stage's balance had timed its new sibling buffers by wire
