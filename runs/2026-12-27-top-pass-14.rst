@@ -227,18 +227,54 @@ Round 1 ran with the flow of commit 527ea2b, whose round 1 is the same as that o
 later commits, and the pass goes on with ``-o`` on round 1's stamps.
 
 Round 1's detailed route stopped in its third pass (926 violations at 80%) on a pin
-without an access point, ``u_job_in/enable_0[8]/SI`` (``DRT-1231``), and its second attempt,
-which clears the nets around that pin, started again from the edits. The end of the
-session stopped that attempt in its first pass.
+without an access point, ``u_job_in/enable_0[8]/SI`` (``DRT-1231``). Its second attempt,
+which clears the nets around that pin, ended after 20 passes in 45 minutes with one M1
+short between ``clknet_0_u_dist/offset_clock`` and the net of the offset gate's first
+padding buffer, which round 2 routes again:
+
+.. code-block:: text
+
+   31662 1277 879 52 25 25 6 1 1 1 1 1 1 1 1 1 1 1 1 1
+
+Touch-up round 2
+----------------
+
+Round 2 read round 1's extraction (flow of commit 06585d5):
+
+.. code-block:: text
+
+   [INFO FLW-0090] 6_5_before: setup SS WNS -138.6 TNS -1730.1 ps, hold FF WNS -58.7 TNS -11826.6 ps
+   [INFO FLW-0175] port register skew before the touch-up: 65.2 ps at most from the mean
+   [INFO FLW-0211] slew mend: 101 nets with a pin over 320.0 ps, 91 drivers sized up
+   [INFO FLW-0211] slew mend: 70 nets with a pin over 320.0 ps, 53 drivers sized up
+   [INFO FLW-0204] counted balance: target 815.5 ps, 23 padding buffers added, 13 removed, 2 entries late with no padding left
+   [INFO FLW-0210] counted port skew trim: 0 padding buffers changed, worst port register 55.5 ps from the mean
+   [INFO FLW-0212] leaf trim: 9 leaf buffers padded by 17 buffers, worst port register 35.7 ps from the mean, counted
+   [INFO FLW-0090] 6_5_repaired: setup SS WNS 0.7 TNS 0.0 ps, hold FF WNS 0.9 TNS 0.0 ps
+   [INFO FLW-0141] 1765 nets touched by the touch-up
+
+Port register skew on round 1's extraction, at SS:
+
+.. code-block:: text
+
+   627 port registers, mean of all registers 841.2 ps, 131 further than 44.4 ps from it
+   clock_cluster_clk_port_west/A     366  mean  +16.5  from  -30.6 to  +65.2 ps
+   clock_cluster_clk_port_east/A      39  mean  -32.1  from  -34.9 to  -26.9 ps
+   u_stack/u_stack_gate.u_icg/CLK    222  mean   +1.4  from   -5.6 to  +10.3 ps
+
+Round 1's balance brought the stack's gate to the mean, and the west cluster's spread is
+now 95.8 ps, wider than the window, which the leaf trim narrows (the entry one buffer
+earlier, nine early leaves padded). The 35.7 ps is counted, not measured: round 2's
+route and the final stage's extraction give the measured figure. Round 2's detailed route
+started and was stopped by the session's end.
 
 Not yet run
 -----------
 
-Round 1's route, round 2, the final stage, GDS and hand-off views, the whole signoff run
-and the project's own checks (flat timing, scan, outline, SLVT share, central paths,
-idle power) have not been run on this pass, so no figure of the pass is signed off and
-the thirteenth pass's stay the top's recorded result. Round 1's edits
-(``build/falcon_sbc/6_4_edits.odb``) are kept; since ``touchup.tcl`` and ``port_skew.tcl``
-have changed after them only in what round 2 does, the pass goes on with ``-o
-build/falcon_sbc/6_4_edits.stamp`` and the tile's stamps, and round 1's route starts again
-from those edits.
+Round 2's route, the final stage, GDS and hand-off views, the whole signoff run and the
+project's own checks (flat timing, scan, outline, SLVT share, central paths, idle power)
+have not been run on this pass, so no figure of the pass is signed off and the thirteenth
+pass's stay the top's recorded result. Round 2's edits (``build/falcon_sbc/6_5_edits.odb``)
+are kept. ``touchup.tcl`` and ``port_skew.tcl`` changed after round 1's edits only in
+what round 2 does, so the pass goes on with ``-o build/falcon_sbc/6_4_edits.stamp`` and
+the tile's stamps, and round 2's route starts again from its edits.

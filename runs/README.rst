@@ -260,11 +260,11 @@ Hold, overflow and DRC count are blank where the stage does not give them.
      - `top pass 13 <2026-12-26-top-pass-13.rst>`_
    * - top, fourteenth pass (slow tree nets sized and split, far clock pins moved, port register skew trimmed by count, slow pins' drivers sized on the extraction; from the tree stage)
      - top
-     - touch-up round 1's edits (its route, round 2, the final stage and signoff to follow)
+     - touch-up round 2's edits (its route, the final stage and signoff to follow)
      - -113.3 (ECO route's extraction, before round 1)
      - -4,701
      - -41.7 (FF, same extraction)
      - 0
-     - route clean after 14 passes; ECO route 1 violation after 24 passes
+     - route clean after 14 passes; ECO route 1 violation after 24 passes; round 1's route 1 after 20
      - die 188,495
      - `top pass 14 <2026-12-27-top-pass-14.rst>`_

@@ -58,7 +58,7 @@ route also covers the trees' own nets, both touch-up rounds balance the clock
 entries and trim port register skew by count on the extraction (round 2 also at
 the port registers' leaf buffers), and the ECO
 stages size up the drivers of pins over the slew limit on the extraction. It
-has reached the edits of touch-up round 1, whose route starts again in the next
+has reached the edits of touch-up round 2, whose route starts again in the next
 run (see its record for the figures so far).
 
 ## Targets and results
@@ -213,14 +213,18 @@ timing, the central paths and the own checks.
   without them the top's registers span 163.1 ps (the stack's pop response registers
   latest, 983.6 ps), and the tiles alone 109.3 ps (means 839.2 to 906.5 ps).
 - The fourteenth pass carries the repairs for these causes and has reached touch-up
-  round 1's edits. On its ECO route's extraction, before round 1, setup reads -113.3 ps
+  round 2's edits. On its ECO route's extraction, before round 1, setup reads -113.3 ps
   at SS (the row-2 tile enables are no longer the worst) and hold -41.7 ps at FF, but
   port register skew reads 111.7 ps: the stack's gate came out 102.9 ps late on
   average, after the ECO stage's balance had timed its new sibling buffers by wire
   load. Round 1's counted balance takes the gate back, and its counted trim reads
   73.1 ps, limited by the west port cluster, whose new sibling buffers of round 1 it
-  also reads by wire load. Round 2 balances and trims again on round 1's route, at
-  the entries and at the leaf buffers of the port registers.
+  also reads by wire load. On round 1's route (one M1 short left, which round 2
+  routes again) setup reads -138.6 ps at SS, hold -58.7 ps at FF and port register
+  skew 65.2 ps, the stack's gate at the mean and the west cluster 95.8 ps wide. Round 2
+  balances and trims again, at the entries and at the leaf buffers of the port
+  registers, to a counted 35.7 ps; its route and the final stage give the measured
+  figure.
 - The row-2 tile enables are wires of about 250 um from the job unit in the west
   strip; the repair could not buffer them (`RSZ-0075` on every try) in touch-up
   round 2.
